@@ -1,0 +1,153 @@
+Chinquapin-SD interface
+=======================
+
+This page gives what is seen at the ports and registers of ``chinquapin``. The
+function behind them is in :doc:`specification`.
+
+Ports
+-----
+
+Every output comes straight from a flip-flop. The stream ports use two-entry
+skid buffers, so ``s_axis_tready`` and ``m_axis_tvalid`` are registered.
+
+==================  ===  =====  ============  ==========================================
+port                dir  width  clock         use
+==================  ===  =====  ============  ==========================================
+``clk_core``        in   1                    core clock, 850 MHz
+``clk_fabric``      in   1                    fabric clock, 400 MHz, asynchronous to core
+``rst_core_n``      in   1      asynchronous  core reset, active low
+``rst_fabric_n``    in   1      asynchronous  fabric reset, active low
+``s_axis_tdata``    in   64     clk_core      samples, one burst position a beat
+``s_axis_tvalid``   in   1      clk_core
+``s_axis_tlast``    in   1      clk_core      last beat of a burst
+``s_axis_tready``   out  1      clk_core
+``m_axis_tdata``    out  64     clk_core      LLRs, eight a beat
+``m_axis_tvalid``   out  1      clk_core
+``m_axis_tlast``    out  1      clk_core      last beat of a burst
+``m_axis_tready``   in   1      clk_core
+``ahb_hsel``        in   1      clk_fabric    AHB-Lite slave select
+``ahb_haddr``       in   12     clk_fabric    byte address
+``ahb_htrans``      in   2      clk_fabric
+``ahb_hsize``       in   3      clk_fabric
+``ahb_hwrite``      in   1      clk_fabric
+``ahb_hready``      in   1      clk_fabric
+``ahb_hwdata``      in   32     clk_fabric
+``ahb_hrdata``      out  32     clk_fabric
+``ahb_hreadyout``   out  1      clk_fabric
+``ahb_hresp``       out  1      clk_fabric    1 for ERROR
+``scan_en``         in   1      static        0 in functional mode
+``test_mode``       in   1      static        0 in functional mode
+``scan_in``         in   8      shift         chain inputs
+``scan_out``        out  8      shift         chain outputs
+==================  ===  =====  ============  ==========================================
+
+Sample stream
+-------------
+
+A beat is taken on a rising ``clk_core`` edge with ``s_axis_tvalid`` and
+``s_axis_tready`` both high. ``s_axis_tready`` is low while the core is in
+reset, while no input SRAM is free, and, before the first beat of a burst,
+until the burst's coefficient bank is armed. Within a burst, once the first
+beat is taken, ``s_axis_tready`` stays high except for skid-buffer recovery,
+so a burst can arrive at one beat a cycle. Malformed bursts are defined in
+:doc:`specification`.
+
+LLR stream
+----------
+
+A beat leaves on a rising ``clk_core`` edge with ``m_axis_tvalid`` and
+``m_axis_tready`` both high. ``m_axis_tdata`` and ``m_axis_tlast`` hold while
+``m_axis_tvalid`` is high and ``m_axis_tready`` is low. Back-pressure of any
+length loses nothing. It stalls the list unit, then the engines once their
+leaf SRAMs are full, then the prefilter and the sample stream. Bursts come
+out in the order they went in.
+
+AHB-Lite register port
+----------------------
+
+Only word transfers are served. A transfer with ``ahb_hsize`` other than
+``3'b010``, with ``ahb_haddr[1:0]`` not zero, or to an address that the map
+does not list, gets a two-cycle ERROR response and has no effect. IDLE and
+BUSY transfers, and cycles with ``ahb_hsel`` low or ``ahb_hready`` low, get
+no wait and an OKAY response.
+
+Fabric registers answer with no wait state. A read that directly follows a
+write to the same register returns the written value's effect. Core registers
+are reached through a request and acknowledge handshake across the clock
+domains and hold ``ahb_hreadyout`` low for about six ``clk_fabric`` cycles.
+While the core domain is in reset or not yet ready, a core register transfer
+gets an ERROR response and has no effect. If the core is reset during the
+transfer, the transfer ends with ERROR and a write may or may not have taken
+effect.
+
+Register map
+~~~~~~~~~~~~
+
+=============  ======  ====  ===========  ================================================
+address        name    side  access       contents
+=============  ======  ====  ===========  ================================================
+0x000          ID      fab   read         0x43485344
+0x004          FABSTAT fab   read         bit 0: core ready
+0x008          ERRADDR fab   read, write  bits 11:0: address of the last ERROR response,
+                                          bit 31: valid. A write of any value clears it.
+0x100 - 0x1FC  COEF    core  write        coefficient bank words, see below. Reads return 0.
+0x200          ARM     core  read, write  write: a 1 in bit 0 or 1 arms that bank.
+                                          read: bits 1:0 armed banks, bit 8 the bank
+                                          that the next burst takes
+0x204          STATUS  core  read         bit 0 burst being received, bit 1 prefilter
+                                          busy, bit 2 an engine busy, bit 3 LLRs pending
+0x208          BURSTS  core  read         bursts accepted, 16 bits, wraps
+0x20C          DONE    core  read         bursts whose last LLR beat has left, 16 bits
+0x210          BADBURST core read         malformed bursts dropped, 16 bits
+0x214          EMPTY   core  read         windows that found no leaf, 16 bits
+0x218          CAPPED  core  read         windows ended by the 80-visit cap, 16 bits
+=============  ======  ====  ===========  ================================================
+
+Unlisted bits read as 0 and writes to read-only registers are ignored with
+OKAY. Core counters are cleared by the core reset only.
+
+Coefficient word ``i`` of bank ``k`` (``i`` = 0 to 31) is at
+``0x100 + 4 (32 k + i)``, in bits 27:0 of the data. Writing a word of an armed
+bank gets ERROR and changes nothing. A bank's words should be written while it
+is not armed and then the bank armed; arming takes effect for a burst that has
+not yet taken the bank.
+
+Colliding requests
+------------------
+
+=========================================  =====================================================
+case                                       outcome
+=========================================  =====================================================
+coefficient write to an armed bank         ERROR, the word is unchanged
+ARM of a bank that is already armed        no effect, OKAY
+burst arrives before its bank is armed     ``s_axis_tready`` stays low until it is armed
+prefilter write and engine read on one     the engine read goes first, the prefilter word waits
+engine copy in one cycle                   for the next free cycle, no word is lost
+prefilter ahead of an unfinished window    the prefilter waits, it never overwrites a ring word
+                                           that an unfinished window still reads
+leaf SRAM full                             the engine waits before its write-back until the
+                                           list unit has read a window
+output back-pressure                       everything upstream waits, nothing is lost
+two AHB transfers in flight                AHB-Lite pipelining: the address phase of the next
+                                           transfer is taken when ``ahb_hreadyout`` is high
+=========================================  =====================================================
+
+Resets at the ports
+-------------------
+
+A domain is in reset from the second rising edge of its clock after its pin
+falls to the second rising edge after its pin rises.
+
+While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low
+and the core's ready level toward the fabric is low. After the core reset
+ends, the core serves no register access until it has seen the fabric's
+request low, and then raises its ready level.
+
+While the fabric domain is in reset and no transfer is presented,
+``ahb_hreadyout`` is high and ``ahb_hresp`` low. A transfer whose address
+phase is sampled while the fabric is in reset sees ``ahb_hreadyout`` low in
+its data phase. If ``rst_fabric_n`` was low when the address phase was
+sampled, the transfer ends OKAY with no effect once the synchronizer shows
+it. If ``rst_fabric_n`` had already risen, the transfer is held and served
+as usual when the reset ends. After its own reset the fabric starts no core
+access until it has seen the core's acknowledge low.

@@ -1,0 +1,293 @@
+Chinquapin-SD specification
+===========================
+
+Chinquapin-SD is the joint AQPSK detector of a VAMOS receiver. It takes a
+burst of 156 two-antenna samples, filters it to a minimum-phase channel,
+searches the tree of symbol pairs with depth-first sphere-decoding engines and
+returns 8-bit max-log LLRs for one sub-channel. It is hardened as one flat
+ASAP7 macro, ``chinquapin``, clocked at 850 MHz.
+
+The reference model ``model/chinquapin_model.py`` implements this page bit for
+bit. Where the page and the model differ, the page is right and the model is
+wrong. Ports, registers and the rules for colliding requests are in
+:doc:`interface`.
+
+Data flow
+---------
+
+A burst enters on the 64-bit sample stream and is written into one of two
+input SRAMs, alternating by burst. When the burst is complete, the burst takes
+the next coefficient bank. Its FIR coefficients are loaded into the
+prefilter, its channel taps and amplitude ratio are built into the idle set
+of the tap tables, and its radius and sub-channel are stored with the burst.
+
+The prefilter then runs an 8-tap complex FIR over each antenna and writes the
+filtered samples into one SRAM copy for each engine. Each engine searches its
+segment of the burst in windows of 16 symbol positions and writes the eight
+best leaves of every window into its own leaf SRAM. The list unit reads the
+leaves in position order and sends the LLRs of the selected sub-channel on the
+output stream.
+
+The parameter ``ENGINES`` (1 to 3, default 2) sets the number of engines.
+
+Number formats
+--------------
+
+Every value is two's complement unless it is called unsigned. ``rnd(x / 2^k)``
+means rounding of the exact quotient to the nearest integer, with ties away
+from zero. ``sat_n(x)`` clamps ``x`` to the range of an ``n``-bit signed
+number. ``x >>> k`` is an arithmetic shift right, which rounds toward minus
+infinity.
+
+Samples
+~~~~~~~
+
+Beat ``n`` of a burst (``n`` = 0 to 155) carries sample ``x_a[n]`` of both
+antennas ``a``.
+
+========  ==================
+bits      field
+========  ==================
+15:0      antenna 0, I
+31:16     antenna 0, Q
+47:32     antenna 1, I
+63:48     antenna 1, Q
+========  ==================
+
+Coefficient words
+~~~~~~~~~~~~~~~~~
+
+A coefficient word is 28 bits, with the real part in bits 13:0 and the
+imaginary part in bits 27:14, each 14 bits. The amplitude, radius and
+sub-channel words use the low bits of the same width.
+
+Prefilter
+---------
+
+For each antenna ``a`` and position ``n``,
+
+.. code-block:: text
+
+   acc_a[n] = sum over k = 0..7 of c_a[k] * x_a[n - k]      (complex, exact)
+   y_a[n]   = sat_14(rnd(acc_a[n] / 2^14))                   (I and Q alike)
+
+with ``x_a[m]`` = 0 for ``m`` < 0. The complex product is
+``(cI xI - cQ xQ) + j (cI xQ + cQ xI)``. The accumulator needs 34 bits. The
+14-bit results ``y_a[n]`` are kept in the engine copies as a 56-bit word:
+antenna 0 I in bits 13:0, antenna 0 Q in 27:14, antenna 1 I in 41:28 and
+antenna 1 Q in 55:42.
+
+Symbols and tap tables
+----------------------
+
+A symbol position carries one bit of each sub-channel. A child index ``c``
+(0 to 3) names a symbol: bit 0 of ``c`` is the sub-channel 0 bit, on the I
+axis, and bit 1 is the sub-channel 1 bit, on the Q axis. A bit of 0 maps to
+the positive amplitude.
+
+The amplitude word holds ``amp0`` in bits 7:0 and ``amp1`` in bits 15:8,
+unsigned, with 128 standing for 1.0. For each antenna ``a`` and channel tap
+``l`` (0 to 4), with ``h = h_a[l]``, the tap tables hold four 16-bit values:
+
+.. code-block:: text
+
+   P_I = rnd(h_I * amp0 / 2^7)        P_Q = rnd(h_Q * amp0 / 2^7)
+   Q_I = rnd(-h_Q * amp1 / 2^7)       Q_Q = rnd(h_I * amp1 / 2^7)
+
+These never exceed 16,320 in magnitude, so no saturation is needed. The
+contribution of symbol ``c`` through tap ``l`` is
+
+.. code-block:: text
+
+   T_a[l](c) = (c[0] ? -P : P) + (c[1] ? -Q : Q)             (I and Q alike)
+
+and never exceeds 32,640 in magnitude.
+
+Window plan
+-----------
+
+Every engine ``e`` owns a contiguous range of output positions and searches
+it in windows of 16 positions. With ``N = ceil((152 / ENGINES + 4) / 16)``
+windows an engine, the output ranges are ``[O_e, O_e+1)`` with
+
+.. code-block:: text
+
+   O_0 = 0
+   O_1 = min(16 N, 156)
+   O_e+1 = min(O_e + 16 N - 4, 156)                           for e >= 1
+
+Engine 0 starts at ``S_0 = 0`` and every other engine at ``S_e = O_e - 4``,
+so its first four positions are a lead-in. Its windows start at
+``min(S_e + 16 j, 140)`` for ``j`` = 0, 1, ... up to the first window that
+reaches ``O_e+1``. A window at 140 may overlap the window before it. A window
+outputs the positions from the end of the previous window of its engine (or
+``O_e`` for the first) up to ``min(W + 16, O_e+1)``, so a position that two
+windows cover takes its LLR from the earlier window only.
+
+=======  ==========================  ============================  ==================
+ENGINES  engine                      window starts                 output positions
+=======  ==========================  ============================  ==================
+1        0                           0, 16, ..., 128, 140          0 to 155
+2        0                           0, 16, 32, 48, 64             0 to 79
+2        1                           76, 92, 108, 124, 140         80 to 155
+3        0                           0, 16, 32, 48                 0 to 63
+3        1                           60, 76, 92, 108               64 to 123
+3        2                           120, 136, 140                 124 to 155
+=======  ==========================  ============================  ==================
+
+Tree search
+-----------
+
+A window at ``W`` decides the symbols of positions ``W`` to ``W + 15``. A node
+at depth ``d`` has decided positions ``W`` to ``W + d - 1``. Its path is 32
+bits, with the symbol of position ``W + i`` in bits ``2i+1:2i``.
+
+Start state
+~~~~~~~~~~~
+
+The start state ``z[1..4]`` holds the symbols of positions ``W - 1`` to
+``W - 4``. For an engine's first window it is all zero. For a later window it
+comes from the best leaf of the same engine's previous window at ``P``:
+``z[k]`` is that leaf's symbol of position ``W - k``, which always lies inside
+``[P, P + 16)``. If the previous window found no leaf, the start state is all
+zero.
+
+Expansion
+~~~~~~~~~
+
+Expanding a node at depth ``d`` with path metric ``pm`` evaluates its four
+children for position ``n = W + d``. For ``l`` = 1 to 4 the earlier symbol
+``s(n - l)`` is taken from the path when ``d - l >= 0`` and is ``z[l - d]``
+otherwise. Then, for each antenna and for I and Q separately,
+
+.. code-block:: text
+
+   f_a     = sum over l = 1..4 of T_a[l](s(n - l))
+   e_a(c)  = y_a[n] - f_a - T_a[0](c)
+   q_a(c)  = sat_10(e_a(c) >>> 4)
+   inc(c)  = (q_0I(c)^2 + q_0Q(c)^2 + q_1I(c)^2 + q_1Q(c)^2) >> 6
+   m(c)    = min(pm + inc(c), 16383)
+
+The root has ``pm`` = 0. Metrics are 14-bit unsigned. The children are sorted
+by ``m(c)``, ascending, with ties going to the lower ``c``.
+
+Search order
+~~~~~~~~~~~~
+
+The search keeps a stack of expanded nodes, each with its sorted children and
+the index of its next untried child, and a list of at most eight leaves in
+ascending metric order. ``R`` is the radius register value. The effective
+radius is the metric of the eighth leaf while the list holds eight leaves,
+and ``R`` before that.
+
+Every step of the search is one node visit. Expanding the root is the first.
+After that, while the stack is not empty and fewer than 80 visits have been
+made, one step is taken on the top entry (depth ``d``):
+
+#. If all four children have been tried, or the next child's metric is not
+   below the effective radius, the entry is removed from the stack
+   (backtrack).
+#. Otherwise that child is tried. At depth 15 it is a leaf and is put in the
+   list. Below depth 15 it is expanded and its entry is pushed.
+
+Because the children are sorted, a child that fails the radius ends its
+entry. A new leaf goes into the list after every leaf of equal or lower
+metric. When the list would hold nine leaves, the last one is dropped. A
+window whose search stops at the 80th visit with entries still on the stack
+is counted as capped.
+
+Leaves
+~~~~~~
+
+At the end of a window the list is written to the engine's leaf SRAM, best
+first, as eight 46-bit words: the path in bits 31:0 and the metric in bits
+45:32. A list of fewer than eight leaves is padded with words whose metric is
+16383 and path is 0. No valid leaf can have the metric 16383, since a leaf's
+metric is below the radius. A window with no leaf at all is counted as empty.
+
+LLRs
+----
+
+For each output position ``n`` of a window and the burst's sub-channel ``b``,
+the list unit looks at bit ``2(n - W) + b`` of the valid leaves of that
+window.
+
+.. code-block:: text
+
+   M0  = least metric of a valid leaf with the bit at 0
+   M1  = least metric of a valid leaf with the bit at 1
+   LLR = clamp(M1 - M0, -127, 127)       when both exist
+   LLR = +127                            when only M0 exists
+   LLR = -127                            when only M1 exists
+   LLR = 0                               when the window has no valid leaf
+
+A positive LLR favours bit 0. The 156 LLRs of a burst go out in position
+order, eight to a beat: byte ``i`` (bits ``8i+7:8i``) of beat ``k`` is
+position ``8k + i``. A burst is 20 beats with ``tlast`` on beat 19, whose
+bytes 4 to 7 are zero.
+
+Bursts and parameters
+---------------------
+
+A burst is exactly 156 beats, the last of which carries ``tlast``. A beat
+with ``tlast`` before the 156th, or a 156th beat without ``tlast``, makes the
+burst malformed. A malformed burst is dropped and counted. After a missing
+``tlast`` every beat up to and including the next ``tlast`` is dropped too.
+A dropped burst takes no bank and produces no output.
+
+The coefficient SRAM holds two banks of 32 words. Bursts take the banks in
+turn, bank 0 first after a core reset. A burst's first beat is accepted only
+once its bank is armed. A bank is released (no longer armed) when its burst
+has loaded all its words, and can then be written for a later burst.
+
+====  =====================================================
+word  contents of a bank
+====  =====================================================
+0-7   FIR coefficients of antenna 0, taps 0 to 7
+8-15  FIR coefficients of antenna 1, taps 0 to 7
+16-20 channel taps of antenna 0, taps 0 to 4
+21-25 channel taps of antenna 1, taps 0 to 4
+26    amplitudes: ``amp0`` in bits 7:0, ``amp1`` in bits 15:8
+27    radius ``R``, 14 bits unsigned
+28    sub-channel ``b`` in bit 0
+29-31 unused
+====  =====================================================
+
+The amplitudes, radius and sub-channel of a burst travel with it through every
+unit, so later writes to the bank never reach a burst that has loaded it.
+
+Throughput
+----------
+
+A visit that expands a node takes six cycles: node select (radius compare,
+descend or backtrack, stack pointer update), stack and sample read, feedback
+sum of taps 1 to 4, the child errors and their squares, the metric sum with
+saturation, and the sort. A visit that backtracks or stores a leaf takes one
+cycle. A window therefore takes at most 80 x 6 = 480 cycles, and its leaves
+are written back in eight cycles while the next window starts from the best
+leaf.
+
+=======  =====================  =========================  =======
+ENGINES  windows on the engine  cycles a burst at the cap  target
+         with the most
+=======  =====================  =========================  =======
+1        10                     10 x 488 = 4,880           5,200
+2        5                      5 x 488 = 2,440            2,700
+3        4                      4 x 488 = 1,952            2,000
+=======  =====================  =========================  =======
+
+The prefilter takes eight cycles an output sample and about 1,300 cycles a
+burst. It runs a burst ahead of the engines and interleaves the engines'
+segments window by window, so it adds latency and no time.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fabric_n`` are asynchronous at the pins and reach
+their domains through two-flop synchronizers, as synchronous resets. A domain
+is in reset from the second rising edge of its clock after its pin falls to
+the second rising edge after its pin rises. A core reset drops every burst in
+flight, clears every counter and releases both banks. A fabric reset clears
+the AHB slave and its error register and leaves the core running. The
+behaviour of the ports during and after each reset is given in
+:doc:`interface`.

@@ -1,0 +1,33 @@
+module chq_sram_64x28 (
+  input  logic        clock,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [5:0]  address,
+  input  logic [27:0] write_data,
+  output logic [27:0] read_data
+);
+
+  logic [27:0] macro_data;
+  logic        read_pending;
+
+  fakeram7_64x28 u_macro (
+    .clk     (clock),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (macro_data)
+  );
+
+  // output register, loaded only on the cycle after a read
+  always_ff @(posedge clock) begin
+    read_pending <= enable & ~write;
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_pending) begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule
