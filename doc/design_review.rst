@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work for faults in ordinary operation, at
+its limits, on errors and on mode changes, and against its budgets. Each
+finding below gives the failing case, its severity, the fix that the
+specification now carries and the test or run that covers it. R14 to R16 were
+found while the specification was written, by working the same kind of
+cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One engine: the segment is 156 words and half a copy was 128, so the
+       prefilter, a burst ahead, overwrote positions 128 to 155 before they
+       were searched.
+     - high
+     - Each copy is a 256-word ring. The prefilter never writes a word that an
+       unfinished window still reads.
+     - Ring assertion in ``chq_engine_copy``. Back-to-back bursts at
+       ``ENGINES`` = 1 in ``scripts/rtl_regression.sh``, bit-exact, with
+       ``burst_cycles`` at most 5,200.
+   * - R2
+     - One engine: the window at 140 took its start state from positions 140
+       to 143 and positions 140 to 143 were sent twice (160 LLRs).
+     - high
+     - The start state comes from the previous best leaf at the four
+       positions before the window. An overlapped position takes its LLR from
+       the earlier window only.
+     - Bench run ``test=isi`` (noise-free, strong taps 1 to 4) at two engines,
+       and at one and three engines in the regression.
+   * - R3
+     - Three engines: four windows of 80 x 6 + 16 cycles plus 40 cycles of
+       table build come to 2,024 cycles against 2,000.
+     - high
+     - Two tap-table sets built a burst ahead. A window starts from the best
+       leaf while the other seven are written back, so 4 x 488 = 1,952.
+     - ``burst_cycles`` of the workload at ``ENGINES`` = 3 (at most 2,000)
+       and 2 (at most 2,700).
+   * - R4
+     - A gate's enable was busy AND group enable. During a synchronous reset
+       busy is 0, so gated flops kept their power-up values.
+     - high
+     - ``chq_clock_gate`` opens on enable OR reset.
+     - Gate-level runs from random and all-ones starts (signoff gatesim).
+   * - R5
+     - A one-cycle fabric reset during a core read left the acknowledge high,
+       so the next read ended at once with old data.
+     - high
+     - The core acknowledges only while its synchronized request is high.
+       Each side waits for the other's signal to be low after its own reset.
+       The core holds a ready level, and the fabric answers ERROR while it is
+       low.
+     - Bench run ``test=fabric_reset`` and ``test=core_reset``.
+   * - R6
+     - A write sampled in the first cycle after ``rst_fabric_n`` rises got
+       OKAY and was lost.
+     - high
+     - The transfer is held with ``ahb_hreadyout`` low and served when the
+       reset ends (see R15).
+     - Bench run ``test=fabric_reset``, accesses in the first three cycles
+       after the pin rises.
+   * - R7
+     - The sub-channel changed under the list unit while engine 1's leaves
+       of the previous burst waited.
+     - high
+     - Ratio, radius and sub-channel travel with their burst. The list unit
+       keeps each held burst's sub-channel.
+     - Bench run ``test=backpressure`` with the sub-channel alternating and
+       ``m_axis_tready`` low for 1,000 cycles at a burst end.
+   * - R8
+     - With every AHB port registered, the data phase showed the previous
+       transfer, and IDLE needed a wait state.
+     - high
+     - Address-phase inputs are decoded into the registered outputs, which
+       leaves 2.5 - 1.25 - 0.075 = 1.175 ns.
+     - Bench run ``test=ahb``.
+   * - R9
+     - From the south-west pin to the north-east registers is about 237 um.
+       In RVT at SS the clock path came to about 390 ps against 350.
+     - high
+     - LVT clock buffers and gates, clock wires on M5 to M7, every gated net
+       listed to the tree builder, a 320 ps insertion target.
+     - Trial clock tree on the placed database, then signoff's
+       ``clock_latency_ns``, ``clock_skew_ns`` and ``port_skew_ns``.
+   * - R10
+     - Engine 1's first window gives 12 LLRs, so windows do not align to
+       beats, and 156 LLRs leave half a beat undefined.
+     - medium
+     - Contiguous packing, 20 beats, ``tlast`` on beat 19 with its bytes 4 to
+       7 zero.
+     - Every bench run checks beats against the model's vectors.
+   * - R11
+     - The prefilter writes a copy word every 8 cycles and the engine reads
+       every 6, so writes meet reads on the single-port SRAM.
+     - medium
+     - Engine reads win. The prefilter holds its word for the next free cycle.
+     - Assertions in ``chq_engine_copy`` that no word is lost and no read is
+       delayed, and the bit-exact results.
+   * - R12
+     - The coefficient SRAM between the south macros and a 14 um rule left
+       53% density east of the copy column and 27% west.
+     - medium
+     - Coefficient SRAM in the central band, copy column at about x = 41 to
+       58 um, tap cells at every row end.
+     - Density by region after global placement, the tap rule in
+       ``signoff run --early``.
+   * - R13
+     - About 200 toggling gates, the tree above them and 250 ungated flops
+       came to 20% of full-load power at idle.
+     - medium
+     - About one gate per unit stage group, near the trunk taps. SRAM clocks
+       behind their unit's gate. Idle budget 10% at TT.
+     - Idle and full-load power from the project's power script with the
+       testbench's activity.
+   * - R14
+     - If only expansions counted as visits, a window could make 80
+       expansions plus a backtrack and up to four leaf steps after each deep
+       one, about 80 x 6 + 64 x 5 = 800 cycles, against 488.
+     - high
+     - Every step of the search is a visit. A backtrack or a leaf takes one
+       cycle and an expansion six, so 80 visits take at most 480 cycles.
+     - ``burst_cycles`` of the workload, whose windows all reach the cap.
+   * - R15
+     - ``ahb_hreadyout`` was to stay high during the fabric reset, but the
+       pin reaches the logic only through the two-flop synchronizer. A
+       transfer sampled one edge after the pin rises cannot then be told
+       from one sampled while the pin was low.
+     - high
+     - A transfer sampled during the reset gets wait states until the
+       synchronizer shows the pin's level at that edge. It is dropped with
+       OKAY if the pin was low, and served if it had risen.
+     - Bench run ``test=fabric_reset``.
+   * - R16
+     - ``s_axis_tready`` is registered behind a two-entry skid buffer, so up
+       to two beats of the next burst were taken before its bank was known to
+       be armed.
+     - medium
+     - The skid buffer's ready is computed for the next cycle. The input
+       buffer lowers it with the burst's last beat when the next bank is not
+       armed.
+     - Bench run ``test=ahb`` (a burst waits for its bank).
