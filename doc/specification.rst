@@ -291,3 +291,87 @@ flight, clears every counter and releases both banks. A fabric reset clears
 the AHB slave and its error register and leaves the core running. The
 behaviour of the ports during and after each reset is given in
 :doc:`interface`.
+
+Floorplan
+---------
+
+The block is a 3:2 rectangle, long side east-west, with signals on M1 to M7.
+Its core area is (synthesized cell area with scan flops + macro area) / 0.54,
+so the starting utilization is 54%. The seven macros take 3,033 um2:
+
+==================  =====  ================  ========  =========
+macro               count  size (um)         um2 each  um2
+==================  =====  ================  ========  =========
+fakeram_256x64      4      16.72 x 42.0      702.2     2,809
+fakeram7_64x28      1      14.63 x 6.0       87.8      88
+fakeram_32x46       2      6.08 x 11.2       68.1      136
+==================  =====  ================  ========  =========
+
+Data flows from west to east. The input SRAMs stand at the west edge, one in
+each corner, with their pins facing east. The prefilter lies east of them
+with control below it. The engine copies form a second column at about
+x = 41 to 58 um, north and south, pins east toward the engines. Engine 0 takes
+the north half and engine 1 the south half, with the tap tables and the
+coefficient SRAM in the band between them. The leaf SRAMs stand at the east
+end of each engine with their pins east, and the list unit lies beyond them
+under the LLR pins on the north edge. The copy column is placed so that the
+regions west and east of it have about the same density.
+
+==========================  ==========================================
+ports                       edge
+==========================  ==========================================
+clocks and resets           south, at the west end
+``s_axis_*``                west, between the input SRAMs
+``m_axis_*``                north, over the list unit
+``ahb_*``                   south
+``scan_*``, ``test_mode``   south, east part
+==========================  ==========================================
+
+Each macro has a halo, and the channels between macros are kept free of
+standard cells by soft blockages. Every row, including the short rows beside
+macros, has tap cells at its ends. The power grid has M1 and M2 rails, M5 and
+M6 straps, and M7 straps as the block's supply pins. Macro grids strap the
+SRAMs' M4 supply pins from M5.
+
+Clocking
+--------
+
+Both clocks enter at the south-west corner. The ``clk_core`` trunk runs from
+there toward the centre on M5 to M7 with double-width, double-spacing wires,
+and its buffers and the clock gates are LVT. There is one level of clock
+gates between the root and any flop, about one for each pipeline stage group
+of a unit. A gate's enable comes from a flip-flop and the gate also opens
+during the synchronous reset. SRAM clock pins hang on their unit's gated
+tree. ``clk_fabric`` has a small tree of its own in the south-west.
+
+The insertion budget at SS is 320 ps against the limit of 350 ps:
+
+=======================  =======
+segment                  ps
+=======================  =======
+port driver              25
+trunk                    100
+clock gate               50
+tree below the gate      145
+total                    320
+=======================  =======
+
+The skew target is 60 ps against the limit of 80 ps. Port registers must lie
+within 5% of the period (59 ps) of the mean arrival, because the port budgets
+count from it.
+
+Power
+-----
+
+Every register bank loads only with its stage's valid or its unit's busy
+flag, and almost every bank sits behind a clock gate, so at idle only the
+trunk, the gates' clock pins and a few ungated control flops toggle. The idle
+budget is 10% of full-load standard-cell power at TT, against the limit of
+15%. At quarter load (one burst per 10,800 cycles) the engines are busy about
+a quarter of the time, which gives about 10 + 0.25 x 90 = 33% against the
+limit of 40%. Multiplier and squarer operands come from registers that load
+only with work, so they hold still while their unit is idle.
+
+For static IR drop the SRAMs are taken to draw 1.5 mW for each 256x64 and
+0.5 mW for each smaller one, with a limit of 3% for each rail. Figures that
+rest on these values are estimates.
