@@ -175,6 +175,11 @@ module chq_ahb_slave (
         next_core_access = 1'b1;
         next_request = request | (~acknowledge_synchronized & (settle_count == 3'd7));
       end
+    end else if (core_access & reset) begin
+      // a reset that starts during the access turns it into a held transfer, which the next cycle
+      // drops if the pin was low at the sample and serves again if the pulse has already ended
+      next_hreadyout = 1'b0;
+      next_hold_second = 1'b1;
     end else if (sample & reset) begin
       next_hreadyout = 1'b0;
       next_hold_first = 1'b1;
@@ -240,13 +245,14 @@ module chq_ahb_slave (
     .gated_clock (error_clock)
   );
 
+  // an error response under way when the reset starts is still recorded, and a longer reset clears it
   always_ff @(posedge error_clock) begin
-    if (reset | ~error_first) begin
-      error_valid <= 1'b0;
-      error_address <= 12'd0;
-    end else begin
+    if (error_first) begin
       error_valid <= 1'b1;
       error_address <= address;
+    end else begin
+      error_valid <= 1'b0;
+      error_address <= 12'd0;
     end
   end
 
