@@ -339,9 +339,16 @@ module chq_engine (
       end
     end
 
+    // the path slot is decoded with constant indices, because a variable part-select write
+    // comes out of yosys as a shift with negative offsets that simulators read differently
+    for (int i = 0; i < 16; i++) begin
+      if (descend && depth == 4'(i)) begin
+        path[2 * i +: 2] <= next_child;
+      end
+    end
+
     if (descend) begin
-      path[2 * depth +: 2] <= next_child;
-      entry_next[depth]    <= top_next + 3'd1;
+      entry_next[depth] <= top_next + 3'd1;
     end
 
     if (sort_valid) begin
