@@ -22,7 +22,7 @@ ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/chinquapin/base
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/scripts/libraries.tcl flow/scripts/constraints.tcl flow/sdc/func.sdc
 
-.PHONY: all synth floorplan global place cts early check ci bench model-tests clean FORCE
+.PHONY: all synth floorplan global place cts early check ci bench mutants model-tests regression picture clean FORCE
 .SECONDARY:
 
 all: cts
@@ -76,6 +76,17 @@ ci: bench model-tests early check
 
 bench:
 	signoff run signoff/chinquapin.toml --only lock,design,bench -j $(THREADS)
+
+mutants:
+	signoff run signoff/chinquapin.toml --only mutants --out build/signoff/mutants -j $(THREADS)
+
+regression:
+	scripts/rtl_regression.sh 1 3
+
+# placement picture for runs/, cells coloured by threshold voltage
+picture: $(BUILD)/place.odb
+	PICTURE_DB=$< PICTURE_DEF=$(BUILD)/place.def $(OPENROAD) -log $(BUILD)/picture.log scripts/layout_picture.tcl
+	klayout -zz -r scripts/layout_picture.py -rd layout=$(BUILD)/place.def -rd png=runs/placement.png
 
 model-tests:
 	$(PYTHON) -m pytest tests/

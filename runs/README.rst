@@ -1,0 +1,42 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the SS corner with
+5% derate and the specification's uncertainty, in ns. Hold is the worst hold
+slack. Overflow and DRC count are blank until a run reaches global and
+detailed routing. Area is the standard-cell area reported at that stage,
+without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first full-size placement
+     - 766552e
+     - detailed placement
+     - -0.020
+     - -0.127
+     - -0.010
+     -
+     -
+     - 8,964
+     - :doc:`first_placement`
+   * - trial clock tree
+     - 766552e
+     - clock tree, no repair
+     - -0.043
+     - -5.404
+     - -0.032
+     -
+     -
+     -
+     - :doc:`first_placement`
