@@ -58,7 +58,8 @@
       "+test=malformed",
       "+test=ahb",
       "+test=isi",
-      "+test=random"
+      "+test=random",
+      "+test=sensitive"
     ]
   },
   "spec": "doc/specification.rst",

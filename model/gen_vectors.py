@@ -1,6 +1,7 @@
 """Write the test vectors in tests/cases/e<ENGINES>/ from the reference model."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -283,6 +284,60 @@ def check_random(bursts, results):
     return events
 
 
+# sensitive
+
+SENSITIVE_BLANKS = (2, 15)
+
+
+def sensitive_bursts():
+    # the own tap is left out of the samples at window positions 2 and 15, so all four children
+    # there cost the same and the radius lets those two positions take any symbol while every
+    # other position holds its best one, which makes the search return to depth 2 by backtracking
+    rng = random.Random(5505)
+    bursts = []
+    for b in range(4):
+        channel = []
+        for _ in range(2):
+            angle = rng.uniform(0, 2 * math.pi)
+            taps = [(round(800 * math.cos(angle)), round(800 * math.sin(angle)))]
+            taps += [(rng.randint(-60, 60), rng.randint(-60, 60)) for _ in range(4)]
+            channel.append(taps)
+        bank = make_bank([IDENTITY_FIR, IDENTITY_FIR], channel, (128, 128), 0, b % 2)
+        tap_table = model.tap_tables(bank)
+        own_taps = [[tap_table[a][0]] + [(0, 0, 0, 0)] * 4 for a in range(2)]
+        cost = max(model.child_metrics((0, 0, 0, 0), own_taps, [0, 0, 0, 0], 0))
+        bank[27] = len(SENSITIVE_BLANKS) * cost + cost // 2
+
+        symbols = [rng.randrange(4) for _ in range(model.POSITIONS)]
+        beats = []
+        for n in range(model.POSITIONS):
+            fields = []
+            for a in range(2):
+                total_i = 0
+                total_q = 0
+                for l in range(5):
+                    if n - l < 0 or (l == 0 and n % model.WINDOW in SENSITIVE_BLANKS):
+                        continue
+                    t_i, t_q = model.contribution(tap_table[a][l], symbols[n - l])
+                    total_i += t_i
+                    total_q += t_q
+                fields += [total_i, total_q]
+            beats.append(model.pack_sample([clip16(4 * v + noise(rng, 3)) for v in fields]))
+        bursts.append(Burst(bank, beats, symbols))
+    return bursts
+
+
+def check_sensitive(results):
+    for b, (_, stats) in enumerate(results):
+        aligned = [record for record in stats["windows"] if record["window"].start % model.WINDOW == 0]
+        for record in aligned:
+            symbols = {(path >> 4) & 3 for _, path in record["leaves"]}
+            assert len(symbols) > 1, \
+                "sensitive burst %d window %d has no leaves that differ at position 2" % (
+                    b, record["window"].start)
+        inside = sum(-model.LLR_MAX < llr < model.LLR_MAX for llr in stats["llrs"])
+        assert inside >= len(aligned), "sensitive burst %d has only %d llrs inside the clamp" % (b, inside)
+
 # files
 
 def write_case(path, bursts, results):
@@ -304,6 +359,7 @@ def generate(output):
         "isi": isi_bursts(),
         "alternate": alternate_bursts(),
         "random": random_bursts(),
+        "sensitive": sensitive_bursts(),
     }
 
     for engines in ENGINE_COUNTS:
@@ -317,8 +373,10 @@ def generate(output):
                 check_isi(bursts, results, engines)
             elif name == "alternate":
                 check_alternate(results)
-            else:
+            elif name == "random":
                 check_random(bursts, results)
+            else:
+                check_sensitive(results)
             write_case(os.path.join(folder, name + ".hex"), bursts, results)
 
 

@@ -1114,6 +1114,7 @@ module chinquapin_tb #(
       "core_reset", "malformed", "ahb", "random": return "random";
       "backpressure": return "alternate";
       "isi": return "isi";
+      "sensitive": return "sensitive";
       default: return "workload";
     endcase
   endfunction
@@ -1538,16 +1539,19 @@ module chinquapin_tb #(
       end
     end
     ready_permille = 600;
-    stall_ordinals = '{1, 3};
-    stall_beats = '{LLR_BEATS - 1, 10};
-    stall_lengths = '{1000, 1000};
+
+    // the first stall outlasts five windows, so that both engines fill their leaf rings
+    // and start a window while their write-back waits
+    stall_ordinals = '{0, 1, 3};
+    stall_beats = '{0, LLR_BEATS - 1, 10};
+    stall_lengths = '{4000, 1000, 1000};
     for (int b = 0; b < burst_count; b++) begin
       push_job(b);
     end
     plan_banks(0, burst_count, 0);
     wait_output(burst_count);
     if (stall_ordinals.size() != 0) begin
-      report_error("a planned 1,000-cycle stall never happened");
+      report_error("a planned output stall never happened");
     end
   endtask
 
@@ -1681,7 +1685,7 @@ module chinquapin_tb #(
     end
   endtask
 
-  task automatic test_isi();
+  task automatic test_replay();
     for (int b = 0; b < burst_count; b++) begin
       push_job(b);
     end
@@ -1747,8 +1751,9 @@ module chinquapin_tb #(
       "backpressure": test_backpressure();
       "malformed":    test_malformed();
       "ahb":          test_ahb();
-      "isi":          test_isi();
+      "isi":          test_replay();
       "random":       test_random();
+      "sensitive":    test_replay();
       default:        finish_fail({"unknown test ", test_name});
     endcase
     finish_test();

@@ -349,14 +349,15 @@ def test_committed_vectors_match_the_generator(tmp_path):
     for engines in gen_vectors.ENGINE_COUNTS:
         folder = "e%d" % engines
         names = sorted(os.listdir(tmp_path / folder))
-        assert names == ["alternate.hex", "isi.hex", "random.hex", "workload.hex"]
+        assert names == ["alternate.hex", "isi.hex", "random.hex", "sensitive.hex", "workload.hex"]
         assert sorted(os.listdir(os.path.join(committed, folder))) == names
         for name in names:
             assert filecmp.cmp(tmp_path / folder / name, os.path.join(committed, folder, name),
                                shallow=False), "%s/%s differs from the generator" % (folder, name)
 
 
-@pytest.mark.parametrize("name, bursts", [("workload", 8), ("isi", 4), ("alternate", 6), ("random", 6)])
+@pytest.mark.parametrize("name, bursts", [("workload", 8), ("isi", 4), ("alternate", 6), ("random", 6),
+                                          ("sensitive", 4)])
 def test_vector_file_layout(name, bursts):
     for engines in gen_vectors.ENGINE_COUNTS:
         with open(os.path.join(REPOSITORY, "tests", "cases", "e%d" % engines, name + ".hex")) as handle:
@@ -421,3 +422,17 @@ def test_random_check_rejects_bursts_without_capped_empty_windows():
     bursts[4].bank[27] = 16383
     with pytest.raises(AssertionError, match="both capped and empty"):
         gen_vectors.check_random(bursts, results_for(bursts))
+
+
+def test_sensitive_check_rejects_noise_at_every_position():
+    bursts = gen_vectors.sensitive_bursts()[:1]
+    bursts[0].beats = gen_vectors.workload_bursts()[0].beats
+    with pytest.raises(AssertionError, match="differ at position 2"):
+        gen_vectors.check_sensitive(results_for(bursts))
+
+
+def test_sensitive_check_rejects_a_tight_radius():
+    bursts = gen_vectors.sensitive_bursts()[:1]
+    bursts[0].bank[27] //= 2
+    with pytest.raises(AssertionError, match="differ at position 2"):
+        gen_vectors.check_sensitive(results_for(bursts))
