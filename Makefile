@@ -72,7 +72,7 @@ check: $(BUILD)/place.odb
 	@echo "check_floorplan failed the damaged copy on every expected item"
 
 # what CI runs, best with make -k so that one failure does not hide the others
-ci: bench model-tests early check
+ci: bench mutants model-tests early check
 
 bench:
 	signoff run signoff/chinquapin.toml --only lock,design,bench -j $(THREADS)
