@@ -204,6 +204,7 @@ module chinquapin #(
     .tap_valid       (tap_valid),
     .word_data       (word_data),
     .set_select      (set_select),
+    .engine_start    (start_valid),
     .taps            (taps)
   );
 

@@ -12,6 +12,7 @@ module chq_tap_tables #(
   input  logic [27:0]            word_data,
 
   input  logic [ENGINES-1:0]     set_select,
+  input  logic [ENGINES-1:0]     engine_start,
   output logic [ENGINES*640-1:0] taps
 );
 
@@ -113,8 +114,22 @@ module chq_tap_tables #(
     assign set_values[s] = values;
   end
 
+  // each engine's set is registered while its window command waits, which keeps the
+  // 640-bit select fanout out of the engine's feedback stage
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    assign taps[e*640 +: 640] = set_select[e] ? set_values[1] : set_values[0];
+    logic engine_clock;
+
+    chq_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (engine_start[e]),
+      .reset       (reset),
+      .scan_enable (scan_enable),
+      .gated_clock (engine_clock)
+    );
+
+    always_ff @(posedge engine_clock) begin
+      taps[e*640 +: 640] <= set_select[e] ? set_values[1] : set_values[0];
+    end
   end
 
   assert property (@(posedge clock) disable iff (reset)
