@@ -40,3 +40,23 @@ without macros.
      -
      -
      - :doc:`first_placement`
+   * - registered tap sets
+     - 1d7ceb2
+     - detailed placement
+     - -0.001
+     - -0.001
+     - -0.012
+     -
+     -
+     - 9,550
+     - :doc:`registered_taps`
+   * - trial clock tree, registered tap sets
+     - 1d7ceb2
+     - clock tree, no repair
+     - -0.045
+     - -2.860
+     - -0.030
+     -
+     -
+     -
+     - :doc:`registered_taps`

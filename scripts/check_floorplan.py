@@ -244,7 +244,7 @@ for copy in copies:
     report(f"macros/place/{leaf.getName()}", box[0] - core[0] > 0.75 * core_width and same_half,
            f"leaf sram of {copy.getName()} at x = {box[0] - core[0]:.2f} um of {core_width:.2f}, in its engine's half")
 
-# keep-outs: halos hold no cell and no row, and narrow channels carry soft blockages
+# keep-outs: halos hold no cell and no row, and narrow channels between macros or to the core edge carry soft blockages
 halos = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in (place(inst) for inst in macros)]
 intruders = [inst.getName() for inst in insts if not inst.getMaster().isBlock()
              and any(overlap(box_um(inst.getBBox()), h) > 1e-6 for h in halos)]
@@ -262,6 +262,14 @@ for a in halos:
         height = min(a[3], b[3]) - max(a[1], b[1])
         if height > 0 and 0 < b[0] - a[2] < CHANNEL_UM:
             channels.append((a[2], max(a[1], b[1]), b[0], min(a[3], b[3])))
+    if 0 < a[0] - core[0] < CHANNEL_UM:
+        channels.append((core[0], a[1], a[0], a[3]))
+    if 0 < a[1] - core[1] < CHANNEL_UM:
+        channels.append((a[0], core[1], a[2], a[1]))
+    if 0 < core[2] - a[2] < CHANNEL_UM:
+        channels.append((a[2], a[1], core[2], a[3]))
+    if 0 < core[3] - a[3] < CHANNEL_UM:
+        channels.append((a[0], a[3], a[2], core[3]))
 open_channels = [c for c in channels
                  if sum(overlap(c, s) for s in soft) < 0.95 * (c[2] - c[0]) * (c[3] - c[1])]
 report("keepouts/channels", not open_channels,

@@ -46,4 +46,23 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# the coefficient sram moved up under the north engine copy, which leaves a narrow channel with no blockage
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x28"} {
+    set coefficients $inst
+  }
+}
+set box [$coefficients getBBox]
+set north_copy_bottom [$die yMax]
+foreach inst [$block getInsts] {
+  set copy [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$copy xMin] < [$box xMax] && [$copy xMax] > [$box xMin]
+      && [$copy yMin] > [$box yMax] && [$copy yMin] < $north_copy_bottom} {
+    set north_copy_bottom [$copy yMin]
+  }
+}
+$coefficients setPlacementStatus PLACED
+$coefficients setLocation [$box xMin] [expr {$north_copy_bottom - round(10.0 * $dbu) - ([$box yMax] - [$box yMin])}]
+$coefficients setPlacementStatus FIRM
+
 write_db $::env(BUILD_DIR)/damaged.odb

@@ -11,7 +11,7 @@ core clock of 850 MHz and a fabric clock of 400 MHz.
 
 <img src="runs/placement.png" width="450" alt="placed chinquapin: SRAMs in grey, cells coloured by threshold voltage (LVT green, RVT blue, SLVT red)">
 
-The picture is the first full-size placement (core 181.44 x 120.96 um). The
+The picture is the placement of commit 1d7ceb2 (core 184.68 x 123.12 um). The
 input SRAMs stand at the west edge, the engine copies in the second column
 with the coefficient SRAM between them, and the leaf SRAMs at the east end of
 each engine.
@@ -21,21 +21,22 @@ each engine.
 The design is not signed off. The RTL, the reference model, the testbench and
 the flow through placement and a trial clock tree are in place at full size.
 Routing, the final clock tree, the power and IR-drop figures and a whole
-sign-off run are open. Figures below come from commit 766552e (flow) and
-commit 1939636 (bench and mutants) unless a row says otherwise.
+sign-off run are open. Figures below come from the flow run on commit 1d7ceb2 (run
+"registered tap sets") and the bench and mutant checks on commit 1939636,
+which the RTL change of 1d7ceb2 left passing (bench rerun).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | placed WNS -0.020 ns, TNS -0.127 ns, ideal clocks | first placement |
-| fabric clock | 400 MHz (2.5 ns) | met at placement (worst +0.708 ns) | first placement |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | placed WNS -0.001 ns, TNS -0.001 ns, ideal clocks | registered tap sets |
+| fabric clock | 400 MHz (2.5 ns) | met at placement (+0.708 ns in the first run) | first placement |
 | throughput, two engines | at most 2,700 cycles a burst | 1,400 | bench `test=workload` |
 | throughput, one and three engines | 5,200 and 2,000 | 2,780 and 1,407 | `make regression` |
-| size | about 49,000 placed cells | 65,135 placed, 64,237 synthesized | first placement |
-| starting utilization | 54% | 54% by construction, 53.6% after global placement | first placement |
-| clock insertion, clk_core | at most 350 ps | 434 ps (trial tree, placement parasitics) | trial clock tree |
-| clock skew, clk_core | at most 80 ps | 77 ps (trial tree) | trial clock tree |
-| hold | no violation at FF | -0.010 ns at placement, not yet repaired | first placement |
-| SLVT share | at most 35% of cells | 30.1% of placed cells (19,842 of 65,934) | first placement |
+| size | about 49,000 placed cells | 68,133 placed, 67,156 synthesized | registered tap sets |
+| starting utilization | 54% | 54% by construction, 54.9% after placement and repair | registered tap sets |
+| clock insertion, clk_core | at most 350 ps | 434 ps (trial tree, placement parasitics) | registered tap sets |
+| clock skew, clk_core | at most 80 ps | 56 ps (trial tree) | registered tap sets |
+| hold | no violation at FF | -0.012 ns at placement, not yet repaired | registered tap sets |
+| SLVT share | at most 35% of cells | 27.3% of placed cells (18,605 of 68,133) | registered tap sets |
 | clock-gated flops | at least 90% | not yet measured | |
 | idle power | at most 15% of full load | not yet measured | |
 | quarter-load power | at most 40% of full load | not yet measured | |
