@@ -22,8 +22,8 @@ The design is not signed off. The RTL, the reference model, the testbench and
 the flow through placement and a trial clock tree are in place at full size.
 Routing, the final clock tree, the power and IR-drop figures and a whole
 sign-off run are open. Figures below come from the flow run on commit 1d7ceb2 (run
-"registered tap sets") and the bench and mutant checks on commit 1939636,
-which the RTL change of 1d7ceb2 left passing (bench rerun).
+"registered tap sets") and from signoff's bench and mutant checks on the
+RTL of the same commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
