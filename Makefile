@@ -22,7 +22,7 @@ ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/chinquapin/base
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/scripts/libraries.tcl flow/scripts/constraints.tcl flow/sdc/func.sdc
 
-.PHONY: all synth floorplan global place cts early check ci bench mutants model-tests regression picture clean FORCE
+.PHONY: all synth floorplan global place cts early check ci bench mutants coverage model-tests regression picture clean FORCE
 .SECONDARY:
 
 all: cts
@@ -72,13 +72,16 @@ check: $(BUILD)/place.odb
 	@echo "check_floorplan failed the damaged copy on every expected item"
 
 # what CI runs, best with make -k so that one failure does not hide the others
-ci: bench mutants model-tests early check
+ci: bench mutants coverage model-tests early check
 
 bench:
 	signoff run signoff/chinquapin.toml --only lock,design,bench -j $(THREADS)
 
 mutants:
 	signoff run signoff/chinquapin.toml --only mutants --out build/signoff/mutants -j $(THREADS)
+
+coverage:
+	signoff run signoff/chinquapin.toml --only coverage --out build/signoff/coverage -j $(THREADS)
 
 regression:
 	scripts/rtl_regression.sh 1 3

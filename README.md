@@ -41,15 +41,16 @@ RTL of the same commit.
 | idle power | at most 15% of full load | not yet measured | |
 | quarter-load power | at most 40% of full load | not yet measured | |
 | static IR drop | at most 3% per rail | not yet measured | |
-| signoff | SIGNOFF PASS | lock, design, bench and mutants pass; the rest not run | CI |
+| signoff | SIGNOFF PASS | lock, design, bench, mutants and coverage pass; the rest not run | CI |
 
 Signoff's mutant check catches 27 of 30 mutants over all modules and 18 of
-20 in control logic. The records of each run are in [runs/](runs/README.rst).
+20 in control logic, and its coverage check reads 100% of lines and 99.7% of
+branches. The records of each run are in [runs/](runs/README.rst).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest.
-It runs signoff's lock, design, bench and mutant checks, the model's tests,
+It runs signoff's lock, design, bench, mutant and coverage checks, the model's tests,
 synthesis and placement with `signoff run --early` on the placed database,
 and the floorplan and scan check together with its run on a damaged copy.
 
@@ -60,7 +61,7 @@ and the floorplan and scan check together with its run on a damaged copy.
 | `make cts` | trial clock tree |
 | `make early` | `signoff run --early` on the placed database |
 | `make check` | floorplan, pin, macro, chain and layer targets on the placed database |
-| `make bench`, `make mutants` | signoff's bench and mutant checks |
+| `make bench`, `make mutants`, `make coverage` | signoff's bench, mutant and coverage checks |
 | `make regression` | the bench at one and three engines |
 | `make picture` | `runs/placement.png` from the placed database |
 
