@@ -139,7 +139,9 @@ A domain is in reset from the second rising edge of its clock after its pin
 falls to the second rising edge after its pin rises.
 
 While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low
-and the core's ready level toward the fabric is low. After the core reset
+and the core's ready level toward the fabric is low. Because these come from
+flip-flops, they follow one edge later: both stream outputs are low from the
+third rising ``clk_core`` edge after ``rst_core_n`` falls. After the core reset
 ends, the core serves no register access until it has seen the fabric's
 request low, and then raises its ready level.
 
