@@ -6,7 +6,9 @@ its limits, on errors and on mode changes, and against its budgets. Each
 finding below gives the failing case, its severity, the fix that the
 specification now carries and the test or run that covers it. R14 to R16 were
 found while the specification was written, by working the same kind of
-cases through it.
+cases through it. R17 to R22 came from a second reading of the plan, with the
+cases worked through the reference model. R20 and R22 showed no fault, and
+their rows record the directed tests for rules that were already specified.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +66,7 @@ cases through it.
        OKAY and was lost.
      - high
      - The transfer is held with ``ahb_hreadyout`` low and served when the
-       reset ends (see R15).
+       reset ends (see R15). Replaced by the fix of R19.
      - Bench run ``test=fabric_reset``, accesses in the first three cycles
        after the pin rises.
    * - R7
@@ -136,7 +138,8 @@ cases through it.
      - high
      - A transfer sampled during the reset gets wait states until the
        synchronizer shows the pin's level at that edge. It is dropped with
-       OKAY if the pin was low, and served if it had risen.
+       OKAY if the pin was low, and served if it had risen. Replaced by the
+       fix of R19.
      - Bench run ``test=fabric_reset``.
    * - R16
      - ``s_axis_tready`` is registered behind a two-entry skid buffer, so up
@@ -147,3 +150,60 @@ cases through it.
        buffer lowers it with the burst's last beat when the next bank is not
        armed.
      - Bench run ``test=ahb`` (a burst waits for its bank).
+   * - R17
+     - Taps 1 and 0.9 on both antennas, no noise, radius 1.2. Engine 1's
+       first window started from child 0 at positions 72 to 75. When
+       position 75 holds another symbol, every leaf of that window lies
+       outside the radius, so positions 80 to 91 were lost.
+     - high
+     - Bank word 29 gives the start state of the first window of engines 1
+       and 2, each with its own given bit. With the bit clear the window
+       starts from the zero state as before.
+     - Bench run ``test=review``, bursts 0 and 1. Model tests
+       ``test_case_1_engine_one_needs_its_start_state`` and
+       ``test_word_29_*``.
+   * - R18
+     - A window without a leaf handed the zero state to the next window.
+       With strong taps 1 to 4 and engine 0's first window under
+       interference, all five windows of engine 0 found no leaf.
+     - high
+     - The first descent of every window ignores the radius, and its leaf
+       path is kept as the fallback path. A window without a valid leaf
+       hands on the fallback path. It still counts as empty and gives LLR 0.
+       When the window itself started from a wrong state, the fallback path
+       can be wrong at the positions it hands on, so one more window can be
+       lost.
+     - Bench run ``test=review``, burst 2. Model tests ``test_case_2_*``,
+       one of which shows the second lost window.
+   * - R19
+     - A write sampled while ``rst_fabric_n`` was low ended OKAY with no
+       effect, so the master took a lost write for a done one.
+     - high
+     - Every transfer sampled while the logic sees the fabric reset gets the
+       two-cycle ERROR response and has no effect. A core register transfer
+       still waiting on the handshake when the reset arrives ends the same
+       way. The response registers have no reset, so that they can answer.
+     - Bench run ``test=fabric_reset``.
+   * - R20
+     - A core reset after 100 beats of a burst, then the remaining 56 beats
+       with ``tlast`` on the last.
+     - none
+     - No change. The short burst waits for bank 0, is dropped and counts in
+       BADBURST, and bank 0 stays armed. The interface now states this case.
+     - Bench run ``test=core_reset``: the fragment, then a full burst with
+       bank 0's coefficients, bit-exact, and BADBURST = 1.
+   * - R21
+     - A minimum-phase prefilter has its main tap late, and the causal sum
+       delayed the output by that tap's index. With tap 1 alone and samples
+       one position late, ``y[n]`` was the channel output of ``n - 2``.
+     - high
+     - Output ``n`` sums ``c_a[k] x_a[n + k]``, with zero samples beyond
+       position 155.
+     - Bench run ``test=review``, burst 3. Model tests ``test_case_5_*``.
+   * - R22
+     - A window whose leaves all hold the same value of a bit, and a window
+       with no valid leaf.
+     - none
+     - No change. The LLR is +127 or -127 for a missing value, and 0 at
+       every output of an empty window.
+     - Bench run ``test=review``, burst 4. Model test ``test_case_6_*``.

@@ -83,25 +83,26 @@ effect.
 Register map
 ~~~~~~~~~~~~
 
-=============  ======  ====  ===========  ================================================
-address        name    side  access       contents
-=============  ======  ====  ===========  ================================================
-0x000          ID      fab   read         0x43485344
-0x004          FABSTAT fab   read         bit 0: core ready
-0x008          ERRADDR fab   read, write  bits 11:0: address of the last ERROR response,
-                                          bit 31: valid. A write of any value clears it.
-0x100 - 0x1FC  COEF    core  write        coefficient bank words, see below. Reads return 0.
-0x200          ARM     core  read, write  write: a 1 in bit 0 or 1 arms that bank.
-                                          read: bits 1:0 armed banks, bit 8 the bank
-                                          that the next burst takes
-0x204          STATUS  core  read         bit 0 burst being received, bit 1 prefilter
-                                          busy, bit 2 an engine busy, bit 3 LLRs pending
-0x208          BURSTS  core  read         bursts accepted, 16 bits, wraps
-0x20C          DONE    core  read         bursts whose last LLR beat has left, 16 bits
-0x210          BADBURST core read         malformed bursts dropped, 16 bits
-0x214          EMPTY   core  read         windows that found no leaf, 16 bits
-0x218          CAPPED  core  read         windows ended by the 80-visit cap, 16 bits
-=============  ======  ====  ===========  ================================================
+=============  ========  ====  ===========  ================================================
+address        name      side  access       contents
+=============  ========  ====  ===========  ================================================
+0x000          ID        fab   read         0x43485344
+0x004          FABSTAT   fab   read         bit 0: core ready
+0x008          ERRADDR   fab   read, write  bits 11:0: address of the last ERROR response
+                                            outside fabric reset, bit 31: valid. A write of
+                                            any value clears it.
+0x100 - 0x1FC  COEF      core  write        coefficient bank words, see below. Reads return 0.
+0x200          ARM       core  read, write  write: a 1 in bit 0 or 1 arms that bank.
+                                            read: bits 1:0 armed banks, bit 8 the bank
+                                            that the next burst takes
+0x204          STATUS    core  read         bit 0 burst being received, bit 1 prefilter
+                                            busy, bit 2 an engine busy, bit 3 LLRs pending
+0x208          BURSTS    core  read         bursts accepted, 16 bits, wraps
+0x20C          DONE      core  read         bursts whose last LLR beat has left, 16 bits
+0x210          BADBURST  core  read         malformed bursts dropped, 16 bits
+0x214          EMPTY     core  read         windows that found no leaf, 16 bits
+0x218          CAPPED    core  read         windows ended by the 80-visit cap, 16 bits
+=============  ========  ====  ===========  ================================================
 
 Unlisted bits read as 0 and writes to read-only registers are ignored with
 OKAY. Core counters are cleared by the core reset only.
@@ -130,6 +131,8 @@ leaf SRAM full                             the engine waits before its write-bac
 output back-pressure                       everything upstream waits, nothing is lost
 two AHB transfers in flight                AHB-Lite pipelining: the address phase of the next
                                            transfer is taken when ``ahb_hreadyout`` is high
+fabric reset while a core register         ERROR response as given under Resets at the ports,
+transfer waits on the handshake            and a write may or may not have reached the core
 =========================================  =====================================================
 
 Resets at the ports
@@ -145,11 +148,26 @@ third rising ``clk_core`` edge after ``rst_core_n`` falls. After the core reset
 ends, the core serves no register access until it has seen the fabric's
 request low, and then raises its ready level.
 
-While the fabric domain is in reset and no transfer is presented,
-``ahb_hreadyout`` is high and ``ahb_hresp`` low. A transfer whose address
-phase is sampled while the fabric is in reset sees ``ahb_hreadyout`` low in
-its data phase. If ``rst_fabric_n`` was low when the address phase was
-sampled, the transfer ends OKAY with no effect once the synchronizer shows
-it. If ``rst_fabric_n`` had already risen, the transfer is held and served
-as usual when the reset ends. After its own reset the fabric starts no core
-access until it has seen the core's acknowledge low.
+A core reset drops the burst being received. If the sender then delivers the
+remaining beats of that burst with ``tlast`` on the last, they form a burst
+of fewer than 156 beats. Its first beat waits, like any first beat, until
+bank 0 is armed. The short burst is then dropped and counted in BADBURST, and
+bank 0 stays armed for the next burst.
+
+The synchronized fabric reset changes at the second rising ``clk_fabric`` edge
+after a change of ``rst_fabric_n``, so the logic sees the reset at the edges
+from the third after the pin falls to the second after it rises. A transfer
+whose address phase is sampled at one of these edges (``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready`` high) gets the two-cycle ERROR response
+and has no effect, and ERRADDR does not record it. A core register transfer
+that is still waiting with ``ahb_hreadyout`` low at the first of these edges
+also ends with the two-cycle ERROR response, which starts in the next cycle. A
+transfer whose address phase is sampled at the third edge after the pin rises
+is served as usual, but the fabric starts no core access until it has seen
+the core's acknowledge low, so a core register transfer may wait longer
+than usual.
+
+The response registers are not cleared by the reset, because they must answer
+during it. With no transfer pending, ``ahb_hreadyout`` is high and
+``ahb_hresp`` low, in reset as out of it, from the second edge at which the
+logic sees the reset.

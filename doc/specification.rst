@@ -19,7 +19,8 @@ A burst enters on the 64-bit sample stream and is written into one of two
 input SRAMs, alternating by burst. When the burst is complete, the burst takes
 the next coefficient bank. Its FIR coefficients are loaded into the
 prefilter, its channel taps and amplitude ratio are built into the idle set
-of the tap tables, and its radius and sub-channel are stored with the burst.
+of the tap tables, and its radius, sub-channel and start states are stored
+with the burst.
 
 The prefilter then runs an 8-tap complex FIR over each antenna and writes the
 filtered samples into one SRAM copy for each engine. Each engine searches its
@@ -68,10 +69,12 @@ For each antenna ``a`` and position ``n``,
 
 .. code-block:: text
 
-   acc_a[n] = sum over k = 0..7 of c_a[k] * x_a[n - k]      (complex, exact)
+   acc_a[n] = sum over k = 0..7 of c_a[k] * x_a[n + k]      (complex, exact)
    y_a[n]   = sat_14(rnd(acc_a[n] / 2^14))                   (I and Q alike)
 
-with ``x_a[m]`` = 0 for ``m`` < 0. The complex product is
+with ``x_a[m]`` = 0 for ``m`` > 155. Coefficient ``k`` multiplies the sample
+``k`` positions later, so a minimum-phase response from the DSP needs no delay
+to keep ``y_a[n]`` aligned with position ``n``. The complex product is
 ``(cI xI - cQ xQ) + j (cI xQ + cQ xI)``. The accumulator needs 34 bits. The
 14-bit results ``y_a[n]`` are kept in the engine copies as a 56-bit word:
 antenna 0 I in bits 13:0, antenna 0 Q in 27:14, antenna 1 I in 41:28 and
@@ -145,12 +148,19 @@ bits, with the symbol of position ``W + i`` in bits ``2i+1:2i``.
 Start state
 ~~~~~~~~~~~
 
-The start state ``z[1..4]`` holds the symbols of positions ``W - 1`` to
-``W - 4``. For an engine's first window it is all zero. For a later window it
-comes from the best leaf of the same engine's previous window at ``P``:
-``z[k]`` is that leaf's symbol of position ``W - k``, which always lies inside
-``[P, P + 16)``. If the previous window found no leaf, the start state is all
-zero.
+The start state ``z[1..4]`` holds the child indices of positions ``W - 1``
+to ``W - 4``. A later window of an engine takes it from the best leaf of the
+same engine's previous window at ``P``: ``z[k]`` is that leaf's symbol of
+position ``W - k``, which always lies inside ``[P, P + 16)``. If the previous
+window found no valid leaf, its fallback path (see Search order) takes the
+place of the best leaf.
+
+Engine 0's first window starts from the zero state, in which every ``z[k]`` is
+child 0, because nothing precedes the burst. The first window of engine 1 or 2
+takes its start state from bank word 29 when the word's given bit for that
+engine is set, and starts from the zero state otherwise. The DSP knows these
+symbols when they lie in the training sequence, as positions 72 to 75 do with
+``ENGINES`` = 2.
 
 Expansion
 ~~~~~~~~~
@@ -181,6 +191,12 @@ radius is the metric of the eighth leaf while the list holds eight leaves,
 and ``R`` before that.
 
 Every step of the search is one node visit. Expanding the root is the first.
+The first descent follows, in which the next child of the top entry (child 0
+of its sorted children) is tried whatever its metric, until a leaf has been
+visited. It takes 15 expansions and one leaf visit. That leaf is put in the
+list only if its metric is below ``R``, and its path is kept as the window's
+fallback path in either case.
+
 After that, while the stack is not empty and fewer than 80 visits have been
 made, one step is taken on the top entry (depth ``d``):
 
@@ -203,7 +219,8 @@ At the end of a window the list is written to the engine's leaf SRAM, best
 first, as eight 46-bit words: the path in bits 31:0 and the metric in bits
 45:32. A list of fewer than eight leaves is padded with words whose metric is
 16383 and path is 0. No valid leaf can have the metric 16383, since a leaf's
-metric is below the radius. A window with no leaf at all is counted as empty.
+metric is below the radius. A window with no leaf at all is counted as empty,
+and its fallback path is not written to the leaf SRAM.
 
 LLRs
 ----
@@ -240,21 +257,39 @@ turn, bank 0 first after a core reset. A burst's first beat is accepted only
 once its bank is armed. A bank is released (no longer armed) when its burst
 has loaded all its words, and can then be written for a later burst.
 
-====  =====================================================
-word  contents of a bank
-====  =====================================================
-0-7   FIR coefficients of antenna 0, taps 0 to 7
-8-15  FIR coefficients of antenna 1, taps 0 to 7
-16-20 channel taps of antenna 0, taps 0 to 4
-21-25 channel taps of antenna 1, taps 0 to 4
-26    amplitudes: ``amp0`` in bits 7:0, ``amp1`` in bits 15:8
-27    radius ``R``, 14 bits unsigned
-28    sub-channel ``b`` in bit 0
-29-31 unused
-====  =====================================================
+=====  =====================================================
+word   contents of a bank
+=====  =====================================================
+0-7    FIR coefficients of antenna 0, taps 0 to 7
+8-15   FIR coefficients of antenna 1, taps 0 to 7
+16-20  channel taps of antenna 0, taps 0 to 4
+21-25  channel taps of antenna 1, taps 0 to 4
+26     amplitudes: ``amp0`` in bits 7:0, ``amp1`` in bits 15:8
+27     radius ``R``, 14 bits unsigned
+28     sub-channel ``b`` in bit 0
+29     start states of the first windows of engines 1 and 2
+30-31  unused
+=====  =====================================================
 
-The amplitudes, radius and sub-channel of a burst travel with it through every
-unit, so later writes to the bank never reach a burst that has loaded it.
+The fields of word 29 are these.
+
+=====  ===========================================================
+bits   field
+=====  ===========================================================
+7:0    engine 1, ``z[k]`` in bits ``2k-1:2k-2`` (``k`` = 1 to 4),
+       the child index of position ``S_1 - k``
+15:8   engine 2, ``z[k]`` in bits ``2k+7:2k+6``, the child index of
+       position ``S_2 - k``
+16     engine 1's start state is given
+17     engine 2's start state is given
+=====  ===========================================================
+
+Engine 1's fields are used with ``ENGINES`` = 2 and 3, and engine 2's with
+``ENGINES`` = 3 only.
+
+The amplitudes, radius, sub-channel and start states of a burst travel with
+it through every unit, so later writes to the bank never reach a burst that
+has loaded it.
 
 Throughput
 ----------
@@ -288,7 +323,7 @@ their domains through two-flop synchronizers, as synchronous resets. A domain
 is in reset from the second rising edge of its clock after its pin falls to
 the second rising edge after its pin rises. A core reset drops every burst in
 flight, clears every counter and releases both banks. A fabric reset clears
-the AHB slave and its error register and leaves the core running. The
+the fabric registers, ERRADDR among them, and leaves the core running. The
 behaviour of the ports during and after each reset is given in
 :doc:`interface`.
 

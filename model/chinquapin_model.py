@@ -58,6 +58,16 @@ def burst_parameters(bank):
     return amplitude0, amplitude1, radius, subchannel
 
 
+def given_start_states(bank):
+    """Return {engine: [z1, z2, z3, z4]} for the engines whose start state word 29 gives."""
+    states = {}
+    for engine in (1, 2):
+        if bank[29] >> (15 + engine) & 1:
+            field = bank[29] >> (8 * (engine - 1))
+            states[engine] = [(field >> (2 * k - 2)) & 3 for k in range(1, 5)]
+    return states
+
+
 # prefilter
 
 def prefilter(beats, bank, events=None):
@@ -76,11 +86,11 @@ def prefilter(beats, bank, events=None):
             accumulator_i = 0
             accumulator_q = 0
             for k in range(8):
-                if n - k < 0:
-                    continue
+                if n + k >= len(samples):
+                    break
                 c_i, c_q = coefficients[a][k]
-                x_i = samples[n - k][2 * a]
-                x_q = samples[n - k][2 * a + 1]
+                x_i = samples[n + k][2 * a]
+                x_q = samples[n + k][2 * a + 1]
                 accumulator_i += c_i * x_i - c_q * x_q
                 accumulator_q += c_i * x_q + c_q * x_i
             for accumulator in (accumulator_i, accumulator_q):
@@ -215,13 +225,14 @@ def symbol(path, index):
 # tree search
 
 def search_window(samples, taps, start_state, radius):
-    """Search one window and return (leaves, visits, capped).
+    """Search one window and return (leaves, visits, capped, fallback).
 
     samples      16 tuples (y0I, y0Q, y1I, y1Q) for positions W to W+15
     taps         taps[a][l] = (P_I, P_Q, Q_I, Q_Q)
     start_state  [z1, z2, z3, z4], the child indices of positions W-1 to W-4
     radius       the radius register value R
     leaves       valid leaves as (metric, path), best first
+    fallback     path of the first leaf visited, which the first descent reaches
     """
     def expand(depth, path, metric):
         history = []
@@ -235,6 +246,7 @@ def search_window(samples, taps, start_state, radius):
 
     # search loop
     leaves = []
+    fallback = None
     stack = [expand(0, 0, 0)]
     visits = 1
     while stack and visits < VISIT_LIMIT:
@@ -242,7 +254,9 @@ def search_window(samples, taps, start_state, radius):
         entry = stack[-1]
         depth, path, children, tried = entry
         limit = leaves[LEAVES - 1][0] if len(leaves) == LEAVES else radius
-        if tried == 4 or children[tried][0] >= limit:
+        # the first descent takes child 0 at every level whatever its metric
+        descending = fallback is None
+        if not descending and (tried == 4 or children[tried][0] >= limit):
             stack.pop()
             continue
 
@@ -250,11 +264,14 @@ def search_window(samples, taps, start_state, radius):
         entry[3] = tried + 1
         child_path = path | (child << (2 * depth))
         if depth == WINDOW - 1:
-            insert_leaf(leaves, metric, child_path)
+            if descending:
+                fallback = child_path
+            if metric < limit:
+                insert_leaf(leaves, metric, child_path)
         else:
             stack.append(expand(depth + 1, child_path, metric))
 
-    return leaves, visits, bool(stack)
+    return leaves, visits, bool(stack), fallback
 
 
 def leaf_words(leaves):
@@ -294,13 +311,9 @@ def pack_llrs(llrs):
 
 # bursts
 
-def start_state_from(previous, start):
-    if previous is None or not previous[1]:
-        return [0, 0, 0, 0]
-    previous_start, leaves = previous
+def start_state_from(previous_start, path, start):
     assert previous_start + 4 <= start <= previous_start + WINDOW
-    best_path = leaves[0][1]
-    return [symbol(best_path, start - k - previous_start) for k in range(1, 5)]
+    return [symbol(path, start - k - previous_start) for k in range(1, 5)]
 
 
 def run_burst(bank_words, beats, engines):
@@ -308,23 +321,27 @@ def run_burst(bank_words, beats, engines):
 
     stats holds 'empty' and 'capped' window counts, 'subchannel', 'llrs' and
     'windows', a list of dicts with each window's plan entry, start state,
-    leaves, visits and capped flag.
+    leaves, fallback path, visits and capped flag.
     """
     assert len(bank_words) == 32 and len(beats) == POSITIONS
     y = prefilter(beats, bank_words)
     taps = tap_tables(bank_words)
     _, _, radius, subchannel = burst_parameters(bank_words)
+    given = given_start_states(bank_words)
 
     llrs = [None] * POSITIONS
     windows = []
     empty = 0
     capped = 0
-    for engine_windows in window_plan(engines):
+    for e, engine_windows in enumerate(window_plan(engines)):
         previous = None
         for window in engine_windows:
-            start_state = start_state_from(previous, window.start)
+            if previous is None:
+                start_state = given.get(e, [0, 0, 0, 0])
+            else:
+                start_state = start_state_from(previous[0], previous[1], window.start)
             samples = y[window.start:window.start + WINDOW]
-            leaves, visits, window_capped = search_window(samples, taps, start_state, radius)
+            leaves, visits, window_capped, fallback = search_window(samples, taps, start_state, radius)
             empty += not leaves
             capped += window_capped
             for n in range(window.first, window.stop):
@@ -333,10 +350,13 @@ def run_burst(bank_words, beats, engines):
                 "window": window,
                 "start_state": start_state,
                 "leaves": leaves,
+                "fallback": fallback,
                 "visits": visits,
                 "capped": window_capped,
             })
-            previous = (window.start, leaves)
+
+            # an empty window hands on its fallback path instead
+            previous = (window.start, leaves[0][1] if leaves else fallback)
 
     stats = {
         "empty": empty,

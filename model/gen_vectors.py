@@ -17,13 +17,15 @@ IDENTITY_FIR = [(4096, 0)] + [(0, 0)] * 7
 
 
 class Burst:
-    def __init__(self, bank, beats, symbols=None):
+    def __init__(self, bank, beats, symbols=None, signs=(), zeros=()):
         self.bank = bank
         self.beats = beats
         self.symbols = symbols
+        self.signs = set(signs)
+        self.zeros = set(zeros)
 
 
-def make_bank(fir, channel, amplitudes, radius, subchannel):
+def make_bank(fir, channel, amplitudes, radius, subchannel, start_word=0):
     bank = []
     for a in range(2):
         bank += [model.pack_coefficient(*fir[a][k]) for k in range(8)]
@@ -32,7 +34,7 @@ def make_bank(fir, channel, amplitudes, radius, subchannel):
     bank.append(amplitudes[0] | (amplitudes[1] << 8))
     bank.append(radius)
     bank.append(subchannel)
-    bank += [0, 0, 0]
+    bank += [start_word, 0, 0]
     assert len(bank) == 32 and all(0 <= word < 1 << 28 for word in bank)
     return bank
 
@@ -98,16 +100,20 @@ def check_workload(results):
 
 # isi
 
-def lead_in_history():
-    positions = set()
-    for engines in ENGINE_COUNTS:
-        for engine_windows in model.window_plan(engines)[1:]:
-            start = engine_windows[0].start
-            positions.update(range(start - 4, start))
-    return positions
+def inner_starts(engines):
+    return [engine_windows[0].start for engine_windows in model.window_plan(engines)[1:]]
 
 
-def isi_bursts():
+def start_word(symbols, engines, given=True):
+    word = 0
+    for e, start in enumerate(inner_starts(engines)):
+        for k in range(1, 5):
+            word |= symbols[start - k] << (8 * e + 2 * k - 2)
+        word |= given << (16 + e)
+    return word
+
+
+def isi_bursts(engines=2):
     rng = random.Random(2202)
     amplitudes = [(128, 128), (128, 90), (100, 128), (128, 64)]
     moderate = [[(1900, 300), (700, -600), (-500, 450), (400, 300), (-250, 200)],
@@ -117,12 +123,10 @@ def isi_bursts():
     bursts = []
     for b in range(4):
         channel = strong if b % 2 else moderate
-        bank = make_bank([IDENTITY_FIR, IDENTITY_FIR], channel, amplitudes[b], 16383, b % 2)
         symbols = [rng.randrange(4) for _ in range(model.POSITIONS)]
-        if channel is strong:
-            # a lead-in starts from zero symbols, so the strong channel needs zero symbols there
-            for n in lead_in_history():
-                symbols[n] = 0
+        # the strong channel needs the true symbols before engines 1 and 2
+        word = start_word(symbols, engines) if channel is strong else 0
+        bank = make_bank([IDENTITY_FIR, IDENTITY_FIR], channel, amplitudes[b], 16383, b % 2, word)
         clean = channel_output(model.tap_tables(bank), symbols)
         for fields in clean:
             assert all(-8192 <= v <= 8191 for v in fields), "isi channel output exceeds 14 bits"
@@ -148,7 +152,7 @@ def llrs_without_feedback(burst, engines):
     for engine_windows in model.window_plan(engines):
         for window in engine_windows:
             samples = y[window.start:window.start + model.WINDOW]
-            leaves, _, _ = model.search_window(samples, taps, [0, 0, 0, 0], radius)
+            leaves, _, _, _ = model.search_window(samples, taps, [0, 0, 0, 0], radius)
             for n in range(window.first, window.stop):
                 llrs[n] = model.position_llr(leaves, 2 * (n - window.start) + subchannel)
     return llrs
@@ -338,6 +342,122 @@ def check_sensitive(results):
         inside = sum(-model.LLR_MAX < llr < model.LLR_MAX for llr in stats["llrs"])
         assert inside >= len(aligned), "sensitive burst %d has only %d llrs inside the clamp" % (b, inside)
 
+
+# review
+
+REVIEW_SCALE = 3000
+REVIEW_INTERFERENCE = 1536
+DELAY_FIR = [(0, 0), (4096, 0)] + [(0, 0)] * 6
+
+
+def review_channel():
+    taps = [(REVIEW_SCALE, 0), (round(0.9 * REVIEW_SCALE), 0)] + [(0, 0)] * 3
+    return [taps, taps]
+
+
+def review_symbols(rng):
+    # the zero state would be right by chance where the symbol before engine 1 or 2 is child 0,
+    # so that symbol is child 3 at every engine count
+    symbols = [rng.randrange(4) for _ in range(model.POSITIONS)]
+    for engines in ENGINE_COUNTS:
+        for start in inner_starts(engines):
+            symbols[start - 1] = 3
+    return symbols
+
+
+def add_opposed_interference(rng, fields):
+    # the interferer arrives with opposite signs on the two antennas, so it adds the same cost to
+    # every child and the first descent still follows the transmitted path
+    for i in range(2):
+        value = rng.choice([-REVIEW_INTERFERENCE, REVIEW_INTERFERENCE])
+        fields[i] += value
+        fields[2 + i] -= value
+
+
+def window_outputs(window):
+    return set(range(window.first, window.stop))
+
+
+def review_bursts(engines=2):
+    rng = random.Random(6606)
+    channel = review_channel()
+    identity = [IDENTITY_FIR, IDENTITY_FIR]
+    # 1.2 in units of the squared symbol amplitude on one axis
+    radius = round(1.2 * REVIEW_SCALE ** 2 / 2 ** 14)
+    plan = model.window_plan(engines)
+    inner_first = set().union(*[window_outputs(windows[0]) for windows in plan[1:]])
+    every = set(range(model.POSITIONS))
+    bursts = []
+
+    # start state given, then the same burst without it
+    symbols = review_symbols(rng)
+    for given in (True, False):
+        bank = make_bank(identity, channel, (128, 128), radius, 0, start_word(symbols, engines, given))
+        clean = channel_output(model.tap_tables(bank), symbols)
+        lost = set() if given else inner_first
+        bursts.append(Burst(bank, [model.pack_sample([4 * v for v in fields]) for fields in clean],
+                            symbols, every - lost, lost))
+
+    # interference over engine 0's first window
+    symbols = review_symbols(rng)
+    bank = make_bank(identity, channel, (128, 128), radius, 1, start_word(symbols, engines))
+    clean = channel_output(model.tap_tables(bank), symbols)
+    for fields in clean[:model.WINDOW]:
+        add_opposed_interference(rng, fields)
+    lost = window_outputs(plan[0][0])
+    bursts.append(Burst(bank, [model.pack_sample([4 * v for v in fields]) for fields in clean],
+                        symbols, every - lost, lost))
+
+    # samples one position late, realigned by prefilter tap 1
+    symbols = review_symbols(rng)
+    bank = make_bank([DELAY_FIR, DELAY_FIR], channel, (128, 128), radius, 0, start_word(symbols, engines))
+    clean = channel_output(model.tap_tables(bank), symbols)
+    beats = [model.pack_sample([0, 0, 0, 0])]
+    beats += [model.pack_sample([4 * v for v in fields]) for fields in clean[:-1]]
+    bursts.append(Burst(bank, beats, symbols, every - {model.POSITIONS - 1}))
+
+    # lists that lack one bit value, and empty windows
+    symbols = review_symbols(rng)
+    bank = make_bank(identity, channel, (128, 96), 64, 1)
+    clean = channel_output(model.tap_tables(bank), symbols)
+    spoiled = (40, 100)
+    for n in spoiled:
+        add_opposed_interference(rng, clean[n])
+    lost = set(inner_first)
+    for windows in plan:
+        for window in windows:
+            if any(window.start <= n < window.start + model.WINDOW for n in spoiled):
+                lost |= window_outputs(window)
+    bursts.append(Burst(bank, [model.pack_sample([4 * v for v in fields]) for fields in clean],
+                        symbols, every - lost, lost))
+    return bursts
+
+
+def transmitted_bits(burst):
+    subchannel = burst.bank[28] & 1
+    return [(s >> subchannel) & 1 for s in burst.symbols]
+
+
+def check_review(bursts, results):
+    for b, (burst, (_, stats)) in enumerate(zip(bursts, results)):
+        llrs = stats["llrs"]
+        bits = transmitted_bits(burst)
+        assert not burst.signs & burst.zeros
+        for n in sorted(burst.signs):
+            assert (llrs[n] > 0 if bits[n] == 0 else llrs[n] < 0), \
+                "review burst %d position %d lacks the sign of its bit" % (b, n)
+        empty = set()
+        for record in stats["windows"]:
+            if not record["leaves"]:
+                empty |= window_outputs(record["window"])
+        assert empty == burst.zeros, "review burst %d has empty windows at %s, not at %s" % (
+            b, sorted(empty), sorted(burst.zeros))
+        assert all(llrs[n] == 0 for n in burst.zeros)
+    last = results[-1][1]["llrs"]
+    assert any(abs(llr) == model.LLR_MAX for llr in last) and bursts[-1].zeros, \
+        "review burst 4 lacks LLRs of 127 or empty windows"
+
+
 # files
 
 def write_case(path, bursts, results):
@@ -353,10 +473,26 @@ def write_case(path, bursts, results):
             handle.write("%016x\n" % word)
 
 
+def mask_words(positions):
+    value = sum(1 << n for n in positions)
+    return [(value >> (64 * i)) & ((1 << 64) - 1) for i in range(3)]
+
+
+def write_signs(path, bursts):
+    words = [len(bursts)]
+    for burst in bursts:
+        bits = transmitted_bits(burst)
+        words += mask_words(burst.signs)
+        words += mask_words(n for n in range(model.POSITIONS) if bits[n])
+        words += mask_words(burst.zeros)
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write("%016x\n" % word)
+
+
 def generate(output):
-    cases = {
+    common = {
         "workload": workload_bursts(),
-        "isi": isi_bursts(),
         "alternate": alternate_bursts(),
         "random": random_bursts(),
         "sensitive": sensitive_bursts(),
@@ -365,6 +501,7 @@ def generate(output):
     for engines in ENGINE_COUNTS:
         folder = os.path.join(output, "e%d" % engines)
         os.makedirs(folder, exist_ok=True)
+        cases = dict(common, isi=isi_bursts(engines), review=review_bursts(engines))
         for name, bursts in cases.items():
             results = [model.run_burst(burst.bank, burst.beats, engines) for burst in bursts]
             if name == "workload":
@@ -375,8 +512,11 @@ def generate(output):
                 check_alternate(results)
             elif name == "random":
                 check_random(bursts, results)
-            else:
+            elif name == "sensitive":
                 check_sensitive(results)
+            else:
+                check_review(bursts, results)
+                write_signs(os.path.join(folder, "review_signs.hex"), bursts)
             write_case(os.path.join(folder, name + ".hex"), bursts, results)
 
 

@@ -1,4 +1,5 @@
 import filecmp
+import random
 import os
 import sys
 
@@ -50,15 +51,17 @@ def test_rounding_tie_events_are_counted():
     assert events == {"tie_positive": 1, "tie_negative": 2}
 
 
-def test_complex_product_and_tap_delay():
+def test_complex_product_and_tap_alignment():
     bank = make_bank(fir0={0: (4096, -2048)}, fir1={2: (4096, 0)})
-    samples = [(1000, 600, 400, -404), (0, 0, 800, 0)] + [(0, 0, 0, 0)] * 152 + [(0, 0, 4000, 4000)] * 2
+    samples = [(1000, 600, 0, 0), (0, 0, 0, 0), (0, 0, 400, -404), (0, 0, 800, 0)]
+    samples += [(0, 0, 0, 0)] * 150 + [(0, 0, 4000, 4000)] * 2
     y = model.prefilter(beats_from(samples), bank)
     # antenna 0: (4096 - 2048j)(1000 + 600j) = 5324800 + 409600j, over 2^14
     assert y[0][:2] == (325, 25)
     assert y[1][:2] == (0, 0)
-    # antenna 1 uses tap 2 only, so x1[n - 2] appears at n, with x1[-1] = x1[-2] = 0
-    assert [fields[2:] for fields in y[:4]] == [(0, 0), (0, 0), (100, -101), (200, 0)]
+    # antenna 1 uses tap 2 only, so x1[n + 2] appears at n, with x1[156] = x1[157] = 0
+    assert [fields[2:] for fields in y[:4]] == [(100, -101), (200, 0), (0, 0), (0, 0)]
+    assert [fields[2:] for fields in y[152:]] == [(1000, 1000), (1000, 1000), (0, 0), (0, 0)]
 
 
 def test_saturation_to_14_bits():
@@ -122,13 +125,12 @@ def test_overlapping_window_outputs_only_new_positions():
     assert (plan[0][-1].first, plan[0][-1].stop) == (144, 156)
 
 
-def test_start_state_from_previous_best_leaf():
+def test_start_state_from_previous_path():
     path = sum((i % 4) << (2 * i) for i in range(16))
-    assert model.start_state_from((136, [(5, path), (9, 0)]), 140) == [3, 2, 1, 0]
-    assert model.start_state_from((128, [(5, path)]), 140) == [3, 2, 1, 0]
-    assert model.start_state_from((0, [(5, path)]), 16) == [3, 2, 1, 0]
-    assert model.start_state_from((0, []), 16) == [0, 0, 0, 0]
-    assert model.start_state_from(None, 0) == [0, 0, 0, 0]
+    assert model.start_state_from(136, path, 140) == [3, 2, 1, 0]
+    assert model.start_state_from(128, path, 140) == [3, 2, 1, 0]
+    assert model.start_state_from(0, path, 16) == [3, 2, 1, 0]
+    assert model.start_state_from(0, 0, 16) == [0, 0, 0, 0]
 
 
 # expansion
@@ -202,17 +204,18 @@ def ladder():
 def test_search_with_one_path_inside_the_radius():
     # child increments 0, 16, 16, 32 at every level: root, 15 descents, one leaf, 16 backtracks
     samples, taps = ladder()
-    leaves, visits, capped = model.search_window(samples, taps, [0, 0, 0, 0], 1)
+    leaves, visits, capped, fallback = model.search_window(samples, taps, [0, 0, 0, 0], 1)
     assert leaves == [(0, 0)]
     assert visits == 33
     assert not capped
+    assert fallback == 0
 
 
 def test_search_fills_list_then_uses_eighth_leaf():
     # radius 17 admits increments of 16: leaves come from depth 15, 14, 13, then 12, after which
     # the eighth leaf's metric of 16 closes every entry in 16 backtracks
     samples, taps = ladder()
-    leaves, visits, capped = model.search_window(samples, taps, [0, 0, 0, 0], 17)
+    leaves, visits, capped, _ = model.search_window(samples, taps, [0, 0, 0, 0], 17)
     assert leaves == [(0, 0),
                       (16, 1 << 30), (16, 2 << 30),
                       (16, 1 << 28), (16, 2 << 28),
@@ -225,7 +228,7 @@ def test_search_fills_list_then_uses_eighth_leaf():
 def test_search_reaching_the_cap_without_a_leaf():
     # position W + 15 costs 16320 for every child, so no leaf is ever taken
     samples = [(0, 0, 0, 0)] * 15 + [(8191, 8191, 8191, 8191)]
-    leaves, visits, capped = model.search_window(samples, zero_taps(), [0, 0, 0, 0], 100)
+    leaves, visits, capped, _ = model.search_window(samples, zero_taps(), [0, 0, 0, 0], 100)
     assert leaves == []
     assert visits == 80
     assert capped
@@ -233,26 +236,26 @@ def test_search_reaching_the_cap_without_a_leaf():
 
 def test_search_ending_on_the_eightieth_visit():
     # bit 0 is free where antenna 0 I is 0 and fixed to 0 where it is 64, bit 1 likewise on
-    # antenna 1 Q, every passing child costs 0, and no child passes at depth 15
+    # antenna 1 Q, and every passing child costs 0
     taps = zero_taps()
     taps[0][0] = (64, 0, 0, 0)
     taps[1][0] = (0, 0, 0, 64)
     one = (64, 0, 0, 64)
     two = (0, 0, 0, 64)
     four = (0, 0, 0, 0)
-    samples = [one] * 11 + [two, one, four, two, (8191, 0, 0, 0)]
-    # an entry at depth d with k passing children takes V(d) = k (1 + V(d + 1)) + 1 visits:
-    # V(15) = 1, V(14) = 5, V(13) = 25, V(12) = 27, V(11) = 57, V(0) = 57 + 2 x 11 = 79
-    leaves, visits, capped = model.search_window(samples, taps, [0, 0, 0, 0], 1)
-    assert leaves == []
+    samples = [one] * 11 + [four, one, two, one, one]
+    # 4 x 2 = 8 leaves of metric 0, the eighth of which closes every entry, from 12 entries at
+    # depths 0 to 11, 4 at 12 and 13, and 8 at 14 and 15: 36 expansions, 36 backtracks, 8 leaves
+    leaves, visits, capped, _ = model.search_window(samples, taps, [0, 0, 0, 0], 1)
+    assert len(leaves) == 8
     assert visits == 80
     assert not capped
 
 
-def test_search_with_empty_root():
+def test_search_with_radius_zero_makes_only_the_first_descent():
+    # root, 15 expansions and the leaf, then 16 backtracks
     samples, taps = ladder()
-    leaves, visits, capped = model.search_window(samples, taps, [0, 0, 0, 0], 0)
-    assert (leaves, visits, capped) == ([], 2, False)
+    assert model.search_window(samples, taps, [0, 0, 0, 0], 0) == ([], 33, False, 0)
 
 
 def test_start_state_feeds_the_first_four_positions():
@@ -261,8 +264,8 @@ def test_start_state_feeds_the_first_four_positions():
     taps[0][4] = (512, 0, 0, 0)
     # z4 = 1 reaches position W only, and the path's own zeros reach W + 4 onwards
     samples = [(-256, 256, 0, 0)] + [(768, 256, 0, 0)] * 15
-    assert model.search_window(samples, taps, [0, 0, 0, 1], 1) == ([(0, 0)], 33, False)
-    leaves, _, _ = model.search_window(samples, taps, [1, 0, 0, 0], 1)
+    assert model.search_window(samples, taps, [0, 0, 0, 1], 1) == ([(0, 0)], 33, False, 0)
+    leaves, _, _, _ = model.search_window(samples, taps, [1, 0, 0, 0], 1)
     assert leaves == []
 
 
@@ -349,7 +352,8 @@ def test_committed_vectors_match_the_generator(tmp_path):
     for engines in gen_vectors.ENGINE_COUNTS:
         folder = "e%d" % engines
         names = sorted(os.listdir(tmp_path / folder))
-        assert names == ["alternate.hex", "isi.hex", "random.hex", "sensitive.hex", "workload.hex"]
+        assert names == ["alternate.hex", "isi.hex", "random.hex", "review.hex", "review_signs.hex",
+                         "sensitive.hex", "workload.hex"]
         assert sorted(os.listdir(os.path.join(committed, folder))) == names
         for name in names:
             assert filecmp.cmp(tmp_path / folder / name, os.path.join(committed, folder, name),
@@ -357,7 +361,7 @@ def test_committed_vectors_match_the_generator(tmp_path):
 
 
 @pytest.mark.parametrize("name, bursts", [("workload", 8), ("isi", 4), ("alternate", 6), ("random", 6),
-                                          ("sensitive", 4)])
+                                          ("sensitive", 4), ("review", 5)])
 def test_vector_file_layout(name, bursts):
     for engines in gen_vectors.ENGINE_COUNTS:
         with open(os.path.join(REPOSITORY, "tests", "cases", "e%d" % engines, name + ".hex")) as handle:
@@ -369,11 +373,43 @@ def test_vector_file_layout(name, bursts):
         for b in range(bursts):
             burst = words[1 + 209 * b:1 + 209 * (b + 1)]
             bank = burst[:32]
-            assert all(word < 1 << 28 for word in bank) and bank[29:] == [0, 0, 0]
+            assert all(word < 1 << 28 for word in bank) and bank[29] < 1 << 18 and bank[30:] == [0, 0]
             llr_beats, stats = model.run_burst(bank, burst[32:188], engines)
             assert burst[188:208] == llr_beats
             assert burst[208] == stats["empty"] | (stats["capped"] << 16) | (stats["subchannel"] << 32)
             assert burst[207] >> 32 == 0
+
+
+def read_words(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    assert all(len(line) == 16 for line in lines)
+    return [int(line, 16) for line in lines]
+
+
+def mask_positions(words):
+    value = words[0] | (words[1] << 64) | (words[2] << 128)
+    assert value >> model.POSITIONS == 0
+    return {n for n in range(model.POSITIONS) if value >> n & 1}
+
+
+@pytest.mark.parametrize("engines", gen_vectors.ENGINE_COUNTS)
+def test_review_signs_hold_in_the_committed_vectors(engines):
+    folder = os.path.join(REPOSITORY, "tests", "cases", "e%d" % engines)
+    vectors = read_words(os.path.join(folder, "review.hex"))
+    signs = read_words(os.path.join(folder, "review_signs.hex"))
+    assert signs[0] == vectors[0] == 5
+    assert len(signs) == 1 + 9 * signs[0]
+    for b in range(signs[0]):
+        record = signs[1 + 9 * b:10 + 9 * b]
+        sign_mask = mask_positions(record[0:3])
+        bits = mask_positions(record[3:6])
+        zero_mask = mask_positions(record[6:9])
+        assert sign_mask and not sign_mask & zero_mask
+        beats = vectors[1 + 209 * b + 188:1 + 209 * b + 208]
+        llrs = [model.signed(beats[n // 8] >> (8 * (n % 8)), 8) for n in range(model.POSITIONS)]
+        assert all((llrs[n] < 0) == (n in bits) and llrs[n] != 0 for n in sign_mask)
+        assert all(llrs[n] == 0 for n in zero_mask)
 
 
 # generator checks
@@ -436,3 +472,258 @@ def test_sensitive_check_rejects_a_tight_radius():
     bursts[0].bank[27] //= 2
     with pytest.raises(AssertionError, match="differ at position 2"):
         gen_vectors.check_sensitive(results_for(bursts))
+
+
+# review cases
+
+IDENTITY = [(4096, 0)] + [(0, 0)] * 7
+
+
+def radius_for(distance, scale):
+    # squared distance in units of one axis amplitude, as a metric
+    return round(distance * scale * scale / 2 ** 14)
+
+
+def real_channel(*taps):
+    row = [(tap, 0) for tap in taps] + [(0, 0)] * (5 - len(taps))
+    return [row, row]
+
+
+def noise_free_beats(bank, symbols, interference=()):
+    clean = gen_vectors.channel_output(model.tap_tables(bank), symbols)
+    for n, value in interference:
+        # opposite signs on the two antennas add the same cost to every child
+        clean[n][0] += value
+        clean[n][1] -= value
+        clean[n][2] -= value
+        clean[n][3] += value
+    return [model.pack_sample([4 * v for v in fields]) for fields in clean]
+
+
+def seeded_symbols(seed, forced=()):
+    rng = random.Random(seed)
+    symbols = [rng.randrange(4) for _ in range(model.POSITIONS)]
+    for n in forced:
+        symbols[n] = 3
+    return symbols
+
+
+def wrong_signs(llrs, symbols, subchannel, positions):
+    return [n for n in positions
+            if not (llrs[n] > 0 if (symbols[n] >> subchannel) & 1 == 0 else llrs[n] < 0)]
+
+
+def radius_bound_search(samples, taps, start_state, radius):
+    # the search before the first descent ignored the radius, with the all-zero path handed on
+    # from a window without a leaf, which is the zero start state
+    def expand(depth, path, metric):
+        history = [model.symbol(path, depth - l) if depth - l >= 0 else start_state[l - depth - 1]
+                   for l in range(1, 5)]
+        return [depth, path, model.sort_children(model.child_metrics(samples[depth], taps, history, metric)), 0]
+
+    leaves = []
+    stack = [expand(0, 0, 0)]
+    visits = 1
+    while stack and visits < model.VISIT_LIMIT:
+        visits += 1
+        entry = stack[-1]
+        depth, path, children, tried = entry
+        limit = leaves[model.LEAVES - 1][0] if len(leaves) == model.LEAVES else radius
+        if tried == 4 or children[tried][0] >= limit:
+            stack.pop()
+            continue
+        metric, child = children[tried]
+        entry[3] = tried + 1
+        child_path = path | (child << (2 * depth))
+        if depth == model.WINDOW - 1:
+            model.insert_leaf(leaves, metric, child_path)
+        else:
+            stack.append(expand(depth + 1, child_path, metric))
+    return leaves, visits, bool(stack), 0
+
+
+def causal_prefilter(beats, bank, events=None):
+    samples = [model.unpack_sample(beat) for beat in beats]
+    output = []
+    for n in range(len(samples)):
+        fields = []
+        for a in range(2):
+            total_i = 0
+            total_q = 0
+            for k in range(max(0, n - 155), min(8, n + 1)):
+                c_i, c_q = model.unpack_coefficient(bank[8 * a + k])
+                x_i, x_q = samples[n - k][2 * a:2 * a + 2]
+                total_i += c_i * x_i - c_q * x_q
+                total_q += c_i * x_q + c_q * x_i
+            fields += [model.saturate(model.round_shift(total, 14), 14) for total in (total_i, total_q)]
+        output.append(tuple(fields))
+    return output
+
+
+def test_word_29_fields():
+    bank = make_bank()
+    bank[29] = 0b11 << 16 | 0b00_01_10_11 << 8 | 0b11_10_01_00
+    assert model.given_start_states(bank) == {1: [0, 1, 2, 3], 2: [3, 2, 1, 0]}
+    bank[29] &= ~(1 << 17)
+    assert model.given_start_states(bank) == {1: [0, 1, 2, 3]}
+    bank[29] &= 0xFFFF
+    assert model.given_start_states(bank) == {}
+
+
+@pytest.mark.parametrize("engines, given", [(1, {}), (2, {76: [1, 2, 3, 1]}),
+                                            (3, {60: [1, 2, 3, 1], 120: [2, 2, 1, 0]})])
+def test_word_29_reaches_only_the_inner_segments(engines, given):
+    bank = make_bank(radius=0)
+    bank[29] = 0b11 << 16 | 0b00_01_10_10 << 8 | 0b01_11_10_01
+    _, stats = model.run_burst(bank, beats_from([]), engines)
+    firsts = {windows[0].start for windows in model.window_plan(engines)}
+    starts = {record["window"].start: record["start_state"] for record in stats["windows"]
+              if record["window"].start in firsts}
+    assert starts == {0: [0, 0, 0, 0], **given}
+
+
+def test_case_1_engine_one_needs_its_start_state():
+    # taps 1 and 0.9, no noise, radius 1.2, and a symbol before engine 1 that child 0 misses
+    scale = 3000
+    symbols = seeded_symbols(11, forced=[75])
+    bank = gen_vectors.make_bank([IDENTITY, IDENTITY], real_channel(scale, 2700), (128, 128),
+                                 radius_for(1.2, scale), 0)
+    beats = noise_free_beats(bank, symbols)
+
+    # from child 0 before position 76 even the best leaf lies outside the radius
+    y = model.prefilter(beats, bank)
+    leaves, _, _, _ = model.search_window(y[76:92], model.tap_tables(bank), [0, 0, 0, 0], 16383)
+    assert leaves[0][0] >= model.burst_parameters(bank)[2]
+
+    _, stats = model.run_burst(bank, beats, 2)
+    assert [record["window"].start for record in stats["windows"] if not record["leaves"]] == [76]
+    assert stats["llrs"][80:92] == [0] * 12
+    assert wrong_signs(stats["llrs"], symbols, 0, range(80)) == []
+    assert wrong_signs(stats["llrs"], symbols, 0, range(92, 156)) == []
+
+    bank[29] = gen_vectors.start_word(symbols, 2)
+    _, stats = model.run_burst(bank, beats, 2)
+    assert stats["empty"] == 0
+    assert wrong_signs(stats["llrs"], symbols, 0, range(156)) == []
+
+
+def strong_isi_burst():
+    # taps 1 to 4 strong, engine 0's first window under an interferer, engine 1's start state given
+    scale = 2000
+    symbols = seeded_symbols(7, forced=range(15, 156, 16))
+    bank = gen_vectors.make_bank([IDENTITY, IDENTITY], real_channel(2000, 1600, 1400, 1200, 1000),
+                                 (128, 128), radius_for(1.2, scale), 0, gen_vectors.start_word(symbols, 2))
+    beats = noise_free_beats(bank, symbols, [(n, 960 if n % 2 else -960) for n in range(16)])
+    return bank, beats, symbols
+
+
+def test_case_2_first_descent_follows_the_best_child_outside_the_radius():
+    bank, beats, symbols = strong_isi_burst()
+    y = model.prefilter(beats, bank)
+    taps = model.tap_tables(bank)
+    leaves, visits, capped, fallback = model.search_window(y[:16], taps, [0, 0, 0, 0], bank[27])
+    assert (leaves, capped) == ([], False)
+    assert [model.symbol(fallback, i) for i in range(16)] == symbols[:16]
+    assert visits == 33
+    # the old rule gives up at depth 1, so it has no path to hand on
+    assert radius_bound_search(y[:16], taps, [0, 0, 0, 0], bank[27])[:3] == ([], 4, False)
+
+
+def test_case_2_empty_window_hands_on_its_fallback(monkeypatch):
+    bank, beats, symbols = strong_isi_burst()
+    _, stats = model.run_burst(bank, beats, 2)
+    assert [record["window"].start for record in stats["windows"] if not record["leaves"]] == [0]
+    assert stats["llrs"][:16] == [0] * 16
+    assert wrong_signs(stats["llrs"], symbols, 0, range(16, 156)) == []
+
+    monkeypatch.setattr(model, "search_window", radius_bound_search)
+    _, old = model.run_burst(bank, beats, 2)
+    assert [record["window"].start for record in old["windows"] if not record["leaves"]] == [0, 16, 32, 48, 64]
+    assert old["llrs"][:80] == [0] * 80
+
+
+def test_case_2_fallback_after_a_wrong_start_state_can_lose_one_more_window():
+    bank, beats, symbols = strong_isi_burst()
+    bank[29] = 0
+    _, stats = model.run_burst(bank, beats, 2)
+    assert [record["window"].start for record in stats["windows"] if not record["leaves"]] == [0, 76, 92]
+    handed_on = stats["windows"][6]["start_state"]
+    assert handed_on != [symbols[92 - k] for k in range(1, 5)]
+    assert stats["windows"][7]["start_state"] == [symbols[108 - k] for k in range(1, 5)]
+
+
+@pytest.mark.parametrize("k", range(8))
+def test_case_5_coefficient_at_tap_k_takes_the_sample_k_later(k):
+    bank = make_bank(fir0={k: (4096, 0)}, fir1={k: (0, 4096)})
+    samples = [(4 * n, -4 * n, 8 * n, 4) for n in range(156)]
+    y = model.prefilter(beats_from(samples), bank)
+    for n in range(156):
+        if n + k < 156:
+            assert y[n] == (n + k, -(n + k), -1, 2 * (n + k))
+        else:
+            assert y[n] == (0, 0, 0, 0)
+
+
+def test_case_5_delayed_samples_realigned_by_tap_1(monkeypatch):
+    scale = 3000
+    symbols = seeded_symbols(13, forced=[75])
+    delay = [(0, 0), (4096, 0)] + [(0, 0)] * 6
+    bank = gen_vectors.make_bank([delay, delay], real_channel(scale, 2700), (128, 128), radius_for(1.2, scale),
+                                 0, gen_vectors.start_word(symbols, 2))
+    aligned = gen_vectors.channel_output(model.tap_tables(bank), symbols)
+    beats = [model.pack_sample([0, 0, 0, 0])] + [model.pack_sample([4 * v for v in f]) for f in aligned[:-1]]
+
+    y = model.prefilter(beats, bank)
+    assert [list(fields) for fields in y[:155]] == aligned[:155]
+    assert y[155] == (0, 0, 0, 0)
+    _, stats = model.run_burst(bank, beats, 2)
+    assert wrong_signs(stats["llrs"], symbols, 0, range(155)) == []
+
+    # the causal sum puts x[n - 1] at n, two positions behind the channel output
+    y = causal_prefilter(beats, bank)
+    assert [list(fields) for fields in y[2:]] == aligned[:154]
+    monkeypatch.setattr(model, "prefilter", causal_prefilter)
+    _, old = model.run_burst(bank, beats, 2)
+    assert len(wrong_signs(old["llrs"], symbols, 0, range(155))) > 40
+
+
+def test_case_6_llrs_of_lists_lacking_a_bit_value_and_of_empty_windows():
+    scale = 3000
+    symbols = seeded_symbols(17, forced=[75])
+    bank = gen_vectors.make_bank([IDENTITY, IDENTITY], real_channel(scale, 2700), (128, 96), 64, 1)
+    beats = noise_free_beats(bank, symbols, [(40, 1536)])
+    _, stats = model.run_burst(bank, beats, 2)
+
+    empty = [record["window"].start for record in stats["windows"] if not record["leaves"]]
+    assert empty == [32, 76]
+    for record in stats["windows"]:
+        window = record["window"]
+        for n in range(window.first, window.stop):
+            bit = 2 * (n - window.start) + 1
+            values = {(path >> bit) & 1 for _, path in record["leaves"]}
+            expected = {frozenset(): 0, frozenset([0]): 127, frozenset([1]): -127}[frozenset(values)]
+            assert stats["llrs"][n] == expected
+    assert stats["llrs"].count(0) == 16 + 12
+    assert wrong_signs(stats["llrs"], symbols, 1, [n for n in range(156) if stats["llrs"][n]]) == []
+
+
+def test_review_check_rejects_a_start_state_that_is_not_given():
+    bursts = gen_vectors.review_bursts(2)
+    bursts[0].bank[29] &= 0xFFFF
+    with pytest.raises(AssertionError, match="burst 0 position 80 lacks the sign"):
+        gen_vectors.check_review(bursts, results_for(bursts))
+
+
+def test_review_check_rejects_samples_that_are_not_realigned():
+    bursts = gen_vectors.review_bursts(2)
+    bursts[3].bank[0:2] = [bursts[3].bank[1], 0]
+    bursts[3].bank[8:10] = [bursts[3].bank[9], 0]
+    with pytest.raises(AssertionError, match="lacks the sign"):
+        gen_vectors.check_review(bursts, results_for(bursts))
+
+
+def test_review_check_rejects_a_burst_without_empty_windows():
+    bursts = gen_vectors.review_bursts(1)
+    bursts[4].bank[27] = 16383
+    with pytest.raises(AssertionError, match="empty windows"):
+        gen_vectors.check_review(bursts, results_for(bursts, 1))
