@@ -71,6 +71,7 @@ module chinquapin #(
   logic        subchannel_ready;
   logic        subchannel;
   logic [27:0] radius;
+  logic [35:0] start_state;
 
   // prefilter
   logic               chunk_valid;
@@ -98,6 +99,7 @@ module chinquapin #(
   logic [ENGINES-1:0]     start_ready;
   logic [ENGINES*8-1:0]   start_address;
   logic [ENGINES-1:0]     start_first;
+  logic [ENGINES*8-1:0]   start_symbols;
   logic [ENGINES*5-1:0]   start_shift;
   logic [ENGINES*14-1:0]  start_radius;
   logic [ENGINES-1:0]     sample_read;
@@ -189,7 +191,8 @@ module chinquapin #(
     .word_data          (word_data),
     .subchannel_valid   (subchannel_valid),
     .subchannel         (subchannel),
-    .radius             (radius)
+    .radius             (radius),
+    .start_state        (start_state)
   );
 
   chq_tap_tables #(
@@ -250,6 +253,7 @@ module chinquapin #(
     .load_done        (load_done),
     .subchannel_ready (subchannel_ready),
     .radius           (radius),
+    .start_state      (start_state),
     .chunk_valid      (chunk_valid),
     .chunk_ready      (chunk_ready),
     .chunk_engine     (chunk_engine),
@@ -265,6 +269,7 @@ module chinquapin #(
     .start_ready      (start_ready),
     .start_address    (start_address),
     .start_first      (start_first),
+    .start_symbols    (start_symbols),
     .start_shift      (start_shift),
     .start_radius     (start_radius),
     .window_done      (window_done),
@@ -305,6 +310,7 @@ module chinquapin #(
       .start_ready    (start_ready[e]),
       .start_address  (start_address[e*8 +: 8]),
       .start_first    (start_first[e]),
+      .start_symbols  (start_symbols[e*8 +: 8]),
       .start_shift    (start_shift[e*5 +: 5]),
       .start_radius   (start_radius[e*14 +: 14]),
       .taps           (taps[e*640 +: 640]),

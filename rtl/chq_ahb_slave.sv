@@ -29,8 +29,6 @@ module chq_ahb_slave (
   logic        acknowledge_synchronized;
   logic        ready_synchronized;
 
-  logic        hold_first;
-  logic        hold_second;
   logic        core_access;
   logic        data_phase;
   logic        error_update;
@@ -38,17 +36,11 @@ module chq_ahb_slave (
 
   logic [11:0] address;
   logic        address_write;
-  logic        address_size_ok;
 
   logic        error_valid;
   logic [11:0] error_address;
 
   logic        sample;
-  logic        serve;
-  logic        phase_valid;
-  logic [11:0] phase_address;
-  logic        phase_write;
-  logic        phase_size_ok;
 
   logic        select_identifier;
   logic        select_fabric_status;
@@ -64,8 +56,6 @@ module chq_ahb_slave (
 
   logic        next_hreadyout;
   logic        next_hresp;
-  logic        next_hold_first;
-  logic        next_hold_second;
   logic        next_core_access;
   logic        next_data_phase;
   logic        next_request;
@@ -101,30 +91,22 @@ module chq_ahb_slave (
   // address phase
   assign sample = ahb_hsel & ahb_hready & ahb_htrans[1] & ahb_hreadyout;
 
-  // a transfer sampled during the reset is decoded from the address registers once the reset ends
-  assign serve = (hold_first | hold_second) & ~reset;
-  assign phase_valid = serve | (sample & ~reset);
-  assign phase_address = serve ? address : ahb_haddr;
-  assign phase_write = serve ? address_write : ahb_hwrite;
-  assign phase_size_ok = serve ? address_size_ok : (ahb_hsize == 3'b010);
-
   always_ff @(posedge clock) begin
     if (sample) begin
       address <= ahb_haddr;
       address_write <= ahb_hwrite;
-      address_size_ok <= ahb_hsize == 3'b010;
     end
   end
 
   // register decode
-  assign select_identifier = phase_address[11:2] == 10'h000;
-  assign select_fabric_status = phase_address[11:2] == 10'h001;
-  assign select_error_address = phase_address[11:2] == 10'h002;
-  assign select_coefficient = phase_address[11:8] == 4'h1;
-  assign select_core_register = (phase_address[11:5] == 7'h10) & (phase_address[4:2] != 3'h7);
+  assign select_identifier = ahb_haddr[11:2] == 10'h000;
+  assign select_fabric_status = ahb_haddr[11:2] == 10'h001;
+  assign select_error_address = ahb_haddr[11:2] == 10'h002;
+  assign select_coefficient = ahb_haddr[11:8] == 4'h1;
+  assign select_core_register = (ahb_haddr[11:5] == 7'h10) & (ahb_haddr[4:2] != 3'h7);
 
-  assign phase_error = ~phase_size_ok
-                     | (phase_address[1:0] != 2'b00)
+  assign phase_error = (ahb_hsize != 3'b010)
+                     | (ahb_haddr[1:0] != 2'b00)
                      | ~(select_identifier | select_fabric_status | select_error_address
                          | select_coefficient | select_core_register);
   assign phase_core = select_coefficient | select_core_register;
@@ -147,8 +129,6 @@ module chq_ahb_slave (
   always_comb begin
     next_hreadyout = 1'b1;
     next_hresp = 1'b0;
-    next_hold_first = 1'b0;
-    next_hold_second = 1'b0;
     next_core_access = 1'b0;
     next_data_phase = 1'b0;
     next_request = 1'b0;
@@ -157,13 +137,13 @@ module chq_ahb_slave (
 
     if (error_first) begin
       next_hresp = 1'b1;
-    end else if (hold_first & reset) begin
-      next_hreadyout = 1'b0;
-      next_hold_second = 1'b1;
-    end else if (hold_second & reset) begin
-      // the synchronizer now shows the pin as it was at the sample, still low, so the transfer ends OKAY
-      next_hreadyout = 1'b1;
-    end else if (core_access & ~reset) begin
+    end else if (reset) begin
+      // a transfer sampled in reset, or a core access still waiting as the reset begins, ends with ERROR
+      if ((core_access & ~ahb_hreadyout) | sample) begin
+        next_hreadyout = 1'b0;
+        next_hresp = 1'b1;
+      end
+    end else if (core_access) begin
       if (~ready_synchronized) begin
         next_hreadyout = 1'b0;
         next_hresp = 1'b1;
@@ -175,15 +155,7 @@ module chq_ahb_slave (
         next_core_access = 1'b1;
         next_request = request | (~acknowledge_synchronized & (settle_count == 3'd7));
       end
-    end else if (core_access & reset) begin
-      // a reset that starts during the access turns it into a held transfer, which the next cycle
-      // drops if the pin was low at the sample and serves again if the pulse has already ended
-      next_hreadyout = 1'b0;
-      next_hold_second = 1'b1;
-    end else if (sample & reset) begin
-      next_hreadyout = 1'b0;
-      next_hold_first = 1'b1;
-    end else if (phase_valid) begin
+    end else if (sample) begin
       if (phase_error | (phase_core & ~ready_synchronized)) begin
         next_hreadyout = 1'b0;
         next_hresp = 1'b1;
@@ -192,17 +164,16 @@ module chq_ahb_slave (
         next_core_access = 1'b1;
         next_data_phase = 1'b1;
       end else begin
-        load_fabric_read = ~phase_write;
-        clear_error = phase_write & select_error_address;
+        load_fabric_read = ~ahb_hwrite;
+        clear_error = ahb_hwrite & select_error_address;
       end
     end
   end
 
+  // the response registers have no reset, so an ERROR under way finishes during the reset
   always_ff @(posedge clock) begin
     ahb_hreadyout <= next_hreadyout;
     ahb_hresp <= next_hresp;
-    hold_first <= next_hold_first;
-    hold_second <= next_hold_second;
     core_access <= next_core_access;
     data_phase <= next_data_phase;
     request <= next_request;
@@ -245,9 +216,9 @@ module chq_ahb_slave (
     .gated_clock (error_clock)
   );
 
-  // an error response under way when the reset starts is still recorded, and a longer reset clears it
+  // the reset clears the register even when an ERROR response is on the bus
   always_ff @(posedge error_clock) begin
-    if (error_first) begin
+    if (error_first & ~reset) begin
       error_valid <= 1'b1;
       error_address <= address;
     end else begin

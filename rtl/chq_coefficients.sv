@@ -21,7 +21,8 @@ module chq_coefficients (
 
   output logic        subchannel_valid,
   output logic        subchannel,
-  output logic [27:0] radius
+  output logic [27:0] radius,
+  output logic [35:0] start_state
 );
 
   localparam int AMPLITUDE = 0;
@@ -29,6 +30,7 @@ module chq_coefficients (
   localparam int COEFFICIENT = 2;
   localparam int RADIUS = 3;
   localparam int SUBCHANNEL = 4;
+  localparam int START = 5;
 
   logic       unit_clock;
   logic       active;
@@ -38,11 +40,12 @@ module chq_coefficients (
   logic [5:0] tap_step;
   logic       want_read;
   logic [4:0] word;
-  logic [4:0] kind;
+  logic [5:0] kind;
   logic       write_now;
   logic       read_now;
-  logic [4:0] fetch_kind;
+  logic [5:0] fetch_kind;
   logic       radius_valid;
+  logic       start_valid;
 
   // the loader flag is free-running so that a load can open the gate
   always_ff @(posedge clock) begin
@@ -67,13 +70,13 @@ module chq_coefficients (
     .gated_clock (unit_clock)
   );
 
-  // read order: amplitudes, channel taps one every fourth cycle, fir, radius, sub-channel
+  // read order: amplitudes, channel taps one every fourth cycle, fir, radius, start state, sub-channel
   assign tap_step = step - 6'd1;
 
   always_comb begin
     want_read = 1'b0;
     word      = 5'd0;
-    kind      = 5'b00000;
+    kind      = 6'b000000;
     if (step == 6'd0) begin
       want_read         = 1'b1;
       word              = 5'd26;
@@ -91,6 +94,10 @@ module chq_coefficients (
       word              = 5'd27;
       kind[RADIUS]      = 1'b1;
     end else if (step == 6'd58) begin
+      want_read         = 1'b1;
+      word              = 5'd29;
+      kind[START]       = 1'b1;
+    end else if (step == 6'd59) begin
       want_read         = 1'b1;
       word              = 5'd28;
       kind[SUBCHANNEL]  = 1'b1;
@@ -121,6 +128,7 @@ module chq_coefficients (
       tap_valid         <= 1'b0;
       coefficient_valid <= 1'b0;
       radius_valid      <= 1'b0;
+      start_valid       <= 1'b0;
       subchannel_valid  <= 1'b0;
     end else begin
       if (loading & ~build_active) begin
@@ -129,14 +137,15 @@ module chq_coefficients (
       end else if (load_done) begin
         build_active <= 1'b0;
         step         <= '0;
-      end else if (build_active & (step != 6'd59) & (read_now | ~want_read)) begin
+      end else if (build_active & (step != 6'd60) & (read_now | ~want_read)) begin
         step <= step + 6'd1;
       end
-      fetch_kind        <= read_now ? kind : 5'b00000;
+      fetch_kind        <= read_now ? kind : 6'b000000;
       amplitude_valid   <= fetch_kind[AMPLITUDE];
       tap_valid         <= fetch_kind[TAP];
       coefficient_valid <= fetch_kind[COEFFICIENT];
       radius_valid      <= fetch_kind[RADIUS];
+      start_valid       <= fetch_kind[START];
       subchannel_valid  <= fetch_kind[SUBCHANNEL];
     end
   end
@@ -146,13 +155,20 @@ module chq_coefficients (
   assign bank_release[0] = subchannel_valid & ~bank;
   assign bank_release[1] = subchannel_valid & bank;
 
-  // radius of each bank's burst
+  // radius and start state of each bank's burst
   always_ff @(posedge unit_clock) begin
     if (radius_valid) begin
       if (bank) begin
         radius[27:14] <= word_data[13:0];
       end else begin
         radius[13:0] <= word_data[13:0];
+      end
+    end
+    if (start_valid) begin
+      if (bank) begin
+        start_state[35:18] <= word_data[17:0];
+      end else begin
+        start_state[17:0] <= word_data[17:0];
       end
     end
   end

@@ -7,6 +7,7 @@ module chq_engine (
   output logic         start_ready,
   input  logic [7:0]   start_address,
   input  logic         start_first,
+  input  logic [7:0]   start_symbols,
   input  logic [4:0]   start_shift,
   input  logic [13:0]  start_radius,
   input  logic [639:0] taps,
@@ -35,6 +36,7 @@ module chq_engine (
 
   // window state
   logic        active;
+  logic        first_descent;
   logic        select_ready;
   logic        stack_empty;
   logic        visit_limit;
@@ -157,18 +159,24 @@ module chq_engine (
   logic        start_ready_next;
   logic        writeback_next;
   logic [7:0]  shifted_best;
+  logic [7:0]  given_state;
 
   assign accept       = start_valid & start_ready;
   assign shifted_best = 8'(best_path >> {start_shift - 5'd4, 1'b0});
 
+  // given symbols come nearest position first, the history oldest first
+  assign given_state = {start_symbols[1:0], start_symbols[3:2], start_symbols[5:4], start_symbols[7:6]};
+
   // node select
   logic [13:0] next_metric;
   logic [1:0]  next_child;
+  logic        radius_fits;
   logic        child_fits;
   logic        select_go;
   logic        leaf_depth;
   logic        last_visit;
   logic        take_leaf;
+  logic        leaf_insert;
   logic        descend;
   logic        backtrack;
   logic        visit;
@@ -181,17 +189,22 @@ module chq_engine (
   assign history     = {path, start_state};
   assign next_metric = top_metric[top_next[1:0]];
   assign next_child  = top_child[top_next[1:0]];
-  assign child_fits  = ~top_next[2] & (next_metric < effective_radius);
+
+  // the first descent of a window takes the best child at every level whatever its metric,
+  // so that even a window with no leaf in the radius has a path to hand on
+  assign radius_fits = ~top_next[2] & (next_metric < effective_radius);
+  assign child_fits  = radius_fits | first_descent;
   assign select_go   = active & select_ready & ~visit_limit & ~stack_empty;
   assign leaf_depth  = &depth;
   assign last_visit  = visits == 7'(VISIT_LIMIT - 1);
   assign depth_below = depth - 4'd1;
 
   // a leaf and the end of a window wait while the previous window's list is still being written back
-  assign take_leaf = select_go & child_fits & leaf_depth & ~writeback_active;
-  assign descend   = select_go & child_fits & ~leaf_depth;
-  assign backtrack = select_go & ~child_fits;
-  assign visit     = take_leaf | descend | backtrack;
+  assign take_leaf   = select_go & child_fits & leaf_depth & ~writeback_active;
+  assign leaf_insert = take_leaf & radius_fits;
+  assign descend     = select_go & child_fits & ~leaf_depth;
+  assign backtrack   = select_go & ~child_fits;
+  assign visit       = take_leaf | descend | backtrack;
 
   // the root expands in the cycle after the command, and an expansion on the 80th visit is not run because the window ends there
   assign launch = root | (descend & ~last_visit);
@@ -309,8 +322,9 @@ module chq_engine (
       base_address     <= start_address;
       radius           <= start_radius;
       effective_radius <= start_radius;
-      start_state      <= start_first ? 8'd0 : shifted_best;
-      feedback_symbol  <= start_first ? 8'd0 : shifted_best;
+      start_state      <= start_first ? given_state : shifted_best;
+      feedback_symbol  <= start_first ? given_state : shifted_best;
+      first_descent    <= 1'b1;
       sample_address   <= start_address;
       visits           <= 7'd1;
       depth            <= 4'd0;
@@ -318,6 +332,10 @@ module chq_engine (
     end else begin
       if (visit) begin
         visits <= visits + 7'd1;
+      end
+
+      if (take_leaf) begin
+        first_descent <= 1'b0;
       end
 
       if (descend) begin
@@ -334,7 +352,7 @@ module chq_engine (
         sample_address <= base_address + 8'(depth);
       end
 
-      if (take_leaf) begin
+      if (leaf_insert) begin
         effective_radius <= list_valid[6] ? insert_metric[7] : radius;
       end
     end
@@ -507,7 +525,7 @@ module chq_engine (
       window_capped    <= finish & visit_limit & ~stack_empty;
       window_empty     <= finish & ~list_valid[0];
 
-      if (take_leaf) begin
+      if (leaf_insert) begin
         list_valid <= insert_valid;
       end else if (leaf_take) begin
         list_valid <= {1'b0, list_valid[7:1]};
@@ -524,7 +542,7 @@ module chq_engine (
   end
 
   always_ff @(posedge list_clock) begin
-    if (take_leaf) begin
+    if (leaf_insert) begin
       list_metric <= insert_metric;
       list_path   <= insert_path;
     end else if (leaf_take) begin
@@ -532,8 +550,11 @@ module chq_engine (
       list_path   <= {list_path[7], list_path[7:1]};
     end
 
-    if (finish) begin
-      best_path <= list_valid[0] ? list_path[0] : 32'd0;
+    // the first leaf stands in for the best one when the window ends with an empty list
+    if (take_leaf && first_descent) begin
+      best_path <= leaf_path;
+    end else if (finish && list_valid[0]) begin
+      best_path <= list_path[0];
     end
   end
 

@@ -50,7 +50,8 @@ module chq_prefilter #(
   logic       slot;
 
   logic       issue_valid;
-  logic [8:0] issue_address;
+  logic [7:0] issue_address;
+  logic       issue_beyond;
   logic [2:0] issue_tap;
   logic [1:0] issue_engine;
   logic       issue_chunk_last;
@@ -279,7 +280,7 @@ module chq_prefilter #(
     end
   end
 
-  // one tap a cycle, from x[n] down to x[n-7]
+  // one tap a cycle, from x[n] up to x[n+7]
   always_ff @(posedge control_clock) begin
     if (reset) begin
       issue_valid <= 1'b0;
@@ -296,20 +297,22 @@ module chq_prefilter #(
 
   always_ff @(posedge control_clock) begin
     if (sample_start) begin
-      issue_address    <= {1'b0, position};
+      issue_address    <= position;
+      issue_beyond     <= 1'b0;
       issue_tap        <= 3'd0;
       issue_engine     <= chunk_target;
       issue_chunk_last <= (remaining == 5'd1);
       issue_burst_last <= (remaining == 5'd1) & final_chunk;
     end else if (issue_valid) begin
-      issue_address <= issue_address - 9'd1;
+      issue_address <= issue_address + 8'd1;
+      issue_beyond  <= issue_beyond | (issue_address == 8'd155);
       issue_tap     <= issue_tap + 3'd1;
     end
   end
 
-  assign input_read[0]  = issue_valid & ~issue_address[8] & ~slot;
-  assign input_read[1]  = issue_valid & ~issue_address[8] & slot;
-  assign input_address  = issue_address[7:0];
+  assign input_read[0]  = issue_valid & ~issue_beyond & ~slot;
+  assign input_read[1]  = issue_valid & ~issue_beyond & slot;
+  assign input_address  = issue_address;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_reserve
     assign reserve[e] = issue_valid & (issue_tap == 3'd0) & (issue_engine == 2'(e));
@@ -340,7 +343,7 @@ module chq_prefilter #(
   end
 
   always_ff @(posedge control_clock) begin
-    fetch_zero         <= issue_address[8];
+    fetch_zero         <= issue_beyond;
     fetch_tap          <= issue_tap;
     fetch_engine       <= issue_engine;
     fetch_chunk_last   <= issue_chunk_last & (issue_tap == 3'd7);
@@ -394,7 +397,7 @@ module chq_prefilter #(
     end
   end
 
-  // operands, zero before the burst
+  // operands, zero past the end of the burst
   always_ff @(posedge operand_clock) begin
     for (int a = 0; a < 2; a++) begin
       if (data_zero) begin

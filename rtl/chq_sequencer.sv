@@ -13,6 +13,7 @@ module chq_sequencer #(
   input  logic                   load_done,
   input  logic                   subchannel_ready,
   input  logic [27:0]            radius,
+  input  logic [35:0]            start_state,
 
   output logic                   chunk_valid,
   input  logic                   chunk_ready,
@@ -31,6 +32,7 @@ module chq_sequencer #(
   input  logic [ENGINES-1:0]     start_ready,
   output logic [ENGINES*8-1:0]   start_address,
   output logic [ENGINES-1:0]     start_first,
+  output logic [ENGINES*8-1:0]   start_symbols,
   output logic [ENGINES*5-1:0]   start_shift,
   output logic [ENGINES*14-1:0]  start_radius,
   input  logic [ENGINES-1:0]     window_done,
@@ -284,6 +286,16 @@ module chq_sequencer #(
     assign start_first[e]           = (window == '0);
     assign start_shift[e*5 +: 5]    = SHIFTS[window*5 +: 5];
     assign start_radius[e*14 +: 14] = slot ? radius[27:14] : radius[13:0];
+
+    // an inner segment starts from the symbols given with its burst, engine 0 from zeros
+    if (e == 0) begin : g_zero
+      assign start_symbols[7:0] = 8'd0;
+    end else begin : g_given
+      logic [17:0] state;
+
+      assign state                   = slot ? start_state[35:18] : start_state[17:0];
+      assign start_symbols[e*8 +: 8] = state[15 + e] ? state[(e - 1) * 8 +: 8] : 8'd0;
+    end
 
     assert property (@(posedge clock) disable iff (reset) ~window_done[e] | window_active[e]);
     assert property (@(posedge clock) disable iff (reset) ~(chunk_written[e] & (chunks_ready == 5'd31)));

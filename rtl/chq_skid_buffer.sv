@@ -39,8 +39,11 @@ module chq_skid_buffer #(
     end
   end
 
+  // the output word is reset too, so that tlast is known from reset on
   always_ff @(posedge clock) begin
-    if (main_load & (skid_valid | in_take)) begin
+    if (reset) begin
+      out_data <= '0;
+    end else if (main_load & (skid_valid | in_take)) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
   end
