@@ -59,7 +59,8 @@
       "+test=ahb",
       "+test=isi",
       "+test=random",
-      "+test=sensitive"
+      "+test=sensitive",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,6 +13,8 @@ module chinquapin_tb #(
   localparam int QUARTER_CYCLES = 10800;
   localparam int IDLE_CYCLES    = 20000;
   localparam longint EDGE_RING  = 16384;
+  localparam int SIGN_WORDS     = 9;
+  localparam int SIGNS_DEPTH    = 1 + 64 * SIGN_WORDS;
 
   localparam logic [11:0] ADDRESS_ID       = 12'h000;
   localparam logic [11:0] ADDRESS_FABSTAT  = 12'h004;
@@ -42,15 +44,15 @@ module chinquapin_tb #(
 
   typedef enum int {
     CLASS_NORMAL,
-    CLASS_HELD,
-    CLASS_DROPPED,
+    CLASS_IN_RESET,
     CLASS_INTERRUPTED
   } access_class_t;
 
   typedef enum int {
     EXPECT_ANY,
     EXPECT_OKAY,
-    EXPECT_ERROR
+    EXPECT_ERROR,
+    EXPECT_MODEL
   } expect_t;
 
   typedef struct {
@@ -77,9 +79,11 @@ module chinquapin_tb #(
 
   typedef struct {
     int     burst;
+    int     first_beat;
     int     beats;
     int     last_beat;
     bit     good;
+    bit     open;
     longint not_before;
   } stream_job_t;
 
@@ -314,6 +318,105 @@ module chinquapin_tb #(
     $display("vectors %s: %0d bursts", path, burst_count);
   endtask
 
+  // sign and zero masks of the review case
+
+  logic [63:0] signs [0:SIGNS_DEPTH-1];
+  bit          signs_loaded = 1'b0;
+  int          sign_positions = 0;
+  int          zero_positions = 0;
+  int          sign_positions_checked = 0;
+  int          zero_positions_checked = 0;
+
+  function automatic logic [191:0] sign_field(int burst, int field);
+    int base;
+    base = 1 + burst * SIGN_WORDS + 3 * field;
+    return {signs[base + 2], signs[base + 1], signs[base]};
+  endfunction
+
+  task automatic load_signs(input string name);
+    string        path;
+    int           end_word;
+    logic [191:0] sign_mask;
+    logic [191:0] zero_mask;
+    path = {cases_dir, "/", name, ".hex"};
+    foreach (signs[i]) begin
+      signs[i] = VECTOR_FILL;
+    end
+    $readmemh(path, signs);
+    if (signs[0] == VECTOR_FILL) begin
+      finish_fail({"cannot read ", path});
+      return;
+    end
+    if (int'(signs[0]) != burst_count) begin
+      finish_fail($sformatf("%s gives %0d bursts, the vectors %0d", path, int'(signs[0]), burst_count));
+      return;
+    end
+    if (1 + burst_count * SIGN_WORDS > SIGNS_DEPTH) begin
+      finish_fail($sformatf("%s has more bursts than the bench holds", path));
+      return;
+    end
+    end_word = 1 + burst_count * SIGN_WORDS;
+    if (end_word < SIGNS_DEPTH && signs[end_word] != VECTOR_FILL) begin
+      finish_fail($sformatf("%s is longer than its %0d bursts", path, burst_count));
+      return;
+    end
+    for (int b = 0; b < burst_count; b++) begin
+      for (int field = 0; field < 3; field++) begin
+        sign_mask = sign_field(b, field);
+        if (sign_mask[191:SAMPLE_BEATS] != '0) begin
+          finish_fail($sformatf("%s burst %0d field %0d has bits above position 155", path, b, field));
+          return;
+        end
+      end
+      sign_mask = sign_field(b, 0);
+      zero_mask = sign_field(b, 2);
+      if ((sign_mask & zero_mask) != '0) begin
+        finish_fail($sformatf("%s burst %0d asks for a sign and a zero at one position", path, b));
+        return;
+      end
+      sign_positions += $countones(sign_mask);
+      zero_positions += $countones(zero_mask);
+    end
+    if (sign_positions == 0 || zero_positions == 0) begin
+      finish_fail($sformatf("%s gives %0d sign and %0d zero positions, both must be present", path,
+                            sign_positions, zero_positions));
+      return;
+    end
+    signs_loaded = 1'b1;
+    $display("signs %s: %0d positions with a sign, %0d with zero", path, sign_positions, zero_positions);
+  endtask
+
+  function automatic void check_signs(int burst, int beat, logic [63:0] data);
+    logic [191:0]     sign_mask;
+    logic [191:0]     sent;
+    logic [191:0]     zero_mask;
+    int               n;
+    logic signed [7:0] llr;
+    sign_mask = sign_field(burst, 0);
+    sent = sign_field(burst, 1);
+    zero_mask = sign_field(burst, 2);
+    for (int i = 0; i < 8; i++) begin
+      n = 8 * beat + i;
+      if (n >= SAMPLE_BEATS) begin
+        break;
+      end
+      llr = data[8 * i +: 8];
+      if (sign_mask[n]) begin
+        sign_positions_checked++;
+        if (sent[n] ? llr >= 0 : llr <= 0) begin
+          report_error($sformatf("burst %0d position %0d: LLR %0d for transmitted bit %0d, expected %s", burst, n,
+                                 llr, sent[n], sent[n] ? "a negative LLR" : "a positive LLR"));
+        end
+      end
+      if (zero_mask[n]) begin
+        zero_positions_checked++;
+        if (llr != 0) begin
+          report_error($sformatf("burst %0d position %0d: LLR %0d, expected exactly 0", burst, n, llr));
+        end
+      end
+    end
+  endfunction
+
   // window plan of the specification, used to know how many windows a burst has
   function automatic int windows_per_burst(int engines);
     int windows_each;
@@ -366,18 +469,16 @@ module chinquapin_tb #(
   logic   fabric_sync1 = 1'b0;
   logic   fabric_sync2 = 1'b0;
   bit     fabric_flop_reset = 1'b1;
-  bit     fabric_in_reset = 1'b1;
   bit     fabric_checks_on = 1'b0;
   longint fabric_edges = 0;
   longint fabric_last_reset_edge = -1;
   bit     fabric_reset_ring [0:EDGE_RING-1];
-  bit     fabric_pin_ring [0:EDGE_RING-1];
 
   bit          errorlog_known = 1'b1;
   logic [31:0] errorlog_model = '0;
 
-  // flops act on a reset one edge after the synchronizer output falls, while the
-  // domain counts as in reset from that earlier edge, so both views are kept
+  // the logic sees a reset at the edges from the third after its pin falls to the
+  // second after it rises
   always @(posedge clk_core) begin
     core_flop_reset = ~core_sync2;
     core_sync2 = core_sync1;
@@ -388,15 +489,17 @@ module chinquapin_tb #(
     core_edges++;
   end
 
+  // the AHB response registers are not cleared by the reset and are idle from the second
+  // edge at which the logic sees it, so the port is judged from the fourth edge on
   always @(posedge clk_fabric) begin
     fabric_flop_reset = ~fabric_sync2;
-    fabric_in_reset = ~(fabric_sync1 & fabric_sync2);
-    fabric_reset_ring[int'(fabric_edges % EDGE_RING)] = fabric_in_reset;
-    fabric_pin_ring[int'(fabric_edges % EDGE_RING)] = rst_fabric_n;
+    fabric_reset_ring[int'(fabric_edges % EDGE_RING)] = fabric_flop_reset;
     fabric_sync2 = fabric_sync1;
     fabric_sync1 = rst_fabric_n;
     if (fabric_flop_reset) begin
-      fabric_checks_on = 1'b1;
+      if (fabric_edges >= 3) begin
+        fabric_checks_on = 1'b1;
+      end
       fabric_last_reset_edge = fabric_edges;
       errorlog_model = '0;
       errorlog_known = 1'b1;
@@ -425,13 +528,17 @@ module chinquapin_tb #(
   int expected_empty = 0;
   int expected_capped = 0;
 
+  // a job without tlast among its beats is left open and counts nothing, and first_beat
+  // starts a job inside its burst as a front end does after a core reset
   function automatic void push_job(int burst, int beats = SAMPLE_BEATS, int last_beat = SAMPLE_BEATS - 1,
-                                   longint not_before = 0);
+                                   longint not_before = 0, int first_beat = 0);
     stream_job_t job;
     job.burst = burst;
+    job.first_beat = first_beat;
     job.beats = beats;
     job.last_beat = last_beat;
-    job.good = (beats == SAMPLE_BEATS) && (last_beat == SAMPLE_BEATS - 1);
+    job.good = (first_beat == 0) && (beats == SAMPLE_BEATS) && (last_beat == SAMPLE_BEATS - 1);
+    job.open = (last_beat < 0) || (last_beat >= beats);
     job.not_before = not_before;
     stream_jobs.push_back(job);
   endfunction
@@ -463,7 +570,7 @@ module chinquapin_tb #(
       end else begin
         job_presenting = 1'b1;
         s_axis_tvalid = 1'b1;
-        s_axis_tdata = sample_beat(current_job.burst, job_beat % SAMPLE_BEATS);
+        s_axis_tdata = sample_beat(current_job.burst, (current_job.first_beat + job_beat) % SAMPLE_BEATS);
         s_axis_tlast = (job_beat == current_job.last_beat);
         if (s_axis_tready) begin
           if (job_beat == 0) begin
@@ -478,7 +585,7 @@ module chinquapin_tb #(
               expected_accepted++;
               expected_empty += stats_empty(current_job.burst);
               expected_capped += stats_capped(current_job.burst);
-            end else begin
+            end else if (!current_job.open) begin
               expected_malformed++;
             end
             jobs_finished++;
@@ -583,6 +690,9 @@ module chinquapin_tb #(
     if (m_axis_tlast !== (output_beat == LLR_BEATS - 1)) begin
       report_error($sformatf("burst %0d LLR beat %0d: tlast %0b", burst, output_beat, m_axis_tlast));
     end
+    if (signs_loaded) begin
+      check_signs(burst, output_beat, m_axis_tdata);
+    end
     beats_checked++;
     output_beat++;
     if (output_beat == LLR_BEATS) begin
@@ -601,10 +711,11 @@ module chinquapin_tb #(
   bit            bus_active = 1'b0;
   access_kind_t  bus_kind = KIND_FABRIC;
   bit            bus_taken_in_reset = 1'b0;
-  bit            bus_pin_low = 1'b0;
-  bit            bus_exempt = 1'b0;
+  bit            bus_interrupted = 1'b0;
+  int            bus_interrupt_cycle = 0;
   bit            bus_error_first = 1'b0;
   int            bus_cycle = 0;
+  int            idle_reset_cycles = 0;
 
   function automatic access_kind_t access_kind(logic [11:0] address, logic [2:0] size);
     if (size != HSIZE_WORD || address[1:0] != 2'b00) begin
@@ -627,15 +738,15 @@ module chinquapin_tb #(
     if (ahb_hready) begin
       bus_active = ahb_hsel && ahb_htrans[1];
       bus_kind = access_kind(ahb_haddr, ahb_hsize);
-      bus_taken_in_reset = fabric_in_reset;
-      bus_pin_low = ~rst_fabric_n;
-      bus_exempt = 1'b0;
+      bus_taken_in_reset = fabric_flop_reset;
+      bus_interrupted = 1'b0;
       bus_error_first = 1'b0;
       bus_cycle = 0;
     end else if (bus_active) begin
       bus_cycle++;
-      if (fabric_in_reset && !bus_taken_in_reset) begin
-        bus_exempt = 1'b1;
+      if (fabric_flop_reset && !bus_taken_in_reset && !bus_interrupted) begin
+        bus_interrupted = 1'b1;
+        bus_interrupt_cycle = bus_cycle;
       end
     end
   endfunction
@@ -644,32 +755,45 @@ module chinquapin_tb #(
     ahb_hready = other_slave ? other_ready : ahb_hreadyout;
     if (fabric_checks_on) begin
       if (!bus_active) begin
-        if (!ahb_hreadyout || ahb_hresp) begin
-          report_error($sformatf("ahb: hreadyout %0b hresp %0b with no transfer in its data phase",
-                                 ahb_hreadyout, ahb_hresp));
+        if (fabric_flop_reset) begin
+          idle_reset_cycles++;
         end
-      end else if (!bus_exempt) begin
+        if (!ahb_hreadyout || ahb_hresp) begin
+          report_error($sformatf("ahb: hreadyout %0b hresp %0b with no transfer in its data phase%s",
+                                 ahb_hreadyout, ahb_hresp, fabric_flop_reset ? ", fabric in reset" : ""));
+        end
+      end else begin
         check_data_phase();
       end
     end
   end
 
+  // a transfer sampled in the fabric reset, or one still waiting when the logic first
+  // sees the reset, shows the first ERROR cycle in its next data cycle
   function automatic void check_data_phase();
-    if (bus_taken_in_reset && bus_cycle == 0 && ahb_hreadyout) begin
-      report_error("ahb: transfer taken during the fabric reset was answered without a wait state");
+    bit refused;
+    refused = bus_taken_in_reset || bus_interrupted;
+    if (bus_taken_in_reset && bus_cycle == 0 && !(ahb_hresp && !ahb_hreadyout)) begin
+      report_error($sformatf("ahb: transfer sampled in the fabric reset has hreadyout %0b hresp %0b in its first data cycle, expected the first ERROR cycle",
+                             ahb_hreadyout, ahb_hresp));
+    end
+    if (bus_interrupted && bus_cycle == bus_interrupt_cycle && !bus_error_first && !(ahb_hresp && !ahb_hreadyout)) begin
+      report_error($sformatf("ahb: transfer waiting when the fabric reset began has hreadyout %0b hresp %0b in the next cycle, expected the first ERROR cycle",
+                             ahb_hreadyout, ahb_hresp));
+    end
+    if (bus_interrupted && bus_cycle > bus_interrupt_cycle && !bus_error_first && ahb_hreadyout) begin
+      report_error($sformatf("ahb: transfer waiting when the fabric reset began ended OKAY later, in data cycle %0d",
+                             bus_cycle));
     end
     case ({ahb_hresp, ahb_hreadyout})
       2'b10: begin
         if (bus_error_first) begin
           report_error("ahb: ERROR first cycle repeated");
         end
-        if (bus_taken_in_reset && bus_pin_low) begin
-          report_error("ahb: transfer taken with rst_fabric_n low was answered ERROR");
-        end
-        if (!bus_taken_in_reset && bus_kind == KIND_FABRIC) begin
+        if (!refused && bus_kind == KIND_FABRIC) begin
           report_error("ahb: fabric register answered ERROR");
         end
-        if (!bus_taken_in_reset && bus_kind == KIND_DECODE && bus_cycle != 0) begin
+        if (!refused && bus_kind == KIND_DECODE && bus_cycle != 0) begin
           report_error("ahb: wait state before a decode ERROR");
         end
         bus_error_first = 1'b1;
@@ -683,7 +807,7 @@ module chinquapin_tb #(
         if (bus_error_first) begin
           report_error("ahb: wait state after the first ERROR cycle");
         end
-        if (!bus_taken_in_reset && bus_kind != KIND_CORE) begin
+        if (!refused && bus_kind != KIND_CORE) begin
           report_error("ahb: wait state on a fabric register or a decode error");
         end
       end
@@ -691,7 +815,7 @@ module chinquapin_tb #(
         if (bus_error_first) begin
           report_error("ahb: OKAY after the first ERROR cycle");
         end
-        if (!bus_taken_in_reset && bus_kind == KIND_DECODE) begin
+        if (!refused && bus_kind == KIND_DECODE) begin
           report_error("ahb: bad size, misaligned or unmapped transfer answered OKAY");
         end
       end
@@ -743,6 +867,13 @@ module chinquapin_tb #(
     ahb_request_t result;
     result = request;
     result.expect_response = EXPECT_ERROR;
+    return result;
+  endfunction
+
+  function automatic ahb_request_t modeled(ahb_request_t request);
+    ahb_request_t result;
+    result = request;
+    result.expect_response = EXPECT_MODEL;
     return result;
   endfunction
 
@@ -888,11 +1019,11 @@ module chinquapin_tb #(
   function automatic void classify(input ahb_request_t request, inout ahb_response_t response);
     longint first;
     first = response.address_edge;
+    response.access_class = CLASS_NORMAL;
     if (fabric_reset_ring[int'(first % EDGE_RING)]) begin
-      response.access_class = fabric_pin_ring[int'(first % EDGE_RING)] ? CLASS_HELD : CLASS_DROPPED;
+      response.access_class = CLASS_IN_RESET;
     end else begin
-      response.access_class = CLASS_NORMAL;
-      for (longint e = first + 1; e <= response.end_edge; e++) begin
+      for (longint e = first + 1; e < response.end_edge; e++) begin
         if (fabric_reset_ring[int'(e % EDGE_RING)]) begin
           response.access_class = CLASS_INTERRUPTED;
         end
@@ -904,7 +1035,7 @@ module chinquapin_tb #(
       return;
     end
     case (response.access_class)
-      CLASS_NORMAL, CLASS_HELD: begin
+      CLASS_NORMAL: begin
         if (response.error) begin
           errorlog_model = {1'b1, 19'd0, request.address};
           errorlog_known = 1'b1;
@@ -939,6 +1070,69 @@ module chinquapin_tb #(
     return name;
   endfunction
 
+  // register model for transfers judged by the state they find
+  logic [1:0] armed_model = 2'b00;
+  logic [1:0] armed_known = 2'b11;
+  int         bursts_model = 0;
+  int         refused_in_reset = 0;
+  int         refused_waiting = 0;
+
+  function automatic void check_modeled(ahb_request_t request, ahb_response_t response, string what);
+    bit          want_error;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int          bank;
+    want_error = access_kind(request.address, request.size) == KIND_DECODE;
+    if (!want_error && request.write && request.address >= ADDRESS_COEF && request.address < ADDRESS_ARM) begin
+      bank = int'(request.address[7]);
+      if (!armed_known[bank]) begin
+        report_error({what, " went to a bank whose state the bench does not know"});
+        return;
+      end
+      want_error = armed_model[bank];
+    end
+    if (response.error != want_error) begin
+      report_error({what, " answered ", response_name(response.error), ", expected ", response_name(want_error)});
+      return;
+    end
+    if (response.error) begin
+      return;
+    end
+    if (request.write) begin
+      if (request.address == ADDRESS_ARM) begin
+        armed_model = armed_model | request.wdata[1:0];
+        armed_known = armed_known | request.wdata[1:0];
+      end
+      return;
+    end
+    expected = '0;
+    mask = '1;
+    case (request.address)
+      ADDRESS_ID:       expected = ID_VALUE;
+      ADDRESS_FABSTAT:  expected = 32'h1;
+      ADDRESS_ERRADDR: begin
+        expected = errorlog_model;
+        if (!errorlog_known || response.end_edge <= fabric_last_reset_edge) begin
+          mask = '0;
+        end
+      end
+      ADDRESS_ARM: begin
+        expected = {30'd0, armed_model};
+        mask = ~{30'd0, ~armed_known};
+      end
+      ADDRESS_BURSTS:   expected = 32'(bursts_model);
+      ADDRESS_BADBURST: expected = '0;
+      default: begin
+        if (request.address >= ADDRESS_ARM) begin
+          mask = '0;
+        end
+      end
+    endcase
+    if ((response.rdata & mask) !== (expected & mask)) begin
+      report_error($sformatf("%s gave %h, expected %h under mask %h", what, response.rdata, expected, mask));
+    end
+  endfunction
+
   function automatic void check_response(ahb_request_t request, ahb_response_t response, int index);
     string what;
     if (request.expect_response == EXPECT_ANY) begin
@@ -946,20 +1140,40 @@ module chinquapin_tb #(
     end
     transfers_checked++;
     what = $sformatf("%s: transfer %0d, %s of %h", master_label, index, direction(request), request.address);
-    if (response.access_class != CLASS_NORMAL && response.access_class != CLASS_HELD) begin
-      report_error({what, " was cut short by a fabric reset"});
-    end else if (request.expect_response == EXPECT_ERROR) begin
-      if (!response.error) begin
-        report_error({what, " answered OKAY, expected ERROR"});
-      end else if (access_kind(request.address, request.size) == KIND_DECODE
-                   && response.access_class == CLASS_NORMAL && response.waits != 1) begin
-        report_error($sformatf("%s took %0d cycles before its last ERROR cycle", what, response.waits));
+    case (response.access_class)
+      CLASS_IN_RESET: begin
+        refused_in_reset++;
+        if (!response.error) begin
+          report_error({what, " was sampled in the fabric reset and answered OKAY"});
+        end
       end
-    end else if (response.error) begin
-      report_error({what, " answered ERROR"});
-    end else if (request.check_data && !request.write && response.rdata !== request.expected) begin
-      report_error($sformatf("%s gave %h, expected %h", what, response.rdata, request.expected));
-    end
+      CLASS_INTERRUPTED: begin
+        refused_waiting++;
+        if (!response.error) begin
+          report_error({what, " was waiting when the fabric domain entered reset and answered OKAY"});
+        end
+
+        // the write may or may not have reached the core
+        if (request.write && request.address == ADDRESS_ARM) begin
+          armed_known = armed_known & ~(request.wdata[1:0] & ~armed_model);
+        end
+      end
+      default: begin
+        if (request.expect_response == EXPECT_MODEL) begin
+          check_modeled(request, response, what);
+        end else if (request.expect_response == EXPECT_ERROR) begin
+          if (!response.error) begin
+            report_error({what, " answered OKAY, expected ERROR"});
+          end else if (access_kind(request.address, request.size) == KIND_DECODE && response.waits != 1) begin
+            report_error($sformatf("%s took %0d cycles before its last ERROR cycle", what, response.waits));
+          end
+        end else if (response.error) begin
+          report_error({what, " answered ERROR"});
+        end else if (request.check_data && !request.write && response.rdata !== request.expected) begin
+          report_error($sformatf("%s gave %h, expected %h", what, response.rdata, request.expected));
+        end
+      end
+    endcase
   endfunction
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
@@ -1115,6 +1329,7 @@ module chinquapin_tb #(
       "backpressure": return "alternate";
       "isi": return "isi";
       "sensitive": return "sensitive";
+      "review": return "review";
       default: return "workload";
     endcase
   endfunction
@@ -1233,7 +1448,7 @@ module chinquapin_tb #(
              request.address, response_name(response.error));
   endtask
 
-  task automatic recover_after_core_reset(input logic [31:0] armed, input string label);
+  task automatic recover_after_core_reset(input logic [31:0] armed, input string label, input bit rearm = 1'b1);
     ahb_request_t requests [$];
     logic [31:0]  value;
     bit           error;
@@ -1256,8 +1471,10 @@ module chinquapin_tb #(
       report_error($sformatf("%s: ARM after the core reset %h, expected %h", label, value, armed));
     end
     check_counters({label, " after the core reset"});
-    requests = '{write_okay(ADDRESS_ARM, 32'h3), read_check(ADDRESS_ARM, 32'h3)};
-    ahb_check(requests, {label, " re-arm"});
+    if (rearm) begin
+      requests = '{write_okay(ADDRESS_ARM, 32'h3), read_check(ADDRESS_ARM, 32'h3)};
+      ahb_check(requests, {label, " re-arm"});
+    end
   endtask
 
   task automatic test_core_reset();
@@ -1320,18 +1537,52 @@ module chinquapin_tb #(
     push_job(2);
     push_job(3);
     plan_banks(2, 2, 2);
+    short_burst_after_core_reset();
   endtask
 
-  function automatic logic [31:0] storm_expected(logic [11:0] address, logic [1:0] armed);
-    case (address)
-      ADDRESS_ID:      return ID_VALUE;
-      ADDRESS_FABSTAT: return 32'h1;
-      ADDRESS_ERRADDR: return errorlog_model;
-      ADDRESS_ARM:     return {30'd0, armed};
-      ADDRESS_BURSTS:  return 32'd2;
-      default:         return 32'h0;
-    endcase
-  endfunction
+  // the front end sends the rest of a burst that a core reset cut after 100 beats
+  task automatic short_burst_after_core_reset();
+    ahb_request_t requests [$];
+    int           taken_mark;
+    int           finished_mark;
+    waiting_for = "bursts before the short burst";
+    while (stream_jobs.size() != 0 || job_active || expected_bursts.size() != 0 || bank_plan.size() != 0) begin
+      @(negedge clk_core);
+    end
+    program_bank(0, 4, 1'b1);
+    finished_mark = jobs_finished;
+    push_job(4, 100, -1);
+    waiting_for = "100 beats of burst 4";
+    while (jobs_finished == finished_mark) begin
+      @(negedge clk_core);
+    end
+    wait_core_cycles(20);
+    core_reset_pulse(20, 1'b0);
+    recover_after_core_reset(32'h0, "reset after 100 beats", 1'b0);
+
+    // the rest of the burst waits for bank 0, is dropped and leaves bank 0 armed
+    taken_mark = stream_beats_taken;
+    finished_mark = jobs_finished;
+    push_job(4, SAMPLE_BEATS - 100, SAMPLE_BEATS - 101, 0, 100);
+    wait_core_cycles(400);
+    if (stream_beats_taken != taken_mark) begin
+      report_error($sformatf("%0d beats of the short burst taken before bank 0 was armed",
+                             stream_beats_taken - taken_mark));
+    end
+    program_bank(0, 2, 1'b1);
+    waiting_for = "the short burst";
+    while (jobs_finished == finished_mark) begin
+      @(negedge clk_core);
+    end
+    wait_core_cycles(300);
+    requests = '{read_check(ADDRESS_ARM, 32'h1), read_check(ADDRESS_BADBURST, 32'h1),
+                 read_check(ADDRESS_BURSTS, 32'h0)};
+    ahb_check(requests, "ARM, BADBURST and BURSTS after the short burst");
+
+    // a whole burst then takes bank 0
+    push_job(2);
+    wait_output(bursts_out + 1);
+  endtask
 
   task automatic fabric_pulse(input real delay_ns, input real low_ns);
     #(delay_ns);
@@ -1340,90 +1591,65 @@ module chinquapin_tb #(
     rst_fabric_n = 1'b1;
   endtask
 
-  // judged by when the transfer was sampled against the fabric reset
-  function automatic void judge(ahb_request_t request, ahb_response_t response, logic [1:0] armed,
-                                string label);
-    logic [31:0] expected;
-    bit          want_error;
-    if (!response.taken) begin
-      return;
-    end
-    case (response.access_class)
-      CLASS_DROPPED: begin
-        if (response.error) begin
-          report_error($sformatf("%s: transfer to %h sampled with rst_fabric_n low answered ERROR", label,
-                                 request.address));
-        end
-      end
-      CLASS_NORMAL, CLASS_HELD: begin
-        want_error = access_kind(request.address, request.size) == KIND_DECODE;
-        if (request.write && request.address >= ADDRESS_COEF && request.address < ADDRESS_ARM) begin
-          want_error = armed[request.address[7]];
-        end
-        if (response.error != want_error) begin
-          report_error($sformatf("%s: %s to %h (%s) answered %s", label, direction(request), request.address,
-                                 response.access_class.name(), response_name(response.error)));
-        end else if (!request.write && !response.error) begin
-          expected = storm_expected(request.address, armed);
-          if (request.address == ADDRESS_ERRADDR && !errorlog_known) begin
-            expected = response.rdata;
-          end
-          if (response.rdata !== expected) begin
-            report_error($sformatf("%s: read of %h gave %h, expected %h", label, request.address,
-                                   response.rdata, expected));
-          end
-        end
-      end
-      default: begin
-      end
-    endcase
-  endfunction
-
-  task automatic run_judged(ref ahb_request_t requests[$], input logic [1:0] armed, input string label);
+  // a fabric reset with the bus idle, then requests whose first address phase is sampled
+  // at the given rising edge after the pin rises
+  task automatic fabric_sequence(input int start_cycle, input real low_ns, input ahb_request_t requests[$],
+                                 input string what);
     ahb_response_t responses [$];
-    ahb_run(requests, responses, label);
-    foreach (requests[i]) begin
-      judge(requests[i], responses[i], armed, label);
-    end
-  endtask
+    string         label;
+    int            edges_low;
+    access_class_t planned;
+    label = $sformatf("%s from cycle %0d after rst_fabric_n rises, low %0.1f ns", what, start_cycle, low_ns);
 
-  // a fabric reset with the bus idle, then a sequence whose first address phase is
-  // sampled at the given rising edge after the pin rises
-  task automatic fabric_sequence(input int start_cycle, input real low_ns, input int arm_bits,
-                                 inout logic [1:0] armed);
-    ahb_request_t requests [$];
-    string        label;
-    label = $sformatf("sequence from cycle %0d after rst_fabric_n rises, low %0.1f ns", start_cycle, low_ns);
+    // the pin falls 0.95 ns before a rising edge, and the logic sees the reset from the
+    // third edge after the fall to the second after the rise, so after a pin low over one
+    // edge the first edge after the rise comes before the reset
+    edges_low = int'($floor((low_ns - 0.95) / 2.5)) + 1;
+    planned = (start_cycle <= 2 && edges_low + start_cycle >= 3) ? CLASS_IN_RESET : CLASS_NORMAL;
     @(negedge clk_fabric);
     fabric_pulse(0.3, low_ns);
     if (start_cycle > 1) begin
       repeat (start_cycle - 1) @(posedge clk_fabric);
       #0.2;
     end
-    if (arm_bits == 0) begin
-      requests = '{refused(read_any(12'h00c)), read_check(ADDRESS_ERRADDR, 32'h8000_000c),
-                   write_okay(ADDRESS_ERRADDR, 32'hffff_ffff), read_check(ADDRESS_ERRADDR, 32'h0),
-                   read_check(ADDRESS_ID, ID_VALUE)};
-    end else begin
-      armed = armed | 2'(arm_bits);
-      requests = '{write_okay(ADDRESS_ARM, 32'(arm_bits)), read_check(ADDRESS_ARM, {30'd0, armed})};
+    ahb_run(requests, responses, label);
+    if (responses[0].access_class != planned
+        && !(planned == CLASS_NORMAL && start_cycle <= 2 && responses[0].access_class == CLASS_INTERRUPTED)) begin
+      report_error({label, ": first transfer sampled ", responses[0].access_class.name()});
     end
-    ahb_check(requests, label);
     repeat (4) @(negedge clk_fabric);
+  endtask
+
+  // the pin falls just before the address phase is sampled, so the logic sees the reset
+  // two edges later while the core access still waits
+  task automatic core_access_into_reset(input ahb_request_t request, input string what);
+    ahb_request_t  requests [$];
+    ahb_response_t responses [$];
+    requests = '{modeled(request)};
+    @(negedge clk_fabric);
+    fork
+      fabric_pulse(0.3, 20.0);
+      ahb_run(requests, responses, what);
+    join
+    if (responses[0].access_class != CLASS_INTERRUPTED) begin
+      report_error({what, ": the core access was not waiting when the fabric domain entered reset"});
+    end
+    repeat (4) @(negedge clk_fabric);
+    requests = '{modeled(read_any(ADDRESS_ARM)), modeled(read_any(ADDRESS_ERRADDR))};
+    ahb_check(requests, {what, ", read back"});
   endtask
 
   task automatic test_fabric_reset();
     ahb_request_t  requests [$];
+    ahb_request_t  decode_then_log [$];
+    ahb_request_t  log_write [$];
     ahb_response_t responses [$];
     logic [31:0]   value;
     bit            error;
-    logic [1:0]    armed;
     int            storm_start_out;
+    int            idle_mark;
     logic [11:0]   interrupted_addresses [$];
     logic [11:0]   follow_addresses [$];
-    int            start_cycles [$];
-    real           low_times [$];
-    int            arm_writes [$];
     if (burst_count < 4) begin
       finish_fail("the fabric reset test needs four bursts");
       return;
@@ -1443,45 +1669,85 @@ module chinquapin_tb #(
     end
     program_bank(0, 2, 1'b0);
     program_bank(1, 3, 1'b0);
-    armed = 2'b00;
+    armed_model = 2'b00;
+    armed_known = 2'b11;
+    bursts_model = 2;
     storm_start_out = bursts_out;
     if (storm_start_out >= 2) begin
       report_error("the bursts had left before the fabric resets began");
     end
     waiting_for = "fabric resets";
 
-    // transfers sampled while rst_fabric_n is low end OKAY and change nothing
+    // idle bus through a reset
+    idle_mark = idle_reset_cycles;
+    @(negedge clk_fabric);
+    fabric_pulse(0.3, 30.0);
+    repeat (4) @(negedge clk_fabric);
+    if (idle_reset_cycles - idle_mark < 12) begin
+      report_error($sformatf("only %0d idle cycles checked in a fabric reset of 30 ns", idle_reset_cycles - idle_mark));
+    end
+
+    // transfers sampled in the reset are refused and change nothing; the first is
+    // sampled at the first edge at which the logic sees the reset
     @(negedge clk_fabric);
     fork
-      fabric_pulse(0.3, 60.0);
+      fabric_pulse(0.3, 40.0);
       begin
-        repeat (5) @(negedge clk_fabric);
-        requests = '{write_any(ADDRESS_ARM, 32'h2), read_any(12'h00c), read_any(ADDRESS_ID)};
+        repeat (2) @(negedge clk_fabric);
+        requests = '{modeled(write_any(ADDRESS_ARM, 32'h2)),
+                     modeled(write_any(coef_address(1, 16), {4'd0, ~bank_word(3, 16)})),
+                     modeled(read_any(12'h00c)), modeled(read_any(ADDRESS_ID)), modeled(read_any(ADDRESS_ARM)),
+                     modeled(write_any(ADDRESS_ERRADDR, 32'h0))};
         ahb_run(requests, responses, "transfers in the fabric reset");
         foreach (responses[i]) begin
-          if (responses[i].access_class != CLASS_DROPPED) begin
-            report_error($sformatf("transfer %0d in the fabric reset was not sampled with the pin low", i));
-          end
-          if (responses[i].error) begin
-            report_error($sformatf("transfer %0d sampled in the fabric reset answered ERROR", i));
+          if (responses[i].access_class != CLASS_IN_RESET) begin
+            report_error($sformatf("transfer %0d meant for the fabric reset was sampled %s", i,
+                                   responses[i].access_class.name()));
           end
         end
       end
     join
     repeat (4) @(negedge clk_fabric);
     requests = '{read_check(ADDRESS_ARM, 32'h0), read_check(ADDRESS_ERRADDR, 32'h0)};
-    ahb_check(requests, "after transfers dropped by the fabric reset");
+    ahb_check(requests, "after transfers refused in the fabric reset");
 
-    // sequences starting in the first three cycles after the pin rises; a pin low for
-    // 2.9 ns spans one clk_fabric edge, so the domain is in reset at the first edge
-    // after the rise although its flops only see the reset at the second
-    start_cycles = '{1, 2, 3, 1, 2, 3, 1, 1, 2, 3};
-    low_times = '{2.9, 5.4, 7.9, 7.9, 2.9, 2.9, 2.9, 7.8, 2.9, 5.3};
-    arm_writes = '{0, 0, 0, 0, 0, 0, 1, 2, 3, 3};
-    foreach (start_cycles[k]) begin
-      fabric_sequence(start_cycles[k], low_times[k], arm_writes[k], armed);
-    end
-    requests = '{write_okay(ADDRESS_ARM, 32'h3), read_check(ADDRESS_ARM, 32'h3)};
+    // first transfer at the first, second or third edge after the pin rises; a pin low
+    // for 2.9, 5.4 or 7.9 ns spans one, two or three clk_fabric edges
+    decode_then_log = '{modeled(read_any(12'h00c)), modeled(read_any(ADDRESS_ERRADDR)),
+                        modeled(write_any(ADDRESS_ERRADDR, 32'hffff_ffff)), modeled(read_any(ADDRESS_ERRADDR)),
+                        modeled(read_any(ADDRESS_ID))};
+    log_write = '{modeled(write_any(ADDRESS_ERRADDR, 32'h0)), modeled(read_any(ADDRESS_ERRADDR)),
+                  modeled(read_any(ADDRESS_FABSTAT)), modeled(read_any(ADDRESS_ID))};
+    fabric_sequence(1, 2.9, decode_then_log, "decode error and ERRADDR");
+    fabric_sequence(2, 5.4, decode_then_log, "decode error and ERRADDR");
+    fabric_sequence(3, 7.9, decode_then_log, "decode error and ERRADDR");
+    fabric_sequence(1, 7.9, log_write, "ERRADDR write");
+    fabric_sequence(3, 2.9, log_write, "ERRADDR write");
+    fabric_sequence(1, 2.9, '{modeled(read_any(ADDRESS_ID)), modeled(read_any(ADDRESS_ARM))}, "ID read");
+    fabric_sequence(3, 5.3, '{modeled(read_any(ADDRESS_ID)), modeled(read_any(ADDRESS_ARM))}, "ID read");
+
+    // bank words written at these edges show in the LLRs of bursts 2 and 3
+    fabric_sequence(2, 2.9, '{modeled(write_any(coef_address(1, 16), {4'd0, ~bank_word(3, 16)})),
+                              modeled(read_any(ADDRESS_ARM))}, "bank 1 word 16 write");
+    fabric_sequence(1, 5.3, '{modeled(write_any(coef_address(1, 21), {4'd0, ~bank_word(3, 21)})),
+                              modeled(read_any(ADDRESS_ARM))}, "bank 1 word 21 write");
+    requests = '{write_okay(coef_address(0, 16), {4'd0, ~bank_word(2, 16)})};
+    ahb_check(requests, "bank 0 word 16 spoiled");
+    fabric_sequence(3, 5.4, '{modeled(write_any(coef_address(0, 16), {4'd0, bank_word(2, 16)})),
+                              modeled(read_any(ADDRESS_ARM))}, "bank 0 word 16 restored");
+
+    // ARM written at these edges
+    fabric_sequence(1, 2.9, '{modeled(write_any(ADDRESS_ARM, 32'h1)), modeled(read_any(ADDRESS_ARM))}, "ARM write");
+    fabric_sequence(2, 7.8, '{modeled(write_any(ADDRESS_ARM, 32'h2)), modeled(read_any(ADDRESS_ARM))}, "ARM write");
+
+    // core writes waiting when the domain enters reset
+    core_access_into_reset(write_any(ADDRESS_ARM, 32'h1), "ARM write into the fabric reset");
+    core_access_into_reset(write_any(coef_address(1, 17), {4'd0, bank_word(3, 17)}),
+                           "bank 1 word 17 write into the fabric reset");
+
+    fabric_sequence(3, 2.9, '{modeled(write_any(ADDRESS_ARM, 32'h1)), modeled(read_any(ADDRESS_ARM))}, "ARM write");
+    fabric_sequence(3, 5.3, '{modeled(write_any(ADDRESS_ARM, 32'h2)), modeled(read_any(ADDRESS_ARM))}, "ARM write");
+    requests = '{read_check(ADDRESS_ARM, 32'h3)};
     ahb_check(requests, "both banks armed before the resets during core accesses");
 
     // resets at every phase of a core access, then reads of other registers
@@ -1506,10 +1772,10 @@ module chinquapin_tb #(
       phase = i % 8;
       offset_ns = 0.3 + 0.7 * real'(i % 3);
       low_ns = (i < 8) ? 2.6 : 6.1;
-      requests = '{interrupted};
+      requests = '{modeled(interrupted)};
       @(negedge clk_fabric);
       fork
-        run_judged(requests, armed, $sformatf("core access %0d with a fabric reset", i));
+        ahb_check(requests, $sformatf("core access %0d with a fabric reset", i));
         begin
           @(posedge clk_fabric);
           repeat (phase) @(posedge clk_fabric);
@@ -1520,11 +1786,13 @@ module chinquapin_tb #(
         @(negedge clk_fabric);
       end
       repeat (3) @(negedge clk_fabric);
-      requests = '{read_any(follow_addresses[i % 8]), read_any(address == ADDRESS_ARM ? ADDRESS_BURSTS : ADDRESS_ARM)};
-      run_judged(requests, armed, $sformatf("reads after fabric reset %0d", i));
+      requests = '{modeled(read_any(follow_addresses[i % 8])),
+                   modeled(read_any(address == ADDRESS_ARM ? ADDRESS_BURSTS : ADDRESS_ARM))};
+      ahb_check(requests, $sformatf("reads after fabric reset %0d", i));
     end
     check_errorlog("ERRADDR after the fabric resets");
-    $display("fabric resets ran while LLR bursts %0d to %0d left", storm_start_out, bursts_out);
+    $display("fabric resets ran while LLR bursts %0d to %0d left, %0d transfers refused in reset, %0d ended by it",
+             storm_start_out, bursts_out, refused_in_reset, refused_waiting);
 
     // the banks armed in the resets hold bursts 2 and 3
     push_job(2);
@@ -1693,6 +1961,18 @@ module chinquapin_tb #(
     wait_output(burst_count);
   endtask
 
+  task automatic test_review();
+    load_signs("review_signs");
+    if (!signs_loaded) begin
+      return;
+    end
+    test_replay();
+    if (sign_positions_checked != sign_positions || zero_positions_checked != zero_positions) begin
+      report_error($sformatf("checked %0d of %0d sign positions and %0d of %0d zero positions",
+                             sign_positions_checked, sign_positions, zero_positions_checked, zero_positions));
+    end
+  endtask
+
   task automatic test_random();
     ahb_request_t requests [$];
     stream_gap_permille = 200;
@@ -1754,6 +2034,7 @@ module chinquapin_tb #(
       "isi":          test_replay();
       "random":       test_random();
       "sensitive":    test_replay();
+      "review":       test_review();
       default:        finish_fail({"unknown test ", test_name});
     endcase
     finish_test();
