@@ -22,16 +22,21 @@ ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/chinquapin/base
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/scripts/libraries.tcl flow/scripts/constraints.tcl flow/sdc/func.sdc
 
-.PHONY: all synth floorplan global place cts early check ci bench mutants coverage model-tests regression picture clean FORCE
+.PHONY: all synth floorplan global place cts repair route eco finish gds views early check ci bench mutants coverage model-tests regression picture clean FORCE
 .SECONDARY:
 
-all: cts
+all: gds
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/scan.odb
 global: $(BUILD)/global.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
+repair: $(BUILD)/repair.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # content stamps: each is rewritten only when the hash of its inputs changes, so make's date test follows content
 $(BUILD)/%.sum: FORCE
@@ -47,6 +52,10 @@ $(BUILD)/scan.sum: $(BUILD)/grid.odb flow/scripts/scan.tcl flow/scripts/librarie
 $(BUILD)/global.sum: $(BUILD)/scan.odb flow/scripts/global.tcl $(COMMON)
 $(BUILD)/place.sum: $(BUILD)/global.odb flow/scripts/place.tcl $(COMMON)
 $(BUILD)/cts.sum: $(BUILD)/place.odb flow/scripts/cts.tcl $(COMMON)
+$(BUILD)/repair.sum: $(BUILD)/cts.odb flow/scripts/repair.tcl $(COMMON)
+$(BUILD)/route.sum: $(BUILD)/repair.odb flow/scripts/route.tcl $(COMMON)
+$(BUILD)/eco.sum: $(BUILD)/route.odb flow/scripts/eco.tcl $(COMMON)
+$(BUILD)/finish.sum: $(BUILD)/eco.odb flow/scripts/finish.tcl flow/scripts/libraries.tcl
 
 # synthesis
 $(BUILD)/synth.v: $(BUILD)/synth.sum
@@ -56,6 +65,22 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 # own stages, one database each
 $(BUILD)/%.odb: $(BUILD)/%.sum
 	$(OPENROAD) -log $(BUILD)/$*.log flow/scripts/$*.tcl
+
+$(BUILD)/final.odb: $(BUILD)/finish.sum
+	$(OPENROAD) -log $(BUILD)/finish.log flow/scripts/finish.tcl
+
+# gds from the final def, with the cells as instances; the lef paths in klayout.lyt count from the def's folder, and the fakerams have no layout, so they stay empty cells
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach ram,fakeram_256x64 fakeram_32x46 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(ram).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/gds.sum: $(BUILD)/final.odb $(KLAYOUT_LEFS) $(CELL_GDS)
+$(BUILD)/final.gds: $(BUILD)/gds.sum
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --lef-files $(KLAYOUT_LEFS)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=chinquapin -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py
 
 # constraints and taps on the placed design
 early: $(BUILD)/place.odb
@@ -93,6 +118,14 @@ picture: $(BUILD)/place.odb
 
 model-tests:
 	$(PYTHON) -m pytest tests/
+
+# hand-off views: lef, liberty at both corners, netlist, spef and sdc, one session a corner
+VIEWS := $(BUILD)/views
+$(BUILD)/views.sum: $(BUILD)/final.odb $(BUILD)/final.gds flow/scripts/views.tcl flow/sdc/func.sdc flow/sdc/shift.sdc
+$(VIEWS)/chinquapin.lef: $(BUILD)/views.sum
+	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/views_slow.log flow/scripts/views.tcl
+	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/views_fast.log flow/scripts/views.tcl
+views: $(VIEWS)/chinquapin.lef
 
 clean:
 	rm -rf $(BUILD)

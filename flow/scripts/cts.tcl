@@ -4,44 +4,213 @@ source $::env(FLOW_DIR)/scripts/constraints.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# clk_core trunk: an lvt buffer at the southwest pin drives the wire to a second one at the die centre, which takes every clk_core load
-set die [$block getDieArea]
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# sram clock pins leave the clock nets until the tree is built, since the tree builder gives macros a tree of their own that arrives about 100 ps early
+set sram_roots [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm clk]
+  dict set sram_roots [$inst getName] [[$clock_pin getNet] getName]
+  $clock_pin disconnect
+}
+
+# k-means on instance centres, seeded evenly along x, so that every copy of a gate drives one compact group
+proc split_by_location {points count} {
+  set sorted [lsort -integer -index 0 $points]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [lrange [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]] 0 1]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set clusters [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance inf
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] centre_x centre_y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      set members [lindex $clusters $best]
+      lappend members $point
+      lset clusters $best $members
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      set members [lindex $clusters $k]
+      if {[llength $members] == 0} continue
+      set sum_x 0
+      set sum_y 0
+      foreach point $members {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+      }
+      lset centres $k [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    }
+  }
+  return [lmap members $clusters centre $centres {list $centre $members}]
+}
+
+# a clock gate with more registers than this is copied once per group of them, each copy placed among its registers; the copies share the enable, so there is still exactly one gate level
+set largest_group 48
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {list [[$inst getMaster] getName] $inst}] ICG*]
+set gate_copies [dict create]
+foreach entry $gates {
+  set inst [lindex $entry 1]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [list {*}[centre [$iterm getInst]] $iterm]
+    }
+  }
+  dict set gate_copies [$gated_net getName] [list [$gated_net getName]]
+  set count [expr {([llength $points] + $largest_group - 1) / $largest_group}]
+  if {$count < 2} continue
+  set copy 0
+  foreach cluster [split_by_location $points $count] {
+    lassign $cluster location members
+    if {[llength $members] == 0} continue
+    if {$copy == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$copy"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_copy$copy"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach point $members {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      dict lappend gate_copies [$gated_net getName] [$net getName]
+    }
+    $gate setLocation {*}$location
+    $gate setPlacementStatus PLACED
+    incr copy
+  }
+}
+puts "clock gates: [llength $gates] in the netlist, [llength [lsearch -all -inline -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] ICG*]] after copying"
+
+# clk_core trunk: a buffer at the southwest pin drives one at the core centre, which drives one in each half, and each half drives four taps, one in the centre of each quarter of the half
+set core [$block getCoreArea]
+set core_width [expr {[$core xMax] - [$core xMin]}]
+set core_height [expr {[$core yMax] - [$core yMin]}]
 set port_net [[$block findBTerm clk_core] getNet]
 lassign [[$block findBTerm clk_core] getFirstPinLocation] pin_x pin_y
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set loads [$port_net getITerms]
-set net $port_net
-set trunk_nets [list clk_core]
-foreach step {1 2} x [list $pin_x $centre_x] y [list [expr {$pin_y + 1000}] $centre_y] {
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clock_trunk_buffer_$step]
-  $buffer setLocation $x $y
+set trunk_nets {}
+
+proc trunk_buffer {name master x y input_net} {
+  global block db trunk_nets
+  set buffer [odb::dbInst_create $block [$db findMaster $master] clock_${name}_buffer]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block clock_trunk_$step]
+  [$buffer findITerm A] connect $input_net
+  set net [odb::dbNet_create $block clock_$name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  lappend trunk_nets clock_trunk_$step
+  lappend trunk_nets $net
+  return $net
 }
+
+set corner_net [trunk_buffer trunk_corner BUFx12f_ASAP7_75t_L $pin_x [expr {$pin_y + 1000}] $port_net]
+set centre_net [trunk_buffer trunk_centre BUFx24_ASAP7_75t_L \
+  [expr {[$core xMin] + $core_width / 2}] [expr {[$core yMin] + $core_height / 2}] $corner_net]
+set taps {}
+foreach half {west east} half_column {0 1} {
+  set half_net [trunk_buffer trunk_$half BUFx24_ASAP7_75t_L \
+    [expr {[$core xMin] + $core_width * (2 * $half_column + 1) / 4}] [expr {[$core yMin] + $core_height / 2}] $centre_net]
+  foreach column {0 1} {
+    foreach row {0 1} {
+      set x [expr {[$core xMin] + $core_width * (4 * $half_column + 2 * $column + 1) / 8}]
+      set y [expr {[$core yMin] + $core_height * (2 * $row + 1) / 4}]
+      set tap_net [trunk_buffer tap_[llength $taps] BUFx24_ASAP7_75t_L $x $y $half_net]
+      lappend taps [list $x $y $tap_net]
+    }
+  }
+}
+
+# every clock gate and free register hangs on the tap nearest to what it clocks; the gates are placed at their tap, so that only the trunk and the gates' clock pins toggle at idle
 foreach iterm $loads {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$sink isInputSignal]} continue
+      lassign [centre [$sink getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    set x [expr {$sum_x / max(1, $count)}]
+    set y [expr {$sum_y / max(1, $count)}]
+  } else {
+    lassign [centre $inst] x y
+  }
+  set best ""
+  set best_distance inf
+  foreach tap $taps {
+    lassign $tap tap_x tap_y tap_net
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  lassign $best tap_x tap_y tap_net
   $iterm disconnect
-  $iterm connect $net
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect $tap_net
+    $inst setLocation [expr {int($tap_x)}] [expr {int($tap_y)}]
+    $inst setPlacementStatus PLACED
+  } else {
+    set free_name [string map {clock_tap clock_free} [$tap_net getName]]
+    if {[$block findNet $free_name] eq "NULL"} {
+      trunk_buffer [string range $free_name 6 end] BUFx6f_ASAP7_75t_L $tap_x $tap_y $tap_net
+    }
+    $iterm connect [$block findNet $free_name]
+  }
 }
 global_connect
 detailed_placement
-foreach step {1 2} {
-  [$block findInst clock_trunk_buffer_$step] setPlacementStatus FIRM
+
+# the tree builder would move each gate back among its registers, so the gates stay where the taps put them
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setPlacementStatus FIRM
+    }
+  }
 }
 
-# the trunk takes double width and spacing on m5 to m7
+# the trunk and the taps take double width and spacing on m5 to m7
 create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
 foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $net
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# trees below the trunk tap, below every clock gate and on clk_fabric; a gated net that is not listed would get no tree
-set tree_nets [list clock_trunk_2 clk_fabric]
+# trees below every clock gate and on clk_fabric; the trunk is left as drawn, and a gated net that is not listed would get no tree
+set tree_nets [list clk_fabric]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -77,8 +246,63 @@ proc clock_sinks {net} {
   return [list $sinks $gates]
 }
 
+# the register clock nets below a tree root, stopping at clock gates
+proc leaf_nets {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} continue
+    set output [$inst findITerm Y]
+    if {[$master isSequential] || [$master isBlock]} {
+      set registers 1
+    } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend leaves {*}[leaf_nets [$output getNet]]
+    }
+  }
+  if {$registers} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc driver_centre {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre [$iterm getInst]]
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+# each sram clock pin joins the nearest leaf net of its own gate's tree
+dict for {name root} $sram_roots {
+  set inst [$block findInst $name]
+  lassign [centre $inst] x y
+  set roots [expr {[dict exists $gate_copies $root] ? [dict get $gate_copies $root] : [lmap tap $taps {[lindex $tap 2] getName}]}]
+  set best ""
+  set best_distance inf
+  foreach root_net $roots {
+    foreach leaf [leaf_nets [$block findNet $root_net]] {
+      lassign [driver_centre $leaf] leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no clock leaf net found for the sram $name below $root"
+  }
+  [$inst findITerm clk] connect $best
+  puts [format "sram %s clocked from %s, %.1f um from its driver" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
 # branch groups: each clock gate with its registers, and the free registers of each leaf net of the trunk's tree
-lassign [clock_sinks [$block findNet clock_trunk_2]] free_sinks gates
+lassign [clock_sinks $port_net] free_sinks gates
 set groups [dict create]
 foreach gate $gates {
   set clock_pin [$gate findITerm CLK]
@@ -105,9 +329,9 @@ proc mean_arrival {iterms} {
 }
 
 set_propagated_clock [all_clocks]
+write_db $build/cts_tree.odb
 
-# gated and free branches balanced to the latest group's mean arrival: an early group gets a chain of delay buffers in front, sized from below by what each buffer has added so far, so that no group overshoots
-set dbu [$block getDbUnitsPerMicron]
+# gated and free branches balanced to the latest group's mean arrival: an early group gets a chain of delay buffers in front, counted from below so that no group overshoots the target; the first buffer of a chain adds about 35 ps, since it also drives the wire to the gate, and each further one about 18 ps
 set added [dict create]
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
@@ -118,19 +342,24 @@ for {set round 0} {$round < 8} {incr round} {
   if {$round == 0} {
     set target [tcl::mathfunc::max {*}[dict values $means]]
     set start $means
+    foreach name [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 15] {
+      if {[dict exists $groups $name]} {
+        puts [format "latest groups before balancing: %.1f ps, %d registers, %s" [dict get $means $name] [llength [lindex [dict get $groups $name] 1]] $name]
+      }
+    }
   }
   set early 0
   dict for {name group} $groups {
     set lack [expr {$target - [dict get $means $name]}]
     if {$lack < 10} continue
     set buffers [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
-    set delay [expr {$buffers ? max(5.0, ([dict get $means $name] - [dict get $start $name]) / $buffers) : 25.0}]
-    set count [expr {max(1, int(0.8 * $lack / $delay))}]
+    set count [expr {$buffers ? int($lack / 18.0) : ($lack < 35.0 ? 0 : 1 + int(($lack - 35.0) / 18.0))}]
+    if {$count == 0} continue
     set roots [lmap iterm [lindex $group 0] {get_pins [pin_name $iterm]}]
     lassign [[[lindex $group 0 0] getInst] getLocation] x y
     for {set buffer 0} {$buffer < $count} {incr buffer} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $roots \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_balance -net_name clock_balance
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_balance_buffer -net_name clock_balance_net
     }
     dict incr added $name $count
     incr early
@@ -149,8 +378,8 @@ estimate_parasitics -placement
 
 # insertion and skew at the slow corner
 report_clock_latency -scenes slow -clocks {clk_core clk_fabric}
-foreach clock {clk_core clk_fabric} root {clock_trunk_2 clk_fabric} {
-  lassign [clock_sinks [$block findNet $root]] registers gates
+foreach clock {clk_core clk_fabric} {
+  lassign [clock_sinks [[$block findBTerm $clock] getNet]] registers gates
   foreach gate $gates {
     lappend registers {*}[lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
   }
