@@ -371,13 +371,26 @@ SRAMs' M4 supply pins from M5.
 Clocking
 --------
 
-Both clocks enter at the south-west corner. The ``clk_core`` trunk runs from
-there toward the centre on M5 to M7 with double-width, double-spacing wires,
-and its buffers and the clock gates are LVT. There is one level of clock
-gates between the root and any flop, about one for each pipeline stage group
-of a unit. A gate's enable comes from a flip-flop and the gate also opens
-during the synchronous reset. SRAM clock pins hang on their unit's gated
-tree. ``clk_fabric`` has a small tree of its own in the south-west.
+Both clocks enter at the south-west corner. The ``clk_core`` trunk is drawn
+by the clock-tree stage, not by the tree builder: a buffer at the pin drives
+one at the core centre, which drives one buffer in the centre of each half,
+and each of these drives four taps, one in the centre of each quarter of its
+half. The trunk wires take double width and double spacing on M5 to M7, and
+the trunk buffers and the clock gates are LVT.
+
+There is one level of clock gates between the root and any flop, about one for
+each pipeline stage group of a unit. A gate's enable comes from a flip-flop,
+and the gate also opens during the synchronous reset. Every gate hangs on the
+tap nearest to its registers and is placed at that tap, so that at idle only
+the trunk and the gates' clock pins toggle. A gate with more than 48 registers
+is copied once for each group of 48, the groups taken by place. The copies
+share the enable, so the gate level stays single. The tree builder then makes
+a tree below each gate. The few free registers of a tap share one buffer at
+the tap. Each SRAM clock pin joins the leaf of its own gate's tree that is
+nearest to it, after the tree is built, so that it arrives with its
+registers. Finally every early group gets a chain of delay buffers in front
+of its gate, to the mean arrival of the latest group. ``clk_fabric`` has a
+small tree of its own in the south-west.
 
 The insertion budget at SS is 320 ps against the limit of 350 ps:
 
@@ -390,6 +403,11 @@ clock gate               50
 tree below the gate      145
 total                    320
 =======================  =======
+
+With wires estimated from placement, the clock-tree stage measured about
+230 ps from the pin to the taps and about 120 ps from a tap through the
+latest gate and its tree, so the trunk is well over its budget. The run is
+recorded in ``runs/clock_tree.rst``.
 
 The skew target is 60 ps against the limit of 80 ps. Port registers must lie
 within 5% of the period (59 ps) of the mean arrival, because the port budgets
