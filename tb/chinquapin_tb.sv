@@ -12,9 +12,13 @@ module chinquapin_tb #(
   localparam int ERROR_LIMIT    = 20;
   localparam int QUARTER_CYCLES = 10800;
   localparam int IDLE_CYCLES    = 20000;
+  localparam int RELEASE_RACES  = 34;
   localparam longint EDGE_RING  = 16384;
   localparam int SIGN_WORDS     = 9;
   localparam int SIGNS_DEPTH    = 1 + 64 * SIGN_WORDS;
+
+  // about 1,300 cycles a burst in the prefilter, with room for the bank load between bursts
+  localparam int PREFILTER_BURST_CYCLES = 1500;
 
   localparam logic [11:0] ADDRESS_ID       = 12'h000;
   localparam logic [11:0] ADDRESS_FABSTAT  = 12'h004;
@@ -85,6 +89,7 @@ module chinquapin_tb #(
     bit     good;
     bit     open;
     longint not_before;
+    bit     zero_radius;
   } stream_job_t;
 
   // ports
@@ -458,16 +463,17 @@ module chinquapin_tb #(
     return 2700;
   endfunction
 
-  // reset mirrors and edge counts
+  // reset mirrors and edge counts; a mirror starts out of reset because the design's
+  // synchronizers power up unknown, so nothing is judged before the third edge
 
-  logic   core_sync1 = 1'b0;
-  logic   core_sync2 = 1'b0;
+  logic   core_sync1 = 1'b1;
+  logic   core_sync2 = 1'b1;
   bit     core_flop_reset = 1'b1;
   bit     core_checks_on = 1'b0;
   longint core_edges = 0;
 
-  logic   fabric_sync1 = 1'b0;
-  logic   fabric_sync2 = 1'b0;
+  logic   fabric_sync1 = 1'b1;
+  logic   fabric_sync2 = 1'b1;
   bit     fabric_flop_reset = 1'b1;
   bit     fabric_checks_on = 1'b0;
   longint fabric_edges = 0;
@@ -522,6 +528,7 @@ module chinquapin_tb #(
   real         first_beat_ns [$];
 
   int expected_bursts [$];
+  bit expected_zero_radius [$];
   int expected_accepted = 0;
   int expected_done = 0;
   int expected_malformed = 0;
@@ -529,9 +536,11 @@ module chinquapin_tb #(
   int expected_capped = 0;
 
   // a job without tlast among its beats is left open and counts nothing, and first_beat
-  // starts a job inside its burst as a front end does after a core reset
+  // starts a job inside its burst as a front end does after a core reset; a burst sent with
+  // zero_radius is expected to take a bank whose radius word is 0, so every window is empty
+  // and every LLR is 0
   function automatic void push_job(int burst, int beats = SAMPLE_BEATS, int last_beat = SAMPLE_BEATS - 1,
-                                   longint not_before = 0, int first_beat = 0);
+                                   longint not_before = 0, int first_beat = 0, bit zero_radius = 1'b0);
     stream_job_t job;
     job.burst = burst;
     job.first_beat = first_beat;
@@ -540,6 +549,7 @@ module chinquapin_tb #(
     job.good = (first_beat == 0) && (beats == SAMPLE_BEATS) && (last_beat == SAMPLE_BEATS - 1);
     job.open = (last_beat < 0) || (last_beat >= beats);
     job.not_before = not_before;
+    job.zero_radius = zero_radius;
     stream_jobs.push_back(job);
   endfunction
 
@@ -582,9 +592,14 @@ module chinquapin_tb #(
           if (job_beat == current_job.beats) begin
             if (current_job.good) begin
               expected_bursts.push_back(current_job.burst);
+              expected_zero_radius.push_back(current_job.zero_radius);
               expected_accepted++;
-              expected_empty += stats_empty(current_job.burst);
-              expected_capped += stats_capped(current_job.burst);
+              if (current_job.zero_radius) begin
+                expected_empty += windows_per_burst(ENGINES);
+              end else begin
+                expected_empty += stats_empty(current_job.burst);
+                expected_capped += stats_capped(current_job.burst);
+              end
             end else if (!current_job.open) begin
               expected_malformed++;
             end
@@ -643,6 +658,7 @@ module chinquapin_tb #(
         report_error("m_axis_tvalid high while the core is in reset");
       end
       expected_bursts.delete();
+      expected_zero_radius.delete();
       expected_accepted = 0;
       expected_done = 0;
       expected_malformed = 0;
@@ -682,7 +698,7 @@ module chinquapin_tb #(
       return;
     end
     burst = expected_bursts[0];
-    expected = llr_beat(burst, output_beat);
+    expected = expected_zero_radius[0] ? 64'd0 : llr_beat(burst, output_beat);
     if (m_axis_tdata !== expected) begin
       report_error($sformatf("burst %0d (output %0d) LLR beat %0d: got %h expected %h",
                              burst, bursts_out, output_beat, m_axis_tdata, expected));
@@ -698,6 +714,7 @@ module chinquapin_tb #(
     if (output_beat == LLR_BEATS) begin
       output_beat = 0;
       void'(expected_bursts.pop_front());
+      void'(expected_zero_radius.pop_front());
       expected_done++;
       bursts_out++;
       last_beat_edges.push_back(core_edges);
@@ -1198,10 +1215,15 @@ module chinquapin_tb #(
   // bank_words is a variable so that the loop below is not unrolled at every call
   int bank_words = BANK_WORDS;
 
-  task automatic program_bank(input int bank, input int burst, input bit arm);
+  task automatic program_bank(input int bank, input int burst, input bit arm, input bit zero_radius = 1'b0);
     ahb_request_t requests [$];
     for (int i = 0; i < bank_words; i++) begin
-      requests.push_back(write_okay(coef_address(bank, i), {4'd0, bank_word(burst, i)}));
+      logic [27:0] word;
+      word = bank_word(burst, i);
+      if (zero_radius && i == 27) begin
+        word = '0;
+      end
+      requests.push_back(write_okay(coef_address(bank, i), {4'd0, word}));
     end
     if (arm) begin
       requests.push_back(write_okay(ADDRESS_ARM, 32'(1 << bank)));
@@ -1225,12 +1247,14 @@ module chinquapin_tb #(
   // burst will take, as soon as that bank is released; the n-th good burst after a
   // core reset takes bank n mod 2
   int bank_plan [$];
+  bit bank_plan_zero_radius [$];
   int bank_plan_ordinal = 0;
 
-  function automatic void plan_banks(int first_burst, int count, int first_ordinal);
+  function automatic void plan_banks(int first_burst, int count, int first_ordinal, bit zero_radius = 1'b0);
     bank_plan_ordinal = first_ordinal;
     for (int b = first_burst; b < first_burst + count; b++) begin
       bank_plan.push_back(b);
+      bank_plan_zero_radius.push_back(zero_radius);
     end
   endfunction
 
@@ -1242,8 +1266,9 @@ module chinquapin_tb #(
       burst = bank_plan[0];
       bank = bank_plan_ordinal % 2;
       wait_bank_released(bank);
-      program_bank(bank, burst, 1'b1);
+      program_bank(bank, burst, 1'b1, bank_plan_zero_radius[0]);
       void'(bank_plan.pop_front());
+      void'(bank_plan_zero_radius.pop_front());
       bank_plan_ordinal++;
     end
   end
@@ -1838,6 +1863,32 @@ module chinquapin_tb #(
     push_job(2, SAMPLE_BEATS - 1, SAMPLE_BEATS - 2);
     push_job(2);
     wait_output(3);
+    test_prefilter_pace();
+  endtask
+
+  // radius 0 ends every window empty after 33 visits, 121 cycles with the write-back, so
+  // even a single engine needs only 1,210 cycles a burst and the bursts follow at the
+  // prefilter's pace
+  task automatic test_prefilter_pace();
+    int  first_out;
+    real mean_cycles;
+    if (burst_count < 4) begin
+      finish_fail("the prefilter pace needs four bursts");
+      return;
+    end
+    first_out = bursts_out;
+    plan_banks(0, burst_count, expected_accepted, 1'b1);
+    for (int b = 0; b < burst_count; b++) begin
+      push_job(.burst(b), .zero_radius(1'b1));
+    end
+    wait_output(first_out + burst_count);
+    mean_cycles = real'(last_beat_edges[first_out + burst_count - 1] - last_beat_edges[first_out + 2])
+                / real'(burst_count - 3);
+    $display("bursts with empty windows took %0.1f cycles each", mean_cycles);
+    if (mean_cycles > real'(PREFILTER_BURST_CYCLES)) begin
+      report_error($sformatf("%0.1f cycles a burst while every window is empty, more than the prefilter's %0d",
+                             mean_cycles, PREFILTER_BURST_CYCLES));
+    end
   endtask
 
   task automatic test_ahb();
@@ -1951,6 +2002,96 @@ module chinquapin_tb #(
     if (error || value[31:4] != '0 || value[3:0] == 4'h0) begin
       report_error($sformatf("STATUS while both bursts are in the design read %h", value));
     end
+    test_release_race();
+  endtask
+
+  // coefficient writes run back to back into a bank from its burst's last beat until the
+  // release lets one through; a write answered ERROR must not change its word, so the same
+  // burst taken again from the bank, with only the words written after the release put
+  // back, must give the same LLRs
+  task automatic test_release_race();
+    ahb_request_t  requests [$];
+    ahb_response_t responses [$];
+    int            written [$];
+    int            restore [$];
+    int            word;
+    int            refused_total;
+    int            races_straddled;
+    if (burst_count < 4) begin
+      finish_fail("the release race needs four bursts");
+      return;
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      wait_bank_released(bank);
+      program_bank(bank, 2 + bank, 1'b1);
+    end
+    word = 0;
+    refused_total = 0;
+    races_straddled = 0;
+    for (int race = 0; race < RELEASE_RACES; race++) begin
+      int bank;
+      int burst;
+      int finished_mark;
+      int refused_here;
+      bit released;
+      bank = race % 2;
+      burst = 2 + bank;
+      finished_mark = jobs_finished;
+      push_job(burst);
+      waiting_for = $sformatf("the last beat of release race %0d", race);
+      while (jobs_finished == finished_mark) begin
+        @(negedge clk_core);
+      end
+
+      // a refused write takes eight clk_fabric cycles, 17 core cycles, and the start moves
+      // by seven core cycles a race, so the writes meet the release at every phase
+      repeat ((7 * race) % 17) @(negedge clk_core);
+      released = 1'b0;
+      refused_here = 0;
+      restore.delete();
+      waiting_for = $sformatf("the release of bank %0d in release race %0d", bank, race);
+      while (!released) begin
+        requests.delete();
+        written.delete();
+        for (int i = 0; i < 4; i++) begin
+          requests.push_back(write_any(coef_address(bank, word), {4'd0, ~bank_word(burst, word)}));
+          written.push_back(word);
+          word = (word + 1) % 30;
+        end
+        ahb_run(requests, responses, $sformatf("release race %0d", race));
+        foreach (responses[i]) begin
+          if (!responses[i].error) begin
+            released = 1'b1;
+            restore.push_back(written[i]);
+          end else if (released) begin
+            report_error($sformatf("release race %0d: bank %0d word %0d answered ERROR after a write to the released bank answered OKAY",
+                                   race, bank, written[i]));
+          end else begin
+            refused_here++;
+          end
+        end
+      end
+      refused_total += refused_here;
+      if (refused_here != 0) begin
+        races_straddled++;
+      end
+
+      // words written after the release go back, and the bank is armed again if a later
+      // race takes it
+      requests.delete();
+      foreach (restore[i]) begin
+        requests.push_back(write_okay(coef_address(bank, restore[i]), {4'd0, bank_word(burst, restore[i])}));
+      end
+      if (race + 2 < RELEASE_RACES) begin
+        requests.push_back(write_okay(ADDRESS_ARM, 32'(1 << bank)));
+      end
+      ahb_check(requests, $sformatf("release race %0d restore", race));
+    end
+    if (races_straddled == 0) begin
+      report_error("no coefficient write was refused before a release, so no write met one");
+    end
+    $display("release races: %0d of %0d began while the bank was armed, %0d writes refused", races_straddled,
+             RELEASE_RACES, refused_total);
   endtask
 
   task automatic test_replay();
@@ -2012,7 +2153,13 @@ module chinquapin_tb #(
       stream_random = stream_random ^ seed;
       ready_random = ready_random ^ (seed * 7);
     end
-    watchdog_ns = (test_name == "quarter") ? 120000.0 : 80000.0;
+    watchdog_ns = 80000.0;
+    if (test_name == "quarter") begin
+      watchdog_ns = 120000.0;
+    end
+    if (test_name == "ahb") begin
+      watchdog_ns = 200000.0;
+    end
     $display("test %s, vectors from %s, %0d engines", test_name, cases_dir, ENGINES);
     fork
       begin
