@@ -22,7 +22,7 @@ ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/chinquapin/base
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/scripts/libraries.tcl flow/scripts/constraints.tcl flow/sdc/func.sdc
 
-.PHONY: all synth floorplan global place cts repair route eco finish gds views early check ci bench mutants coverage model-tests regression picture clean FORCE
+.PHONY: all synth floorplan global place cts repair route eco finish gds views own own-damaged signoff early check ci bench mutants coverage model-tests regression picture clean FORCE
 .SECONDARY:
 
 all: gds
@@ -118,6 +118,38 @@ picture: $(BUILD)/place.odb
 
 model-tests:
 	$(PYTHON) -m pytest tests/
+
+# the project's own checks of the targets that signoff does not measure, on the final database and signoff's parasitics
+SIGNOFF_OUT := build/signoff/chinquapin
+own: $(BUILD)/final.gds
+	THREADS=$(THREADS) scripts/own_checks.sh $(BUILD) $(SIGNOFF_OUT)
+
+# each own check on a damaged input, which must fail with the lines in its expected.txt
+DAMAGED := $(BUILD)/own/damaged
+EXPECT = scripts/expect_failure.sh tests/cases/$(1)/expected.txt $(DAMAGED)/$(1).txt
+own-damaged: $(BUILD)/final.gds
+	mkdir -p $(DAMAGED)
+	$(OPENROAD) -log $(DAMAGED)/start_utilization.log tests/cases/start_utilization/damage.tcl
+	$(call EXPECT,start_utilization) $(PYTHON) scripts/start_utilization.py $(BUILD)/start_utilization_damaged.odb $(BUILD)/synth.v
+	$(OPENROAD) -log $(DAMAGED)/vt_share.log tests/cases/vt_share/damage.tcl
+	$(call EXPECT,vt_share) $(PYTHON) scripts/vt_share.py $(BUILD)/vt_share_damaged.odb
+	$(OPENROAD) -log $(DAMAGED)/clock_insertion.log tests/cases/clock_insertion/damage.tcl
+	$(call EXPECT,clock_insertion) env CLOCK_DB=$(BUILD)/clock_insertion_damaged.odb $(OPENROAD) scripts/clock_insertion.tcl
+	$(OPENROAD) -log $(DAMAGED)/xcheck.log tests/cases/xcheck/damage.tcl
+	$(call EXPECT,xcheck) env XCHECK_OUT=$(DAMAGED)/xcheck scripts/xcheck.sh $(BUILD)/xcheck_damaged.v
+	NETLIST=$(BUILD)/final.v DAMAGED=$(DAMAGED)/scan.v sta -no_init -exit tests/cases/scan_shift/damage.tcl > $(DAMAGED)/scan_damage.log 2>&1
+	$(call EXPECT,scan_shift) scripts/scan_shift.sh $(DAMAGED)/scan.v $(DAMAGED)/scan
+	tests/cases/power_ratio/damage.sh $(BUILD)/own/activity $(DAMAGED)/power
+	$(call EXPECT,power_ratio) scripts/power_ratio.sh $(BUILD)/final.v $(SIGNOFF_OUT)/parasitics/TT.spef $(addprefix $(DAMAGED)/power/,idle.vcd quarter.vcd workload.vcd)
+	tests/cases/gated_flops/damage.sh $(BUILD)/own/activity $(DAMAGED)/gated
+	$(call EXPECT,gated_flops) scripts/gated_flops.sh $(BUILD)/final.v $(DAMAGED)/gated/workload.vcd
+
+# every result from the checkout: the flow to gds with its eco, the hand-off views, a whole signoff run recorded in runs/signoff.csv, and the own checks on its parasitics
+signoff: $(BUILD)/final.gds views
+	signoff run signoff/chinquapin.toml -j $(THREADS) --record; echo "signoff exit status $$?" > $(BUILD)/signoff_status.txt
+	$(MAKE) --no-print-directory own own-damaged THREADS=$(THREADS)
+	@cat $(BUILD)/signoff_status.txt
+	@grep -q "status 0" $(BUILD)/signoff_status.txt
 
 # hand-off views: lef, liberty at both corners, netlist, spef and sdc, one session a corner
 VIEWS := $(BUILD)/views

@@ -1,0 +1,69 @@
+#!/bin/bash
+# usage: scripts/own_checks.sh BUILD SIGNOFF_OUT
+set -u
+cd "$(dirname "$0")/.."
+
+if [ $# -ne 2 ]; then
+  echo "usage: scripts/own_checks.sh BUILD SIGNOFF_OUT"
+  exit 1
+fi
+build=$1
+signoff_out=$2
+own=$build/own
+mkdir -p "$own"
+openroad_run="openroad -exit -no_init -threads ${THREADS:-8}"
+summary=()
+status=0
+
+# a failing check must stand in signoff/pending under its own key, and a listed check must still fail
+check() {
+  local key=$1
+  shift
+  echo "== $key: $*"
+  "$@" > "$own/$key.txt" 2>&1
+  local result=$?
+  tail -n 12 "$own/$key.txt"
+  local listed=0
+  if grep -qE "^$key[[:space:]]" signoff/pending 2> /dev/null; then
+    listed=1
+  fi
+  if [ $result -eq 0 ] && [ $listed -eq 0 ]; then
+    summary+=("PASS  $key")
+  elif [ $result -eq 0 ]; then
+    summary+=("FAIL  $key passes but is still listed in signoff/pending")
+    status=1
+  elif [ $listed -eq 1 ]; then
+    summary+=("OPEN  $key (listed in signoff/pending), see $own/$key.txt")
+  else
+    summary+=("FAIL  $key, see $own/$key.txt")
+    status=1
+  fi
+}
+
+# floorplan and cells
+check start_utilization python3 scripts/start_utilization.py "$build/floorplan.odb" "$build/synth.v"
+check slvt_share python3 scripts/vt_share.py "$build/final.odb"
+
+# clock tree at the slow corner on signoff's parasitics
+check clock_insertion env CLOCK_DB="$build/final.odb" CLOCK_SPEF="$signoff_out/parasitics/SS.spef" \
+  $openroad_run -log "$own/clock_insertion.log" scripts/clock_insertion.tcl
+
+# four-state reset on the rtl and both netlists
+check xcheck_rtl env XCHECK_OUT="$own/xcheck" scripts/xcheck.sh rtl
+check xcheck env XCHECK_OUT="$own/xcheck" scripts/xcheck.sh "$build/synth.v" "$build/final.v"
+
+# scan chains in shift mode
+check scan_shift scripts/scan_shift.sh "$build/final.v" "$own/scan"
+
+# power and gating from the testbench's activity on the final netlist, typical corner
+activity=$own/activity
+check activity_idle scripts/gate_activity.sh "$build/final.v" idle "$activity/idle.vcd" idle_start_ns idle_end_ns
+check activity_quarter scripts/gate_activity.sh "$build/final.v" quarter "$activity/quarter.vcd" quarter_start_ns quarter_end_ns
+check activity_workload scripts/gate_activity.sh "$build/final.v" workload "$activity/workload.vcd"
+check power_ratio scripts/power_ratio.sh "$build/final.v" "$signoff_out/parasitics/TT.spef" \
+  "$activity/idle.vcd" "$activity/quarter.vcd" "$activity/workload.vcd"
+check gated_flops scripts/gated_flops.sh "$build/final.v" "$activity/workload.vcd"
+
+echo
+printf '%s\n' "${summary[@]}"
+exit $status
