@@ -22,7 +22,7 @@ ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/chinquapin/base
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/scripts/libraries.tcl flow/scripts/constraints.tcl flow/sdc/func.sdc
 
-.PHONY: all synth floorplan global place cts repair route eco finish gds views own own-damaged signoff early check ci bench mutants coverage model-tests regression picture clean FORCE
+.PHONY: all synth floorplan global place cts repair route eco finish gds views own own-damaged signoff early check ci bench mutants coverage model-tests regression picture picture-routed clean FORCE
 .SECONDARY:
 
 all: gds
@@ -55,7 +55,9 @@ $(BUILD)/cts.sum: $(BUILD)/place.odb flow/scripts/cts.tcl $(COMMON)
 $(BUILD)/repair.sum: $(BUILD)/cts.odb flow/scripts/repair.tcl $(COMMON)
 $(BUILD)/route.sum: $(BUILD)/repair.odb flow/scripts/route.tcl $(COMMON)
 $(BUILD)/eco.sum: $(BUILD)/route.odb flow/scripts/eco.tcl $(COMMON)
-$(BUILD)/finish.sum: $(BUILD)/eco.odb flow/scripts/finish.tcl flow/scripts/libraries.tcl
+# the finish normally takes the eco's database; FINISH_FROM=route finishes the routed database as it stands
+FINISH_FROM ?= eco
+$(BUILD)/finish.sum: $(BUILD)/$(FINISH_FROM).odb flow/scripts/finish.tcl flow/scripts/libraries.tcl
 
 # synthesis
 $(BUILD)/synth.v: $(BUILD)/synth.sum
@@ -67,7 +69,7 @@ $(BUILD)/%.odb: $(BUILD)/%.sum
 	$(OPENROAD) -log $(BUILD)/$*.log flow/scripts/$*.tcl
 
 $(BUILD)/final.odb: $(BUILD)/finish.sum
-	$(OPENROAD) -log $(BUILD)/finish.log flow/scripts/finish.tcl
+	FINISH_FROM=$(FINISH_FROM) $(OPENROAD) -log $(BUILD)/finish.log flow/scripts/finish.tcl
 
 # gds from the final def, with the cells as instances; the lef paths in klayout.lyt count from the def's folder, and the fakerams have no layout, so they stay empty cells
 KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -110,6 +112,10 @@ coverage:
 
 regression:
 	scripts/rtl_regression.sh 1 3
+
+# routed picture for runs/ and the readme, signal layers in colour
+picture-routed: $(BUILD)/final.odb
+	klayout -zz -r scripts/layout_picture.py -rd layout=$(BUILD)/final.def -rd png=runs/layout.png -rd style=routed
 
 # placement picture for runs/, cells coloured by threshold voltage
 picture: $(BUILD)/place.odb

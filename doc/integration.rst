@@ -10,8 +10,7 @@ Placement and pins
 ------------------
 
 The outline is a 3:2 rectangle, long side east-west, sized from the cell area
-at 54% starting utilization. The first full-size placement gave a core of
-181.44 x 120.96 um. Pins sit on four edges, grouped by interface:
+at 54% starting utilization, which gives a core of 184.68 x 123.12 um. Pins sit on four edges, grouped by interface:
 
 ====================================  ===================================
 interface                             edge
@@ -67,11 +66,32 @@ func     ``scan_en`` = 0, ``test_mode`` = 0, clocks at 850 and 400 MHz
 shift    ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 100 MHz
 =======  ===================================================================
 
-There are eight scan chains. Chain 0 holds the ``clk_fabric`` flops and
-chains 1 to 7 the ``clk_core`` flops. Clock gates open on ``scan_en``.
+There are eight scan chains. Chain 0 holds the ``clk_fabric`` flops (92) and
+chains 1 to 7 the ``clk_core`` flops (1,314 or 1,315 each). ASAP7's scan flop
+has only an inverted output, so a chain may return its pattern inverted.
+Clock gates open on ``scan_en``.
 
 Views
 -----
 
-The hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC) are
-built by the flow once routing is in place. They are not yet produced.
+``make views`` writes the hand-off views from the final database into
+``build/flow/views``:
+
+=============================  ==================================================
+file                           contents
+=============================  ==================================================
+``chinquapin.gds``             layout, standard cells as instances, SRAMs empty
+``chinquapin.lef``             abstract with pins and obstructions
+``chinquapin_slow.lib``        timing model at SS, written in a session of its own
+``chinquapin_fast.lib``        timing model at FF, written in a session of its own
+``chinquapin.v``               netlist without tap and filler cells
+``chinquapin_slow.spef``       extracted parasitics (the kit has one set of
+                               extraction rules, so the fast copy is alike)
+``chinquapin_func.sdc``        functional constraints
+``chinquapin_shift.sdc``       shift-mode constraints
+=============================  ==================================================
+
+The timing models are written from the functional constraints without the
+port driving cells, because the model would otherwise count the driver into
+every arc. The SDC files source ``/opt/signoff/sdc.tcl`` for the mean clock
+arrival that the port budgets count from.

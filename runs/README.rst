@@ -60,3 +60,23 @@ without macros.
      -
      -
      - :doc:`registered_taps`
+   * - clock tree with taps and gate copies, review-case RTL
+     - ff4ce4b
+     - clock tree, no repair
+     - -0.045
+     - -5.455
+     - -0.046
+     -
+     -
+     -
+     - :doc:`clock_tree`
+   * - first full pass
+     - ff4ce4b
+     - routed, GDS, whole signoff
+     - -0.048
+     - -1.783
+     - -0.013
+     - 0
+     - 9
+     - 10,111
+     - :doc:`first_full_pass`

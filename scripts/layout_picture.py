@@ -1,4 +1,4 @@
-# usage: klayout -zz -r scripts/layout_picture.py -rd layout=DEF -rd png=PNG
+# usage: klayout -zz -r scripts/layout_picture.py -rd layout=DEF -rd png=PNG [-rd style=routed]
 import glob
 import os
 import pya
@@ -27,10 +27,21 @@ colours = {
     "M7": 0xc0c0c0,
 }
 patterns = {"PLACEMENT_BLK": 8, "M7": 1}
+
+# a routed layout shows its signal layers instead of the cells
+if globals().get("style") == "routed":
+    colours = {
+        "M2": 0x8fb3e0,
+        "M3": 0x6aa86a,
+        "M4": 0xe0a040,
+        "M4.OBS": 0x303030,
+    }
+    patterns = {}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     match = [key for key in colours if properties.source.startswith(key + " ")]
+    match.sort(key=len, reverse=True)
     if match:
         properties.visible = True
         properties.fill_color = colours[match[0]]

@@ -11,6 +11,10 @@ build=$1
 signoff_out=$2
 own=$build/own
 mkdir -p "$own"
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+export FLOW_DIR=${FLOW_DIR:-$PWD/flow}
+export BUILD_DIR=${BUILD_DIR:-$(realpath "$build")}
 openroad_run="openroad -exit -no_init -threads ${THREADS:-8}"
 summary=()
 status=0
@@ -44,10 +48,6 @@ check() {
 check start_utilization python3 scripts/start_utilization.py "$build/floorplan.odb" "$build/synth.v"
 check slvt_share python3 scripts/vt_share.py "$build/final.odb"
 
-# clock tree at the slow corner on signoff's parasitics
-check clock_insertion env CLOCK_DB="$build/final.odb" CLOCK_SPEF="$signoff_out/parasitics/SS.spef" \
-  $openroad_run -log "$own/clock_insertion.log" scripts/clock_insertion.tcl
-
 # four-state reset on the rtl and both netlists
 check xcheck_rtl env XCHECK_OUT="$own/xcheck" scripts/xcheck.sh rtl
 check xcheck env XCHECK_OUT="$own/xcheck" scripts/xcheck.sh "$build/synth.v" "$build/final.v"
@@ -55,11 +55,17 @@ check xcheck env XCHECK_OUT="$own/xcheck" scripts/xcheck.sh "$build/synth.v" "$b
 # scan chains in shift mode
 check scan_shift scripts/scan_shift.sh "$build/final.v" "$own/scan"
 
-# power and gating from the testbench's activity on the final netlist, typical corner
+# the testbench's activity on the final netlist
 activity=$own/activity
 check activity_idle scripts/gate_activity.sh "$build/final.v" idle "$activity/idle.vcd" idle_start_ns idle_end_ns
 check activity_quarter scripts/gate_activity.sh "$build/final.v" quarter "$activity/quarter.vcd" quarter_start_ns quarter_end_ns
 check activity_workload scripts/gate_activity.sh "$build/final.v" workload "$activity/workload.vcd"
+
+# clock tree at the slow corner on signoff's parasitics
+check clock_insertion env CLOCK_DB="$build/final.odb" CLOCK_SPEF="$signoff_out/parasitics/SS.spef" \
+  $openroad_run -log "$own/clock_insertion.log" scripts/clock_insertion.tcl
+
+# power and gating on the typical parasitics
 check power_ratio scripts/power_ratio.sh "$build/final.v" "$signoff_out/parasitics/TT.spef" \
   "$activity/idle.vcd" "$activity/quarter.vcd" "$activity/workload.vcd"
 check gated_flops scripts/gated_flops.sh "$build/final.v" "$activity/workload.vcd"

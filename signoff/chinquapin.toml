@@ -72,3 +72,14 @@ reason = "read-data bits that no register drives and that are 0 in the ID value,
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "NONSEQ and SEQ are served alike, so only htrans[1] is read, and no register is wider than 28 bits"
+
+# the outline that the starting utilization gave, held from the RTL freeze on
+[[goal]]
+figure = "die_width_um"
+min = 189.0
+max = 189.0
+
+[[goal]]
+figure = "die_height_um"
+min = 127.44
+max = 127.44

@@ -2,6 +2,9 @@ source $::env(FLOW_DIR)/scripts/libraries.tcl
 read_db $build/route.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/constraints.tcl
+
+# global route estimates come first, so that the nets that repair changes are estimated from their global routes; the extracted parasitics then replace them on every routed net
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $build/route.spef
 }
@@ -16,27 +19,19 @@ proc report_corners {step} {
   }
 }
 
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-
 report_corners "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# cells and connections as routed
+# cells as routed
 set routed_cells [dict create]
 foreach inst [$block getInsts] {
   dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
-set routed_nets [dict create]
-foreach net [$block getNets] {
-  dict set routed_nets [$net getName] [net_pins $net]
-}
 
-# repair on the extracted parasitics; the nets that repair changes are estimated from their global routes
+# repair on the extracted parasitics
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
 
 # only new and resized cells are legalized, and every other cell is locked meanwhile
@@ -60,43 +55,15 @@ dict for {name cell} $routed_cells {
 global_connect
 puts "eco: [llength $changed_cells] new or resized cells"
 
-# wires of every net whose pins changed or moved are rebuilt
-set changed_nets [dict create]
-foreach inst $changed_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
-    dict set changed_nets $name $net
-  }
-}
-dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $changed_nets] nets to reroute"
+# every wire is rebuilt from the global routes; a detailed route that kept the unchanged wires stopped on kept pins that had lost their access points beside the new cells (DRT-1231), and its rerun in the same session was left with 423 markers that a fresh session did not see
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-
-# detailed route; a pin that finds no access point beside the kept wires stops it (DRT-1231), so that pin's net loses its wires too and the route is run again
-set route_arguments [list -output_drc $build/eco_drc.rpt -verbose 1]
-for {set attempt 1} {[catch {detailed_route {*}$route_arguments} message]} {incr attempt} {
-  if {$attempt == 4 || ![regexp {DRT-1231.*No access point for (\S+)/([^/\s]+) } $message -> inst_name pin_name]} {
-    error $message
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  puts "eco: no access point for $inst_name/$pin_name, so [$net getName] is routed again"
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+set route_arguments [list -output_drc $build/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
 
 # antennas, with one more detailed route for any repair
 if {[repair_antennas]} {

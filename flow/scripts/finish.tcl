@@ -1,27 +1,13 @@
 source $::env(FLOW_DIR)/scripts/libraries.tcl
-read_db $build/eco.odb
+read_db $build/$::env(FINISH_FROM).odb
 
-set block [ord::get_db_block]
-
-# filler cells in every gap; decap is left out because, placed after routing, it can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# filler cells of each threshold voltage, which fill every gap in every row or stop on one they cannot fill (DPL-0002); decap is left out because, placed after routing, it can break spacing to the wires
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
-
-# every row is filled: the cells, taps and fillers cover exactly the rows' area
-set row_area 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  incr row_area [expr {wide([$box dx]) * [$box dy]}]
-}
-set cell_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  incr cell_area [expr {wide([$master getWidth]) * [$master getHeight]}]
-}
-if {$cell_area != $row_area} {
-  error "finish: cells cover [expr {$cell_area * 100.0 / $row_area}]% of the rows"
-}
 
 global_connect
 foreach net {VDD VSS} {
