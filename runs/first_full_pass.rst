@@ -52,7 +52,10 @@ Sign-off
    SIGNOFF FAIL chinquapin (not signed off): 19 passed; failed: rtl, routing, power, ir, drc, parasitics, slack, clocks, electrical
 
 The pending list did not exist when the run started. Every failure is now a
-row of ``signoff/pending`` with its figure and cause.
+row of ``signoff/pending`` with its figure and cause, and the same run repeated
+on the same database with that list (and the outline goals of commit 11ae38d)
+ended ``SIGNOFF OPEN chinquapin (not signed off): 19 passed; open: rtl,
+routing, power, ir, drc, parasitics, slack, clocks, electrical``.
 
 Diagnosis
 ---------
