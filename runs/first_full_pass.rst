@@ -53,9 +53,10 @@ Sign-off
 
 The pending list did not exist when the run started. Every failure is now a
 row of ``signoff/pending`` with its figure and cause, and the same run repeated
-on the same database with that list (and the outline goals of commit 11ae38d)
-ended ``SIGNOFF OPEN chinquapin (not signed off): 19 passed; open: rtl,
-routing, power, ir, drc, parasitics, slack, clocks, electrical``.
+on the same database with that list ended ``SIGNOFF OPEN chinquapin (not signed off): 19 passed; open: rtl,
+routing, power, ir, drc, parasitics, slack, clocks, electrical``. That run
+started before the outline goals were added, so its goals check held only
+the throughput goal.
 
 Diagnosis
 ---------
