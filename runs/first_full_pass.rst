@@ -63,10 +63,13 @@ Diagnosis
 
 - **Setup, hold and slew.** These are the misses that the ECO stage is for. It
   repairs on the extracted parasitics, which read worse than the global-route
-  estimate (-48 against -12 ps of setup, and the scan-input slews). A trial of
-  the ECO stage on the database of commit 1d7ceb2 took 86 minutes at five
-  threads and left setup at -4.2 ps and hold at +6.2 ps, but 423 routing
-  markers, so the stage needs work before it joins the pass.
+  estimate (-48 against -12 ps of setup, and the scan-input slews). Trials of
+  the ECO stage ran on the database of commit 1d7ceb2 at five and six threads.
+  Rerouting only the changed nets stopped on DRT-1231 (a pin with no access
+  point), and a second route in the same session left 423 markers. The
+  committed stage destroys every signal wire, keeps the guides and routes
+  again: 84 minutes, 0 markers, setup -13.1 ps at SS and hold +4.5 ps at FF,
+  with scan-input slews still up to 367 ps. It does not close in one round.
 - **Parasitics, power and IR drop.** The placement stage puts an input buffer
   on every input that ``buffer_ports`` skips. That is meant for ``scan_en``
   and ``test_mode``, which case analysis holds, but it also caught the five
