@@ -168,6 +168,9 @@ the core's acknowledge low, so a core register transfer may wait longer
 than usual.
 
 The response registers are not cleared by the reset, because they must answer
-during it. With no transfer pending, ``ahb_hreadyout`` is high and
-``ahb_hresp`` low, in reset as out of it, from the second edge at which the
-logic sees the reset.
+during it. A core register transfer still waiting at the first edge at which
+the logic sees the reset ends with the two-cycle ERROR response at that edge
+and the next, and an unknown start after power-up can look like one. With no
+transfer pending, ``ahb_hreadyout`` is therefore high and ``ahb_hresp`` low,
+in reset as out of it, from the third edge at which the logic sees the reset
+(the fifth rising ``clk_fabric`` edge after ``rst_fabric_n`` falls).

@@ -100,8 +100,10 @@ module xcheck;
     end
   end
 
+  // the AHB response registers have no reset, so that they can answer in reset: a start that looks like a waiting core access
+  // runs its two-cycle ERROR at the edges 3 and 4, and the response is idle from the third edge at which the logic sees the reset
   always @(negedge clk_fabric) begin
-    if (fabric_edges >= 3) begin
+    if (fabric_edges >= 5) begin
       check(3, ahb_hreadyout, fabric_edges);
       check(4, ahb_hresp, fabric_edges);
       fabric_samples++;

@@ -203,8 +203,8 @@ foreach net $trunk_nets {
   }
 }
 
-# the trunk and the taps take double width and spacing on m5 to m7
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+# the trunk and the taps take double spacing on m5 to m7 and double width on m6 and m7; m5 keeps its minimum width, since the kit's m5 rules allow no even multiple of it (M5.W.3 and the width table's 0.024, 0.12, ...), and a doubled m5 wire left the router's Rect_Only markers
+create_ndr -name clock_trunk -width {M5 *1 M6:M7 *2} -spacing {M5:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -214,6 +214,12 @@ set tree_nets [list clk_fabric]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+# each tap's free registers get a tree below their buffer too: hung on the one buffer, the farthest of 58 saw 113 ps of clock slew at TT
+foreach net [$block getNets] {
+  if {[string match clock_free* [$net getName]]} {
+    lappend tree_nets [$net getName]
   }
 }
 clock_tree_synthesis -clk_nets [join $tree_nets] \

@@ -12,6 +12,8 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
   if {[$bterm getName] in {clk_core clk_fabric}} continue
   set loads [$net getITerms]
+  # an unread input keeps no buffer: one would drive nothing, and its bracketed name would not match the extracted parasitics
+  if {[llength $loads] == 0} continue
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
     -buffer_name input_buffer_[$bterm getName] -net_name [$bterm getName]_buffered
