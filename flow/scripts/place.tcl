@@ -19,8 +19,8 @@ foreach bterm [$block getBTerms] {
     -buffer_name input_buffer_[$bterm getName] -net_name [$bterm getName]_buffered
 }
 
-# electrical repair and ties
-repair_design
+# electrical repair and ties; the margin leaves room for the routed wires, since an SDFHx1 output already reaches 307 ps of its 320 ps slew limit at 24 fF
+repair_design -slew_margin 20 -cap_margin 20
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 

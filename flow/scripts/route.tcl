@@ -24,7 +24,7 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # repair with global route parasitics
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
