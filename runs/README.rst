@@ -80,3 +80,23 @@ without macros.
      - 9
      - 10,111
      - :doc:`first_full_pass`
+   * - first make signoff, clean checkout, stopped after the tree
+     - 4513da0
+     - clock tree, no repair
+     - not read
+     - not read
+     - not read
+     -
+     -
+     -
+     - :doc:`tree_trials`
+   * - tree trials on the placement of aa93265
+     - aa93265
+     - clock tree, no repair
+     - -0.045
+     - -4.954
+     - -0.042
+     -
+     -
+     -
+     - :doc:`tree_trials`

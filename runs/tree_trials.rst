@@ -1,0 +1,71 @@
+Scan-input slew and tree trials
+===============================
+
+The first ``make signoff`` from a clean checkout (commit 4513da0, twelve
+threads) was stopped after the clock-tree stage, because the placed database
+showed why the scan-input slews of the first full pass had survived repair.
+Three trials of the tree stage then ran on the placed database of the next
+clean run (commit aa93265) at three threads, beside that run.
+
+Scan-input slew
+---------------
+
+At the placed database every scan input sat just under the Liberty limit of
+320 ps at SS, and a few were over it:
+
+.. code-block:: text
+
+   g_engine[0].u_engine/entry_metric[569]$_DFF_P_/SI  320.00  320.11  -0.11 (VIOLATED)
+   SI 315.615875 {g_engine[1].u_engine/child_metric[44]$_DFF_P_/SI}
+   SI 315.468384 {u_prefilter/product_real[162]$_DFF_P_/SI}
+
+        6   24.260  306.947  178.843  178.843 ^ g_engine[1].u_engine/parent_metric[6]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+                    320.113   35.698  214.542 ^ g_engine[0].u_engine/entry_metric[569]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+
+An SDFHx1 output reaches 307 ps of slew at 24 fF, and ``repair_design``
+without a margin stops exactly at the limit, so the routed wires took the
+scan inputs over it (up to 475 ps in the first full pass). The placement and
+global-route repairs now run with a slew and capacitance margin of 20%. On
+the placed database of commit aa93265 that repair found 817 slew and 63
+capacitance violations and inserted 1,635 buffers in 674 nets, against 578
+buffers in 197 nets without the margin.
+
+Clock insertion
+---------------
+
+The stopped run's tree stage estimated 384 ps of clk_core insertion, with the
+latest group of registers at a mean of 364.5 ps before balancing. The
+latest path through the trunk, with placement parasitics at SS:
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        1    6.1   51.3   24.4   24.4 ^ clk_core (in)
+        1   21.9   25.2   31.6   56.0 ^ clock_trunk_corner_buffer/Y (BUFx12f_ASAP7_75t_L)
+        2   21.2   25.6   68.6  124.6 ^ clock_trunk_centre_buffer/Y (BUFx24_ASAP7_75t_L)
+        4   34.5   34.4   43.6  168.2 ^ clock_trunk_east_buffer/Y (BUFx24_ASAP7_75t_L)
+       45   97.9   77.0   69.1  237.3 ^ clock_tap_6_buffer/Y (BUFx24_ASAP7_75t_L)
+        1    8.1   55.3   55.7  292.9 ^ u_tap_tables/g_engine[1].u_gate.u_gate_copy13/GCLK (ICGx2_ASAP7_75t_L)
+        8   21.8   31.5   39.9  332.8 ^ clkbuf_0_u_tap_tables/g_engine[1].engine_clock_copy13/Y (BUFx12f_ASAP7_75t_L)
+        8    5.6   12.4   27.4  360.2 ^ clkbuf_3_0__f_u_tap_tables/g_engine[1].engine_clock_copy13/Y (BUFx12f_ASAP7_75t_L)
+
+The trials changed only the trunk and the gates:
+
+=====================================  ==============  =========  ======
+tree stage, placement of aa93265       latest group    insertion  skew
+                                       before balance
+=====================================  ==============  =========  ======
+as committed                           364.5 ps        383 ps     58 ps
+centre drives the eight taps directly  358.2 ps        392 ps     72 ps
+as above, gates resized to ICGx4       351.1 ps        stopped    -
+=====================================  ==============  =========  ======
+
+Without the half-level buffers the centre buffer's load slowed the near taps
+less than the far ones, and the balancing did not converge in its eight
+rounds, so insertion and skew grew. The larger gates did not fit around the
+taps: ``[ERROR DPL-0033] detailed placement checks failed``. Neither change
+was taken. These estimates use the M5 resistance for every clock wire, while
+the trunk is routed with double width on M6 and M7: in the first full pass
+signoff's mean clk_core arrival on extracted parasitics was 322 ps, about
+40 ps below the tree stage's estimate. Insertion is therefore judged on the
+routed database by the project's own insertion script.
