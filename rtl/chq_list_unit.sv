@@ -149,6 +149,7 @@ module chq_list_unit #(
   logic [ENGINES-1:0][45:0]   read_data;
   logic [45:0]                read_leaf;
   logic [3:0]                 window_index;
+  logic [1:0]                 launch_engine;
   logic                       window_active;
   logic                       launch;
   logic                       launch_held;
@@ -172,7 +173,10 @@ module chq_list_unit #(
 
   logic [15:0][7:0]           llr;
   logic                       pack_valid;
+  logic [3:0]                 pack_window;
   logic                       pack_shift;
+  logic [23:0]                window_mask;
+  logic [2:0]                 window_finals;
   logic [23:0]                pack_mask;
   logic [2:0]                 pack_finals;
   logic [1:0]                 chunk;
@@ -265,12 +269,36 @@ module chq_list_unit #(
     );
   end
 
+  // window plan lookups
+  // the tables are decoded by compare rather than indexed. yosys turns an indexed constant table into a rom
+  // with its index register folded in, which leaves registers that the rtl lacks.
+  always_comb begin
+    launch_engine = '0;
+    read_engine   = '0;
+    pack_shift    = 1'b0;
+    window_mask   = '0;
+    window_finals = '0;
+    for (int g = 0; g < WINDOWS; g++) begin
+      if (window_index == 4'(g)) begin
+        launch_engine = WINDOW_ENGINE[g];
+      end
+      if (read_window == 4'(g)) begin
+        read_engine = WINDOW_ENGINE[g];
+      end
+      if (pack_window == 4'(g)) begin
+        pack_shift    = WINDOW_SHIFT[g];
+        window_mask   = WINDOW_MASK[g];
+        window_finals = WINDOW_FINAL[g];
+      end
+    end
+  end
+
   // window launch
   always_comb begin
     launch_held = 1'b0;
     read_leaf   = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (WINDOW_ENGINE[window_index] == 2'(e)) begin
+      if (launch_engine == 2'(e)) begin
         launch_held = window_held[e];
       end
       if (read_engine == 2'(e)) begin
@@ -310,7 +338,6 @@ module chq_list_unit #(
 
   always_ff @(posedge unit_clock) begin
     if (launch) begin
-      read_engine     <= WINDOW_ENGINE[window_index];
       read_window     <= window_index;
       read_subchannel <= subchannel_entries[peek_pointer];
     end
@@ -374,17 +401,15 @@ module chq_list_unit #(
     .gated_clock (pack_clock)
   );
 
-  // bytes still to fill, shifted down a beat at every step
   always_ff @(posedge unit_clock) begin
     if (handoff) begin
-      pack_shift  <= WINDOW_SHIFT[read_window];
-      pack_mask   <= WINDOW_MASK[read_window];
-      pack_finals <= WINDOW_FINAL[read_window];
-    end else if (step) begin
-      pack_mask   <= pack_mask >> 8;
-      pack_finals <= pack_finals >> 1;
+      pack_window <= read_window;
     end
   end
+
+  // bytes still to fill, a beat further down at every step
+  assign pack_mask   = window_mask >> {chunk, 3'b000};
+  assign pack_finals = window_finals >> chunk;
 
   always_comb begin
     aligned = '0;
