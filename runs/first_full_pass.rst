@@ -83,10 +83,17 @@ Diagnosis
   use an odd multiple or keep M5 at the minimum width.
 - **Clock-pin slew.** Each tap's free registers hang on one BUFx6f with no tree
   below it, so the farthest ones see 113 ps of slew at TT.
-- **RTL comparison.** Yosys's FSM pass recodes ``u_list_unit.pack_mask`` into
-  six state bits, and signoff's RTL comparison then cannot pair 171 registers.
-  The comparison of the final netlist with the synthesized one (``equiv``)
-  passes.
+- **RTL comparison.** All 171 registers are in the list unit. Yosys turns
+  the window-plan tables, indexed by ``window_index`` and ``read_window``,
+  into ROMs and folds those index registers into them, which leaves six
+  registers that the RTL does not have; 19 bits of ``pack_mask`` and
+  ``read_engine[1]`` are merged away as copies or constants, and the
+  differences spread through ``beat`` into the output skid buffer. An
+  earlier reading of this record blamed Yosys's FSM pass, which a test run
+  did not confirm. Commit 3ac663b decodes the tables by compare; the check
+  then passed on the synthesized, scan-swapped database (not yet through
+  layout). The comparison of the final netlist with the synthesized one
+  (``equiv``) passes.
 
 Figures
 -------
