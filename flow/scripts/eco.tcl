@@ -55,13 +55,16 @@ dict for {name cell} $routed_cells {
 global_connect
 puts "eco: [llength $changed_cells] new or resized cells"
 
-# every wire is rebuilt from the global routes; a detailed route that kept the unchanged wires stopped on kept pins that had lost their access points beside the new cells (DRT-1231), and its rerun in the same session was left with 423 markers that a fresh session did not see
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+# every wire is rebuilt; a detailed route that kept the unchanged wires stopped on kept pins that had lost their access points beside the new cells (DRT-1231), and its rerun in the same session was left with 423 markers that a fresh session did not see
+global_route -end_incremental -allow_congestion
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# the incremental global route left overflow around 851 new cells (GRT-0116), so the guides are made again in a full global route, which stops on any overflow
+global_route -congestion_report_file $build/eco_congestion.rpt -verbose
 set route_arguments [list -output_drc $build/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 
