@@ -13,12 +13,17 @@ set messages [sta::redirect_string_end]
 foreach line [split $messages \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name] || [string match *pins:* $name]} continue
+  # an input port is named bare
   set driver [get_pins -quiet $name]
-  if {$driver eq ""} {
+  if {$driver ne ""} {
+    set net [pin_net $driver]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set driver [get_ports $name]
+    set net [get_nets -quiet $name]
+  } else {
     error "cannot read the parasitic annotation line '$line'"
   }
-  # a driver with nothing on its net (a dummy clock load, an unused input buffer) has no wire to extract
-  set net [pin_net $driver]
+  # a driver with nothing on its net (a dummy clock load, an unread input) has no wire to extract
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     error "the net of [get_full_name $driver] has no parasitics"
   }
