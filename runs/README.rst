@@ -100,3 +100,13 @@ without macros.
      -
      -
      - :doc:`tree_trials`
+   * - first make signoff, clean checkout (ECO stage of f97832d)
+     - aa93265
+     - ECO, GDS, views, whole signoff, own checks
+     - -0.023
+     - -0.131
+     - -0.010
+     - 0
+     - 0
+     - 10,335
+     - :doc:`first_make_signoff`

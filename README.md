@@ -11,60 +11,65 @@ core clock of 850 MHz and a fabric clock of 400 MHz.
 
 <img src="runs/layout.png" width="450" alt="routed chinquapin: SRAMs in dark grey, M2 blue, M3 green, M4 orange">
 
-The picture is the routed layout of the first full pass (RTL of commit
-ff4ce4b, die 189.0 x 127.44 um). The input SRAMs stand at the west edge, the
-engine copies in the second column with the coefficient SRAM between them,
-and the leaf SRAMs at the east end of each engine.
+The picture is the routed layout of the first `make signoff` run (RTL and
+flow of commit aa93265, ECO stage of commit f97832d, die 189.0 x 127.44 um).
+The input SRAMs stand at the west edge, the engine copies in the second
+column with the coefficient SRAM between them, and the leaf SRAMs at the
+east end of each engine.
 
 ## Status
 
-The design is not signed off. The first full pass has run: synthesis to a
-routed database and a GDS, and a whole signoff run in the `func` and `shift`
-modes at SS, TT and FF, which ends SIGNOFF OPEN with 19 checks passed and
-every failure listed in `signoff/pending`. The ECO stage was not run in
-that pass, and the pass was run stage by stage in the working checkout, not
-as one `make signoff` from a clean checkout. Figures below come from that run
-("first full pass", RTL of commit ff4ce4b, flow and check scripts of commit
-7cc343a with the finish switch of the commit after it) unless the table says
-otherwise.
+The design is not signed off. `make signoff` has run from a clean checkout
+through synthesis, placement, the clock tree, routing, the ECO, GDS, the
+hand-off views, a whole signoff run in the `func` and `shift` modes at SS,
+TT and FF, and the own checks. It stopped once in the ECO stage, whose fix
+(commit f97832d) was then applied to the same checkout before make went on
+from the routed database; [runs/first_make_signoff.rst](runs/first_make_signoff.rst)
+gives the details. The figures below come from that run unless the table
+says otherwise.
 
-The RTL is frozen at commit ceb3023, with the die of 189.0 x 127.44 um that
-the 54% starting utilization gave. From here an RTL change needs a reason
+The RTL was frozen at commit ceb3023, with the die of 189.0 x 127.44 um that
+the 54% starting utilization gave. An RTL change since then needs a reason
 from a report, a review finding or a failing test, recorded with the change.
+Commit 3ac663b is such a change (the list unit's window-plan tables, for
+signoff's RTL comparison). It came after the run above, so no layout of it
+has been made yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup -0.048 ns at SS (182 endpoints, TNS -1.78 ns); no ECO yet | first full pass |
-| fabric clock | 400 MHz (2.5 ns) | within the setup figure above, which the run does not split by clock | first full pass |
-| hold | no violation at FF | -0.013 ns (26 endpoints at FF) | first full pass |
-| shift mode | 100 MHz, hold at every corner | setup +0.84 ns, hold -0.013 ns | first full pass |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup -0.023 ns at SS (13 endpoints, TNS -0.131 ns) | first make signoff |
+| fabric clock | 400 MHz (2.5 ns) | within the setup figure above, which the run does not split by clock | first make signoff |
+| hold | no violation at FF | -0.010 ns at FF (36 endpoints) | first make signoff |
+| shift mode | 100 MHz, hold at every corner | setup +0.895 ns, hold -0.010 ns | first make signoff |
 | throughput, two engines | at most 2,700 cycles a burst | 1,389 | bench `test=workload` |
 | throughput, one and three engines | 5,200 and 2,000 | 2,770 and 1,406 | `make regression` |
-| size | about 49,000 placed cells | 73,096 placed, 67,132 synthesized | first full pass |
+| size | about 49,000 placed cells | 75,151 placed, 67,132 synthesized | first make signoff |
 | starting utilization | 54% | 54.27% | own check |
-| clock insertion, clk_core | at most 350 ps | mean arrival 322 ps at SS; latest not measured (own script stopped on the SPEF) | first full pass |
-| clock skew, clk_core | at most 80 ps | 71 ps at SS | first full pass |
-| clock-pin slew | at most 60 ps at TT | 113 ps at 58 free registers | first full pass |
-| SLVT share | at most 35% of cells | 22.3% | own check |
+| clock insertion, clk_core | at most 350 ps | 389.7 ps latest register at SS (mean 325 ps) | own check |
+| clock skew, clk_core | at most 80 ps | 77.9 ps over registers and SRAM pins at SS (signoff: 68 ps) | own check |
+| clock-pin slew | at most 60 ps at TT | 74 ps at 7 registers beside the coefficient SRAM | first make signoff |
+| SLVT share | at most 35% of cells | 21.9% | own check |
 | clock-gated flops | at least 90% | 98.8% (9,189 of 9,299) from the workload's activity | own check |
-| idle power | at most 15% of full load | 10.6% (1.470 of 13.899 mW, estimate) | own check |
-| quarter-load power | at most 40% of full load | 24.0% (3.329 mW, estimate) | own check |
-| static IR drop | at most 3% per rail | not measured: signoff's power check could not run | first full pass |
-| routing and DRC | no marker | 9 router markers and 12 M5.W.3 markers on the clock trunk | first full pass |
-| signoff | SIGNOFF PASS | OPEN: rtl, routing, power, ir, drc, parasitics, slack, clocks, electrical | first full pass |
+| idle power | at most 15% of full load | 11.2% (1.568 of 14.017 mW, estimate) | own check |
+| quarter-load power | at most 40% of full load | 24.5% (3.429 mW, estimate) | own check |
+| static IR drop | at most 3% per rail | 1.27% (8.9 mV, estimate) | first make signoff |
+| routing and DRC | no marker | 0 router markers, 0 DRC markers outside the stock classes | first make signoff |
+| signoff | SIGNOFF PASS | OPEN: rtl, slack, clocks, electrical | first make signoff, signoff repeated with the updated pending list |
 
 Closed: function (bench, gate-level simulation from random starts on both
 netlists, coverage 100% of lines and 99.7% of branches, mutants 28 of 30 and
 19 of 20), equivalence of the synthesized and final netlists, crossings,
-structure, LVS, the grid, placement, macros, constraints and port skew, and
-the own checks of utilization, SLVT share, gating, power ratios and the scan
-shift. Open, each with its cause in `signoff/pending`: timing and slew
-repair on extracted parasitics (the ECO stage), the trunk's non-default rule
-on M5, the free registers' clock slew, the unread AHB inputs' dangling
-buffers that stop power, IR drop and the insertion script, the RTL
-comparison at a register that synthesis recodes, and the four-state check of
-the AHB outputs. Power figures rest on the SRAMs' typical-only views and are
-estimates. The records of each run are in [runs/](runs/README.rst).
+structure, LVS, DRC, routing, parasitics, power and IR drop, the grid,
+placement, macros, constraints and port skew, and the own checks of
+utilization, SLVT share, gating, power ratios, the scan shift and the
+four-state check of both netlists. Open, each with its figure and cause in
+`signoff/pending`: setup and hold after one ECO round, slew at 107 pins
+(mostly SDFHx1 outputs and scan inputs) and at the `test_mode` net, the
+clock-pin slew beside the coefficient SRAM, clock insertion, the RTL
+comparison (fixed in the RTL, not yet through layout), and the four-state
+check of the RTL, which Icarus cannot build. Power and IR figures rest on
+the SRAMs' typical-only views and the specification's assumed SRAM power,
+and are estimates. The records of each run are in [runs/](runs/README.rst).
 
 ## Building and testing
 
