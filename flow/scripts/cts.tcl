@@ -284,6 +284,7 @@ proc driver_centre {net} {
 }
 
 # each sram clock pin joins the nearest leaf net of its own gate's tree
+set sram_buffers [dict create]
 dict for {name root} $sram_roots {
   set inst [$block findInst $name]
   lassign [centre $inst] x y
@@ -303,8 +304,27 @@ dict for {name root} $sram_roots {
   if {$best eq ""} {
     error "no clock leaf net found for the sram $name below $root"
   }
-  [$inst findITerm clk] connect $best
-  puts [format "sram %s clocked from %s, %.1f um from its driver" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+
+  # the sram's 25 fF clock pin gets a buffer of its own beside the leaf's driver, fed from the leaf's input, so that the leaf's registers keep their slew
+  set leaf_driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set feed [$leaf_driver findITerm A]
+  set feed_net [expr {$feed eq "NULL" ? $best : [$feed getNet]}]
+  lassign [$leaf_driver getLocation] driver_x driver_y
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clock_sram_buffer_[dict size $sram_buffers]]
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed_net
+  set sram_net [odb::dbNet_create $block clock_sram_[dict size $sram_buffers]]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  [$inst findITerm clk] connect $sram_net
+  dict set sram_buffers $name [$buffer getName]
+  puts [format "sram %s clocked through %s from %s, %.1f um from the leaf driver" $name [$buffer getName] [$feed_net getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # branch groups: each clock gate with its registers, and the free registers of each leaf net of the trunk's tree

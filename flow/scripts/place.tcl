@@ -19,8 +19,11 @@ foreach bterm [$block getBTerms] {
     -buffer_name input_buffer_[$bterm getName] -net_name [$bterm getName]_buffered
 }
 
-# electrical repair and ties; the margin leaves room for the routed wires, since an SDFHx1 output already reaches 307 ps of its 320 ps slew limit at 24 fF
+# electrical repair and ties; test_mode is freed meanwhile, because repair passes over a net held constant, and its long net broke the slew limit at TT
+# the margin leaves room for the routed wires, since an SDFHx1 output already reaches 307 ps of its 320 ps slew limit at 24 fF
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
