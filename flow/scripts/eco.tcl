@@ -28,11 +28,11 @@ foreach inst [$block getInsts] {
   dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# repair on the extracted parasitics
+# repair on the extracted parasitics; the reroute of every wire below moves the worst paths again (repaired to +10 ps, setup came back at -23 ps and hold at FF at -10 ps, with 107 slews over), so the margins cover that
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 35 -repair_tns 100
+repair_timing -hold -hold_margin 25
 
 # only new and resized cells are legalized, and every other cell is locked meanwhile
 set changed_cells {}
