@@ -109,3 +109,55 @@ Diagnosis
   the latest registers over the limit (runs/tree_trials.rst).
 - **RTL comparison.** The list unit's ROM folding; fixed in 3ac663b after
   this run started, and shown there on the synthesized database only.
+
+Repeated signoff and own checks
+-------------------------------
+
+.. code-block:: text
+
+   SIGNOFF OPEN chinquapin (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   standard-cell power: idle 1.568 mW, quarter load 3.429 mW, full load 14.017 mW
+   PASS power_ratio/idle: 11.2% of full load (at most 15%)
+   PASS power_ratio/quarter: 24.5% of full load (at most 40%)
+   OPEN  xcheck_rtl (listed in signoff/pending)
+   PASS  xcheck
+   OPEN  clock_insertion (listed in signoff/pending)
+   gated_flops failed its damaged input with exit status 1 and every expected line
+
+Every own check failed on its damaged input as expected (``make
+own-damaged``), and ``runs/signoff.csv`` holds the repeated run's figures.
+The powers are standard-cell power at TT from the bench's idle, quarter-load
+and workload runs on the final netlist, with signoff's parasitics. They rest
+on the SRAMs' typical-only views for the activity around them, as do
+signoff's power (32.9 mW with the specification's SRAM power) and its IR
+drop (1.27%, 8.9 mV), so all are estimates.
+
+Figures
+-------
+
+==================================  ====================  ==================
+figure                              value                 limit or goal
+==================================  ====================  ==================
+synthesized cells                   67,132                about 49,000
+placed cells                        75,151
+standard-cell area                  10,335 um2
+utilization after routing           59.2%
+wire length                         736,672 um, 824,750
+                                    vias
+setup slack, func SS                -0.023 ns             0
+hold slack, func FF                 -0.010 ns             0
+clk_core mean arrival at SS         325 ps
+clk_core latest arrival at SS       389.7 ps              350 (insertion)
+clk_core skew at SS                 68 ps (signoff),      80
+                                    77.9 ps (own)
+port register skew, clk_core SS     34 ps                 59
+clock-pin slew at TT                74 ps                 60
+router markers                      0                     0
+DRC markers outside stock rules     0                     0
+static IR drop                      1.27%                 3%
+==================================  ====================  ==================
+
+The changes that followed from this run are commits 88cb208 (a buffer for
+each SRAM clock pin, test_mode repaired at placement) and e475519 (the ECO's
+margins). Neither has been through a whole run yet.
