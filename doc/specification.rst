@@ -375,8 +375,10 @@ Both clocks enter at the south-west corner. The ``clk_core`` trunk is drawn
 by the clock-tree stage, not by the tree builder: a buffer at the pin drives
 one at the core centre, which drives one buffer in the centre of each half,
 and each of these drives four taps, one in the centre of each quarter of its
-half. The trunk wires take double width and double spacing on M5 to M7, and
-the trunk buffers and the clock gates are LVT.
+half. The trunk wires take double spacing on M5 to M7 and double width on M6
+and M7. M5 keeps its minimum width, because the kit's M5 rules allow no even
+multiple of it (the next legal width is five times the minimum). The trunk
+buffers and the clock gates are LVT.
 
 There is one level of clock gates between the root and any flop, about one for
 each pipeline stage group of a unit. A gate's enable comes from a flip-flop,
@@ -386,9 +388,11 @@ the trunk and the gates' clock pins toggle. A gate with more than 48 registers
 is copied once for each group of 48, the groups taken by place. The copies
 share the enable, so the gate level stays single. The tree builder then makes
 a tree below each gate. The few free registers of a tap share one buffer at
-the tap. Each SRAM clock pin joins the leaf of its own gate's tree that is
-nearest to it, after the tree is built, so that it arrives with its
-registers. Finally every early group gets a chain of delay buffers in front
+the tap, with a tree of their own below it. Each SRAM clock pin is driven by
+a buffer of its own, placed beside the driver of the leaf of its gate's tree
+that is nearest to it and fed from that leaf's input, after the tree is
+built. The pin then arrives with its registers, and its 25 fF stays off the
+leaf. Finally every early group gets a chain of delay buffers in front
 of its gate, to the mean arrival of the latest group. ``clk_fabric`` has a
 small tree of its own in the south-west.
 

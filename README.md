@@ -33,7 +33,9 @@ the 54% starting utilization gave. An RTL change since then needs a reason
 from a report, a review finding or a failing test, recorded with the change.
 Commit 3ac663b is such a change (the list unit's window-plan tables, for
 signoff's RTL comparison). It came after the run above, so no layout of it
-has been made yet.
+has been made yet. Commits 88cb208 (a buffer for each SRAM clock pin, the
+`test_mode` net repaired at placement) and e475519 (wider ECO margins)
+follow from that run's misses and have not been through a whole run either.
 
 | target | limit | measured | run |
 |---|---|---|---|
