@@ -91,7 +91,10 @@ their rows record the directed tests for rules that were already specified.
      - LVT clock buffers and gates, clock wires on M5 to M7, every gated net
        listed to the tree builder, a 320 ps insertion target.
      - Trial clock tree on the placed database, then signoff's
-       ``clock_latency_ns``, ``clock_skew_ns`` and ``port_skew_ns``.
+       ``clock_latency_ns``, ``clock_skew_ns`` and ``port_skew_ns``, and the
+       own insertion script on the routed database. The first ``make
+       signoff`` run measured 389.7 ps of insertion and 77.9 ps of skew, so
+       insertion is still open.
    * - R10
      - Engine 1's first window gives 12 LLRs, so windows do not align to
        beats, and 156 LLRs leave half a beat undefined.
