@@ -25,7 +25,10 @@ hand-off views, a whole signoff run in the `func` and `shift` modes at SS,
 TT and FF, and the own checks. It stopped once in the ECO stage, whose fix
 (commit f97832d) was then applied to the same checkout before make went on
 from the routed database; [runs/first_make_signoff.rst](runs/first_make_signoff.rst)
-gives the details. The figures below come from that run unless the table
+gives the details. Its signoff call ended SIGNOFF FAIL only on five rows of
+`signoff/pending` that no longer had a failure under them. With those rows
+removed, signoff was run again on the same build and ended SIGNOFF OPEN with
+24 checks passed. The figures below come from that run unless the table
 says otherwise.
 
 The RTL was frozen at commit ceb3023, with the die of 189.0 x 127.44 um that
