@@ -63,7 +63,7 @@ proc split_by_location {points count} {
 # a clock gate with more registers than this is copied once per group of them, each copy placed among its registers; the copies share the enable, so there is still exactly one gate level
 set largest_group 48
 set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {list [[$inst getMaster] getName] $inst}] ICG*]
-set gate_copies [dict create]
+set gate_names [dict create]
 foreach entry $gates {
   set inst [lindex $entry 1]
   set gated_net [[$inst findITerm GCLK] getNet]
@@ -73,7 +73,7 @@ foreach entry $gates {
       lappend points [list {*}[centre [$iterm getInst]] $iterm]
     }
   }
-  dict set gate_copies [$gated_net getName] [list [$gated_net getName]]
+  dict set gate_names [$gated_net getName] [list [$inst getName]]
   set count [expr {([llength $points] + $largest_group - 1) / $largest_group}]
   if {$count < 2} continue
   set copy 0
@@ -95,7 +95,7 @@ foreach entry $gates {
         $iterm disconnect
         $iterm connect $net
       }
-      dict lappend gate_copies [$gated_net getName] [$net getName]
+      dict lappend gate_names [$gated_net getName] [$gate getName]
     }
     $gate setLocation {*}$location
     $gate setPlacementStatus PLACED
@@ -129,7 +129,7 @@ proc trunk_buffer {name master x y input_net} {
 set corner_net [trunk_buffer trunk_corner BUFx12f_ASAP7_75t_L $pin_x [expr {$pin_y + 1000}] $port_net]
 set centre_net [trunk_buffer trunk_centre BUFx24_ASAP7_75t_L \
   [expr {[$core xMin] + $core_width / 2}] [expr {[$core yMin] + $core_height / 2}] $corner_net]
-set taps {}
+set tap_sites {}
 foreach half {west east} half_column {0 1} {
   set half_net [trunk_buffer trunk_$half BUFx24_ASAP7_75t_L \
     [expr {[$core xMin] + $core_width * (2 * $half_column + 1) / 4}] [expr {[$core yMin] + $core_height / 2}] $centre_net]
@@ -137,13 +137,13 @@ foreach half {west east} half_column {0 1} {
     foreach row {0 1} {
       set x [expr {[$core xMin] + $core_width * (4 * $half_column + 2 * $column + 1) / 8}]
       set y [expr {[$core yMin] + $core_height * (2 * $row + 1) / 4}]
-      set tap_net [trunk_buffer tap_[llength $taps] BUFx24_ASAP7_75t_L $x $y $half_net]
-      lappend taps [list $x $y $tap_net]
+      lappend tap_sites [list $x $y $half_net]
     }
   }
 }
 
-# every clock gate and free register hangs on the tap nearest to what it clocks; the gates are placed at their tap, so that only the trunk and the gates' clock pins toggle at idle
+# every clock gate and free register goes to the tap site nearest to what it clocks
+set site_loads [lrepeat [llength $tap_sites] {}]
 foreach iterm $loads {
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -162,30 +162,57 @@ foreach iterm $loads {
   } else {
     lassign [centre $inst] x y
   }
-  set best ""
+  set best 0
   set best_distance inf
-  foreach tap $taps {
-    lassign $tap tap_x tap_y tap_net
-    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+  set index 0
+  foreach site $tap_sites {
+    lassign $site site_x site_y
+    set distance [expr {abs($x - $site_x) + abs($y - $site_y)}]
     if {$distance < $best_distance} {
-      set best $tap
+      set best $index
       set best_distance $distance
     }
+    incr index
   }
-  lassign $best tap_x tap_y tap_net
-  $iterm disconnect
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $iterm connect $tap_net
-    $inst setLocation [expr {int($tap_x)}] [expr {int($tap_y)}]
-    $inst setPlacementStatus PLACED
-  } else {
-    set free_name [string map {clock_tap clock_free} [$tap_net getName]]
-    if {[$block findNet $free_name] eq "NULL"} {
-      trunk_buffer [string range $free_name 6 end] BUFx6f_ASAP7_75t_L $tap_x $tap_y $tap_net
+  set members [lindex $site_loads $best]
+  lappend members [list $x $y $iterm]
+  lset site_loads $best $members
+}
+
+# each site's loads are split among tap buffers of about a dozen loads, each placed in the middle of its group; one buffer for a whole site drove 98 fF in 69 ps
+# the gates sit at their tap, so that only the trunk and the gates' clock pins toggle at idle, and are sized up since they drive the first level of their tree directly
+set tap_loads_limit 12
+set taps {}
+foreach site $tap_sites members $site_loads {
+  if {[llength $members] == 0} continue
+  lassign $site site_x site_y half_net
+  set count [expr {([llength $members] + $tap_loads_limit - 1) / $tap_loads_limit}]
+  foreach cluster [split_by_location $members $count] {
+    lassign $cluster location group
+    if {[llength $group] == 0} continue
+    lassign $location x y
+    set tap_net [trunk_buffer tap_[llength $taps] BUFx24_ASAP7_75t_L $x $y $half_net]
+    lappend taps [list $x $y $tap_net]
+    foreach point $group {
+      set iterm [lindex $point 2]
+      set inst [$iterm getInst]
+      $iterm disconnect
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        $iterm connect $tap_net
+        $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $inst setPlacementStatus PLACED
+      } else {
+        set free_name [string map {clock_tap clock_free} [$tap_net getName]]
+        if {[$block findNet $free_name] eq "NULL"} {
+          trunk_buffer [string range $free_name 6 end] BUFx6f_ASAP7_75t_L $x $y $tap_net
+        }
+        $iterm connect [$block findNet $free_name]
+      }
     }
-    $iterm connect [$block findNet $free_name]
   }
 }
+puts "clock taps: [llength $taps] at [llength $tap_sites] sites"
 global_connect
 detailed_placement
 
@@ -228,6 +255,26 @@ clock_tree_synthesis -clk_nets [join $tree_nets] \
   -sink_clustering_enable \
   -apply_ndr none
 report_cts
+
+# the tree builder puts a root buffer behind every gate, a whole stage of insertion, so the gate takes over the root buffer's loads
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {![string match clkbuf_0_* [$root getName]]} continue
+  set root_net [[$root findITerm Y] getNet]
+  [$root findITerm A] disconnect
+  [$root findITerm Y] disconnect
+  odb::dbInst_destroy $root
+  [$inst findITerm GCLK] disconnect
+  odb::dbNet_destroy $gated_net
+  [$inst findITerm GCLK] connect $root_net
+  incr bypassed
+}
+puts "root buffers bypassed behind $bypassed clock gates"
 detailed_placement
 global_connect
 
@@ -252,80 +299,41 @@ proc clock_sinks {net} {
   return [list $sinks $gates]
 }
 
-# the register clock nets below a tree root, stopping at clock gates
-proc leaf_nets {net} {
-  set leaves {}
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match ICG* [$master getName]]} continue
-    set output [$inst findITerm Y]
-    if {[$master isSequential] || [$master isBlock]} {
-      set registers 1
-    } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend leaves {*}[leaf_nets [$output getNet]]
-    }
-  }
-  if {$registers} {
-    lappend leaves $net
-  }
-  return $leaves
-}
-
-proc driver_centre {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [centre [$iterm getInst]]
-    }
-  }
-  error "clock net [$net getName] has no driver"
-}
-
-# each sram clock pin joins the nearest leaf net of its own gate's tree
+# each sram clock pin gets a buffer of its own at the pin, fed straight from the nearest copy of its unit's gate, so that it arrives with the gate's registers one leaf buffer below
 set sram_buffers [dict create]
 dict for {name root} $sram_roots {
   set inst [$block findInst $name]
-  lassign [centre $inst] x y
-  set roots [expr {[dict exists $gate_copies $root] ? [dict get $gate_copies $root] : [lmap tap $taps {[lindex $tap 2] getName}]}]
+  set clock_pin [$inst findITerm clk]
+  set box [$clock_pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {![dict exists $gate_names $root]} {
+    error "the sram $name is clocked by $root, which no clock gate drives"
+  }
   set best ""
   set best_distance inf
-  foreach root_net $roots {
-    foreach leaf [leaf_nets [$block findNet $root_net]] {
-      lassign [driver_centre $leaf] leaf_x leaf_y
-      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
+  foreach gate_name [dict get $gate_names $root] {
+    set gate [$block findInst $gate_name]
+    lassign [centre $gate] gate_x gate_y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $best_distance} {
+      set best $gate
+      set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    error "no clock leaf net found for the sram $name below $root"
-  }
-
-  # the sram's 25 fF clock pin gets a buffer of its own beside the leaf's driver, fed from the leaf's input, so that the leaf's registers keep their slew
-  set leaf_driver ""
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_driver [$iterm getInst]
-    }
-  }
-  set feed [$leaf_driver findITerm A]
-  set feed_net [expr {$feed eq "NULL" ? $best : [$feed getNet]}]
-  lassign [$leaf_driver getLocation] driver_x driver_y
+  set feed_net [[$best findITerm GCLK] getNet]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clock_sram_buffer_[dict size $sram_buffers]]
-  $buffer setLocation $driver_x $driver_y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $feed_net
   set sram_net [odb::dbNet_create $block clock_sram_[dict size $sram_buffers]]
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
-  [$inst findITerm clk] connect $sram_net
+  $clock_pin connect $sram_net
   dict set sram_buffers $name [$buffer getName]
-  puts [format "sram %s clocked through %s from %s, %.1f um from the leaf driver" $name [$buffer getName] [$feed_net getName] [expr {double($best_distance) / $dbu}]]
+  puts [format "sram %s clocked through %s from %s, %.1f um from the gate" $name [$buffer getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
+detailed_placement
 
 # branch groups: each clock gate with its registers, and the free registers of each leaf net of the trunk's tree
 lassign [clock_sinks $port_net] free_sinks gates

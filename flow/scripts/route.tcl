@@ -13,8 +13,8 @@ proc report_corners {step} {
   }
 }
 
-# routing layers
-set_routing_layers -signal M2-M7 -clock M4-M7
+# routing layers; clock nets stay on m5 to m7, since the trunk otherwise ran mostly on m4 at minimum width
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # global route, which stops on any overflow once the congestion report is written
