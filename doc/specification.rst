@@ -373,12 +373,14 @@ Clocking
 
 Both clocks enter at the south-west corner. The ``clk_core`` trunk is drawn
 by the clock-tree stage, not by the tree builder: a buffer at the pin drives
-one at the core centre, which drives one buffer in the centre of each half,
-and each of these drives four taps, one in the centre of each quarter of its
-half. The trunk wires take double spacing on M5 to M7 and double width on M6
-and M7. M5 keeps its minimum width, because the kit's M5 rules allow no even
-multiple of it (the next legal width is five times the minimum). The trunk
-buffers and the clock gates are LVT.
+one at the core centre, which drives one buffer in the centre of each half.
+Each half has four tap sites, one in the centre of each quarter of the half.
+The loads of a site are split by place into groups of at most 12, and each
+group gets a tap buffer of its own in its middle, driven by the half buffer.
+Every clock net is routed on M5 to M7. The trunk wires take double spacing on
+M5 to M7 and double width on M6 and M7. M5 keeps its minimum width, because
+the kit's M5 rules allow no even multiple of it (the next legal width is five
+times the minimum). The trunk buffers and the clock gates are LVT.
 
 There is one level of clock gates between the root and any flop, about one for
 each pipeline stage group of a unit. A gate's enable comes from a flip-flop,
@@ -387,14 +389,14 @@ tap nearest to its registers and is placed at that tap, so that at idle only
 the trunk and the gates' clock pins toggle. A gate with more than 48 registers
 is copied once for each group of 48, the groups taken by place. The copies
 share the enable, so the gate level stays single. The tree builder then makes
-a tree below each gate. The few free registers of a tap share one buffer at
-the tap, with a tree of their own below it. Each SRAM clock pin is driven by
-a buffer of its own, placed beside the driver of the leaf of its gate's tree
-that is nearest to it and fed from that leaf's input, after the tree is
-built. The pin then arrives with its registers, and its 25 fF stays off the
-leaf. Finally every early group gets a chain of delay buffers in front
-of its gate, to the mean arrival of the latest group. ``clk_fabric`` has a
-small tree of its own in the south-west.
+a tree below each gate. Its root buffer is removed and the gate, sized to
+ICGx4, drives the first level of the tree itself. The few free registers of a
+tap share one buffer at the tap, with a tree of their own below it. Each SRAM
+clock pin is driven by a buffer of its own at the pin, fed from the nearest
+copy of its unit's gate, so that its 25 fF stays off the registers' leaves.
+Finally every early group gets a chain of delay buffers in front of its gate,
+to the mean arrival of the latest group. ``clk_fabric`` has a small tree of
+its own in the south-west.
 
 The insertion budget at SS is 320 ps against the limit of 350 ps:
 
@@ -409,9 +411,9 @@ total                    320
 =======================  =======
 
 With wires estimated from placement, the clock-tree stage measured about
-230 ps from the pin to the taps and about 120 ps from a tap through the
-latest gate and its tree, so the trunk is well over its budget. The run is
-recorded in ``runs/clock_tree.rst``.
+175 ps from the pin to the half buffers, 60 ps more to a tap, and about
+125 ps from a tap through the latest gate and its tree, so the trunk is well
+over its budget. The trials are recorded in ``runs/tree_trials.rst``.
 
 The skew target is 60 ps against the limit of 80 ps. Port registers must lie
 within 5% of the period (59 ps) of the mean arrival, because the port budgets

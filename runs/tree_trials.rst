@@ -69,3 +69,66 @@ the trunk is routed with double width on M6 and M7: in the first full pass
 signoff's mean clk_core arrival on extracted parasitics was 322 ps, about
 40 ps below the tree stage's estimate. Insertion is therefore judged on the
 routed database by the project's own insertion script.
+
+Second series: taps, gate drive and clock layers
+------------------------------------------------
+
+Six more trials of the tree stage ran at three threads on the placed database
+of commit e475519, beside the run of that commit. The tree stage had
+estimated 395 ps of insertion there, with the latest group at a mean of
+368.9 ps before balancing. Three causes were read from its paths:
+
+- The tap buffers drove up to 45 gates and 98 fF, at 69 ps.
+- Below each gate the tree builder put a root buffer (about 30 ps) in front
+  of the leaf buffers.
+- The latest pins were SRAM clock pins: the input SRAM's buffer stood beside
+  the leaf driver and drove 15 um of wire to the pin, 20.5 ps after the
+  buffer.
+
+.. code-block:: text
+
+   tap sites split into taps of at most 12 loads, root buffers kept:
+     4   13.7   87.6   52.9  357.4 ^ u_prefilter/g_entry_gate[0].u_gate.u_gate_copy1/GCLK (ICGx2_ASAP7_75t_L)
+   the same with the gates sized to ICGx4:
+     4   10.9   39.6   36.6  320.7 ^ u_list_unit/u_llr/u_leaf_gate.u_gate/GCLK (ICGx4_ASAP7_75t_L)
+
+=============================================  ==============  ============  ======
+tree stage, placement of e475519               latest group    insertion     skew
+                                               before balance
+=============================================  ==============  ============  ======
+as in e475519                                  368.9 ps        395 ps        62 ps
+taps of at most 12 loads                       361.6 ps        387 ps        61 ps
+as above, root buffers removed, ICGx2 gates    395.6 ps        406 ps        46 ps
+as above, gates sized to ICGx4 after the tree  355.2 ps        stopped       -
+as above, resized gates legalized              355.3 ps        360 ps        41 ps
+quarter buffers in place of half buffers       360.0 ps        365 ps        42 ps
+committed in 1344a19 (ICGx4 from the start)    355.2 ps        361 ps        42 ps
+=============================================  ==============  ============  ======
+
+The ICGx2 gates were too weak to drive the first tree level themselves. The
+ICGx4 trial stopped on ``[ERROR DPL-0033] detailed placement checks failed``
+because the gates are FIRM during the tree and were swapped in place, so 46
+overlapped their neighbours; the first series' ICGx4 trial most likely failed
+the same way. Swapped before the gates are legalized at their taps, they fit.
+Quarter buffers shortened the tap wires but lengthened the centre's, and the
+latest group came out later.
+
+The routed trunk of the first ``make signoff`` run was read back from its
+final database, as wire length by layer:
+
+.. code-block:: text
+
+   clock_trunk_corner  M4 72  M5 41
+   clock_trunk_centre  M4 92  M5 4
+   clock_trunk_west    M4 15  M5 64  M6 77
+   clock_trunk_east    M4 86  M5 61
+
+Most of the trunk was on M4 at minimum width, not on M5 to M7 as specified,
+because the clock nets were allowed M4 to M7. Global route of the repaired
+database of e475519 with clock nets on M5 to M7 had no overflow, put the
+trunk guides on M5 and M6, and raised the total wire length from 841,001 to
+867,321 um. Commit 1344a19 takes the taps of at most 12 loads, the ICGx4
+gates without root buffers, the SRAM buffers at the pin and the M5 to M7
+clock layers. These figures are all tree-stage estimates with M5's resistance
+for every clock wire; the routed insertion comes from the whole run of that
+commit.
