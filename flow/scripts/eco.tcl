@@ -11,6 +11,9 @@ foreach corner {slow fast} {
 
 set block [ord::get_db_block]
 
+# the route stage's layers, so that the rerouted clock nets stay on m5 to m7
+set_routing_layers -signal M2-M7 -clock M5-M7
+
 proc report_corners {step} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
