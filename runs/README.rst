@@ -110,3 +110,23 @@ without macros.
      - 0
      - 10,335
      - :doc:`first_make_signoff`
+   * - second make signoff (synthesis to repair in a clone of e475519, the rest in one of 2a0a2ad, same flow)
+     - e475519
+     - ECO, GDS, views, whole signoff, own checks
+     - -0.021
+     - -0.025
+     - -0.005
+     - 0
+     - 0
+     - 10,832
+     - :doc:`second_make_signoff`
+   * - tree trials, second series, on the placement of e475519 (last row: the tree as committed)
+     - 1344a19
+     - clock tree, no repair
+     - -0.061
+     - -7.800
+     - -0.038
+     -
+     -
+     -
+     - :doc:`tree_trials`

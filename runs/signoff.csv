@@ -4,16 +4,16 @@ chinquapin,bench_idle_end_ns,24680
 chinquapin,bench_idle_start_ns,1160
 chinquapin,bench_quarter_end_ns,39484
 chinquapin,bench_quarter_start_ns,14082
-chinquapin,cell_area_um2,10334.6
+chinquapin,cell_area_um2,10831.5
 chinquapin,core_area_um2,22737.8
 chinquapin,die_area_um2,24086.2
 chinquapin,excepted_endpoints,242
 chinquapin,exceptions,14
-chinquapin,hold_slack_ns,-0.010211
+chinquapin,hold_slack_ns,-0.004657
 chinquapin,max_delays_ns,1.176
 chinquapin,period_ns,1.176
-chinquapin,power_mw,32.9375
-chinquapin,setup_slack_ns,-0.023086
-chinquapin,synth_cells,67132
-chinquapin,timed_endpoints,38467
-chinquapin,wire_length_um,736672
+chinquapin,power_mw,33.2452
+chinquapin,setup_slack_ns,-0.020743
+chinquapin,synth_cells,67279
+chinquapin,timed_endpoints,38419
+chinquapin,wire_length_um,736313

@@ -1,0 +1,65 @@
+Third make signoff
+==================
+
+``make signoff THREADS=8`` ran in a clean clone of commit 1344a19, which
+changed the clock-tree stage and the clock routing layers
+(``runs/tree_trials.rst``). The clone took the synthesis to placement
+databases of the second run, whose inputs are the same, so the content
+stamps started it at the tree. Before the route and ECO stages started, the
+clone was brought to commits 142178e (30 ps of setup and 20 ps of hold margin
+in the route stage's repair) and 23d4f27 (the route stage's layers in the
+ECO); the stages before them do not read those files. It shared the machine
+with the second run's ECO and sign-off, so its stage times are long.
+
+Flow
+----
+
+.. code-block:: text
+
+   clock taps: 27 at 8 sites                                               (tree)
+   root buffers bypassed behind 218 clock gates
+   clk_core at slow: insertion 361 ps, skew 42 ps over 9199 registers      (estimate)
+   after the tree at slow: setup -60.6 ps, hold -30.7 ps
+   [INFO RSZ-0032] Inserted 2083 hold buffers.                             (repair)
+   repaired at slow: setup 1.0 ps, hold 11.1 ps
+   [INFO GRT-0018] Total wirelength: 858325 um                             (route, clock nets on M5 to M7)
+   global route at slow: setup -63.8 ps, hold -7.8 ps
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 125 hold buffers.
+   global route, repaired at slow: setup -17.7 ps, hold 27.4 ps
+   route: 0 drc markers after detailed route                               (58 minutes)
+   routed at slow: setup -49.6 ps, hold 23.0 ps
+   routed at fast: setup 336.7 ps, hold 8.9 ps
+   [INFO RSZ-0038] Inserted 563 buffers in 368 nets.                       (eco)
+   [INFO RSZ-0032] Inserted 1684 hold buffers.
+   eco: 3059 new or resized cells
+   [INFO GRT-0018] Total wirelength: 872116 um
+
+The setup repair at global route reached +12.7 ps of its 30 ps margin, and
+legalizing it and the incremental global route took that to -17.7 ps. The
+detailed route then took it to -49.6 ps, so the margin did not carry
+through, while hold came out positive at both corners after the route.
+
+Routed clock insertion
+----------------------
+
+The own insertion script ran on the routed database with the route stage's
+own extraction, before the ECO, the same way as for the second run:
+
+.. code-block:: text
+
+   clk_core at slow, parasitics extracted, from build/flow/route.spef, over 9199 registers and 7 sram clock pins
+   latest 343.2 ps at g_engine[1].u_engine/entry_metric[621]$_DFF_P_/CLK
+   earliest 288.8 ps at u_tap_tables/value[1]$_SDFFE_PP0N_/CLK
+   PASS clock_insertion: insertion 343.2 ps (at most 350 ps)
+   PASS clock_insertion: skew 54.5 ps (at most 80 ps)
+
+=====================================  ===============  ===============
+routed, route stage's extraction       second run       third run
+=====================================  ===============  ===============
+clk_core latest arrival at SS          424.1 ps         343.2 ps
+clk_core skew at SS                    98.3 ps          54.5 ps
+=====================================  ===============  ===============
+
+The ECO stage had not finished when this record was committed, so the run's
+sign-off and own checks are not recorded here.

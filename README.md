@@ -11,70 +11,76 @@ core clock of 850 MHz and a fabric clock of 400 MHz.
 
 <img src="runs/layout.png" width="450" alt="routed chinquapin: SRAMs in dark grey, M2 blue, M3 green, M4 orange">
 
-The picture is the routed layout of the first `make signoff` run (RTL and
-flow of commit aa93265, ECO stage of commit f97832d, die 189.0 x 127.44 um).
-The input SRAMs stand at the west edge, the engine copies in the second
-column with the coefficient SRAM between them, and the leaf SRAMs at the
-east end of each engine.
+The picture is the routed layout of the second `make signoff` run (RTL and
+flow of commit e475519, die 189.0 x 127.44 um). The input SRAMs stand at the
+west edge, the engine copies in the second column with the coefficient SRAM
+between them, and the leaf SRAMs at the east end of each engine.
 
 ## Status
 
-The design is not signed off. `make signoff` has run from a clean checkout
-through synthesis, placement, the clock tree, routing, the ECO, GDS, the
-hand-off views, a whole signoff run in the `func` and `shift` modes at SS,
-TT and FF, and the own checks. It stopped once in the ECO stage, whose fix
-(commit f97832d) was then applied to the same checkout before make went on
-from the routed database; [runs/first_make_signoff.rst](runs/first_make_signoff.rst)
-gives the details. Its signoff call ended SIGNOFF FAIL only on five rows of
-`signoff/pending` that no longer had a failure under them. With those rows
-removed, signoff was run again on the same build and ended SIGNOFF OPEN with
-24 checks passed. The figures below come from that run unless the table
-says otherwise.
+The design is not signed off. The latest whole run is the second `make
+signoff` ([runs/second_make_signoff.rst](runs/second_make_signoff.rst)). It
+built synthesis to repair in a clean clone of commit e475519 and was stopped
+while routing. A clone of 2a0a2ad, whose RTL, flow and checks are the same,
+went on from those databases: route, ECO, GDS, the hand-off views, a whole
+signoff run in the `func` and `shift` modes at SS, TT and FF, and the own
+checks. Its signoff call ended SIGNOFF FAIL only on the pending row of the
+RTL comparison, which now passes. With that row removed, signoff ran again
+on the same build and ended SIGNOFF OPEN, with 25 checks passed and slack,
+clocks and electrical open. The figures below come from that run unless the
+table says otherwise.
+
+Commits 1344a19 (the clock tree: taps of at most 12 loads, ICGx4 gates that
+drive the first level of their tree, SRAM clock buffers at the pin, every
+clock net on M5 to M7), 142178e (margins in the route stage's repair) and
+23d4f27 (the route stage's layers in the ECO) follow from that run. A third
+`make signoff` of them ([runs/third_make_signoff.rst](runs/third_make_signoff.rst))
+measured 343.2 ps of clk_core insertion and 54.5 ps of skew on its routed
+database before the ECO, against 424.1 ps and 98.3 ps for the second run
+measured the same way. Its ECO had not finished when these figures were
+committed.
 
 The RTL was frozen at commit ceb3023, with the die of 189.0 x 127.44 um that
 the 54% starting utilization gave. An RTL change since then needs a reason
 from a report, a review finding or a failing test, recorded with the change.
-Commit 3ac663b is such a change (the list unit's window-plan tables, for
-signoff's RTL comparison). It came after the run above, so no layout of it
-has been made yet. Commits 88cb208 (a buffer for each SRAM clock pin, the
-`test_mode` net repaired at placement) and e475519 (wider ECO margins)
-follow from that run's misses and have not been through a whole run either.
+Commit 3ac663b is the one such change so far (the list unit's window-plan
+tables, for signoff's RTL comparison), and the run above includes it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup -0.023 ns at SS (13 endpoints, TNS -0.131 ns) | first make signoff |
-| fabric clock | 400 MHz (2.5 ns) | within the setup figure above, which the run does not split by clock | first make signoff |
-| hold | no violation at FF | -0.010 ns at FF (36 endpoints) | first make signoff |
-| shift mode | 100 MHz, hold at every corner | setup +0.895 ns, hold -0.010 ns | first make signoff |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup -0.021 ns at SS (3 endpoints, TNS -0.025 ns) | second make signoff |
+| fabric clock | 400 MHz (2.5 ns) | within the setup figure above, which the run does not split by clock | second make signoff |
+| hold | no violation at FF | -0.005 ns at FF (1 endpoint, `func` and `shift`) | second make signoff |
+| shift mode | 100 MHz, hold at every corner | setup +0.839 ns, hold -0.005 ns at FF | second make signoff |
 | throughput, two engines | at most 2,700 cycles a burst | 1,389 | bench `test=workload` |
 | throughput, one and three engines | 5,200 and 2,000 | 2,770 and 1,406 | `make regression` |
-| size | about 49,000 placed cells | 75,151 placed, 67,132 synthesized | first make signoff |
-| starting utilization | 54% | 54.27% | own check |
-| clock insertion, clk_core | at most 350 ps | 389.7 ps latest register at SS (mean 325 ps) | own check |
-| clock skew, clk_core | at most 80 ps | 77.9 ps over registers and SRAM pins at SS (signoff: 68 ps) | own check |
-| clock-pin slew | at most 60 ps at TT | 74 ps at 7 registers beside the coefficient SRAM | first make signoff |
-| SLVT share | at most 35% of cells | 21.9% | own check |
-| clock-gated flops | at least 90% | 98.8% (9,189 of 9,299) from the workload's activity | own check |
-| idle power | at most 15% of full load | 11.2% (1.568 of 14.017 mW, estimate) | own check |
-| quarter-load power | at most 40% of full load | 24.5% (3.429 mW, estimate) | own check |
-| static IR drop | at most 3% per rail | 1.27% (8.9 mV, estimate) | first make signoff |
-| routing and DRC | no marker | 0 router markers, 0 DRC markers outside the stock classes | first make signoff |
-| signoff | SIGNOFF PASS | OPEN: rtl, slack, clocks, electrical | first make signoff, signoff repeated with the updated pending list |
+| size | about 49,000 placed cells | 63,323 cells without buffers and ties, 67,279 synthesized | second make signoff |
+| starting utilization | 54% | 54.32% | own check |
+| clock insertion, clk_core | at most 350 ps | 413.1 ps latest register at SS; 343.2 ps on the tree of 1344a19 (routed, before its ECO) | own check; third run |
+| clock skew, clk_core | at most 80 ps | 89.3 ps over registers and SRAM pins at SS; 54.5 ps on the tree of 1344a19 | own check; third run |
+| port register skew | within 59 ps of the mean | 29.9 ps at SS | second make signoff |
+| clock-pin slew | at most 60 ps at TT | 88 ps at 12 list-unit registers | second make signoff |
+| SLVT share | at most 35% of cells | 20.7% | own check |
+| clock-gated flops | at least 90% | 98.8% (9,177 of 9,287) from the workload's activity | own check |
+| idle power | at most 15% of full load | 11.7% (1.681 of 14.329 mW, estimate) | own check |
+| quarter-load power | at most 40% of full load | 24.9% (3.569 mW, estimate) | own check |
+| static IR drop | at most 3% per rail | 1.03% (7.2 mV, estimate) | second make signoff |
+| routing and DRC | no marker | 0 router markers, 0 DRC markers outside the stock classes | second make signoff |
+| signoff | SIGNOFF PASS | OPEN: slack, clocks, electrical (25 passed) | second make signoff, signoff repeated with the updated pending list |
 
 Closed: function (bench, gate-level simulation from random starts on both
-netlists, coverage 100% of lines and 99.7% of branches, mutants 28 of 30 and
-19 of 20), equivalence of the synthesized and final netlists, crossings,
-structure, LVS, DRC, routing, parasitics, power and IR drop, the grid,
-placement, macros, constraints and port skew, and the own checks of
-utilization, SLVT share, gating, power ratios, the scan shift and the
-four-state check of both netlists. Open, each with its figure and cause in
-`signoff/pending`: setup and hold after one ECO round, slew at 107 pins
-(mostly SDFHx1 outputs and scan inputs) and at the `test_mode` net, the
-clock-pin slew beside the coefficient SRAM, clock insertion, the RTL
-comparison (fixed in the RTL, not yet through layout), and the four-state
-check of the RTL, which Icarus cannot build. Power and IR figures rest on
-the SRAMs' typical-only views and the specification's assumed SRAM power,
-and are estimates. The records of each run are in [runs/](runs/README.rst).
+netlists, coverage, mutants), equivalence of the synthesized and final
+netlists, the RTL comparison, crossings, structure, LVS, DRC, routing,
+parasitics, power and IR drop, the grid, placement, macros, constraints and
+port skew, and the own checks of utilization, SLVT share, gating, power
+ratios, the scan shift and the four-state check of both netlists. Open, each
+with its figure and cause in `signoff/pending`: setup and hold after one ECO
+round, slew at 51 pins (mostly SDFHx1 outputs and scan inputs), clock-pin
+slew at 12 list-unit registers, clock insertion and skew of the run's tree,
+and the four-state check of the RTL, which Icarus cannot build. Power and IR
+figures rest on the SRAMs' typical-only views and the specification's
+assumed SRAM power, and are estimates. The records of each run are in
+[runs/](runs/README.rst).
 
 ## Building and testing
 
