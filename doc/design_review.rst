@@ -92,9 +92,11 @@ their rows record the directed tests for rules that were already specified.
        listed to the tree builder, a 320 ps insertion target.
      - Trial clock tree on the placed database, then signoff's
        ``clock_latency_ns``, ``clock_skew_ns`` and ``port_skew_ns``, and the
-       own insertion script on the routed database. The first ``make
-       signoff`` run measured 389.7 ps of insertion and 77.9 ps of skew, so
-       insertion is still open.
+       own insertion script on the routed database. The first and second
+       ``make signoff`` runs measured 389.7 and 413.1 ps of insertion, so
+       insertion is still open. The tree of commit 1344a19, with every clock
+       net on M5 to M7, measured 343.2 ps and 54.5 ps of skew on the routed
+       database of the third run, before its ECO.
    * - R10
      - Engine 1's first window gives 12 LLRs, so windows do not align to
        beats, and 156 LLRs leave half a beat undefined.
