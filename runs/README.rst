@@ -130,3 +130,13 @@ without macros.
      -
      -
      - :doc:`tree_trials`
+   * - third make signoff, new tree (values at the routed database, before the ECO, which was stopped while it routed)
+     - 23d4f27
+     - routed, ECO stopped in detailed route
+     - -0.050
+     - -2.632
+     - 0.009
+     - 0
+     - 0
+     - 10,602
+     - :doc:`third_make_signoff`

@@ -61,5 +61,8 @@ clk_core latest arrival at SS          424.1 ps         343.2 ps
 clk_core skew at SS                    98.3 ps          54.5 ps
 =====================================  ===============  ===============
 
-The ECO stage had not finished when this record was committed, so the run's
-sign-off and own checks are not recorded here.
+The ECO's detailed route was in its fourth pass when this record was
+committed, after 22,383, 2,828 and 1,955 markers, and the run was stopped
+there. Its ECO result, sign-off and own checks are therefore not recorded.
+The second run's ECO took the same course (22,565, 3,044 and 1,744 markers,
+then 43, 6 and none), so the stop says nothing against routability.
