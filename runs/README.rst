@@ -130,13 +130,13 @@ without macros.
      -
      -
      - :doc:`tree_trials`
-   * - third make signoff, new tree (values at the routed database, before the ECO, which was stopped while it routed)
+   * - third make signoff, new tree (stopped after the ECO)
      - 23d4f27
-     - routed, ECO stopped in detailed route
-     - -0.050
-     - -2.632
-     - 0.009
+     - ECO
+     - -0.020
+     - -0.488
+     - -0.011
      - 0
      - 0
-     - 10,602
+     - 10,854
      - :doc:`third_make_signoff`

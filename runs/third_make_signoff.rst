@@ -61,8 +61,28 @@ clk_core latest arrival at SS          424.1 ps         343.2 ps
 clk_core skew at SS                    98.3 ps          54.5 ps
 =====================================  ===============  ===============
 
-The ECO's detailed route was in its fourth pass when this record was
-committed, after 22,383, 2,828 and 1,955 markers, and the run was stopped
-there. Its ECO result, sign-off and own checks are therefore not recorded.
-The second run's ECO took the same course (22,565, 3,044 and 1,744 markers,
-then 43, 6 and none), so the stop says nothing against routability.
+The ECO then finished:
+
+.. code-block:: text
+
+   eco: 0 drc markers after detailed route
+   Design area 13887 um^2 61% utilization.
+   after the eco at slow: setup -20.0 ps, hold 10.8 ps
+   after the eco at fast: setup 323.1 ps, hold -10.9 ps
+
+and the own insertion script on the ECO's database and extraction gave:
+
+.. code-block:: text
+
+   latest 356.1 ps at u_prefilter/tie_q[0][0]$_DFF_P_/CLK
+   earliest 280.6 ps at u_tap_tables/value[1]$_SDFFE_PP0N_/CLK
+   FAIL clock_insertion: insertion 356.1 ps (at most 350 ps)
+   PASS clock_insertion: skew 75.5 ps (at most 80 ps)
+
+The ECO rebuilds every wire, the clock nets' too, and that alone took the
+latest arrival from 343.2 to 356.1 ps and the skew from 54.5 to 75.5 ps, as
+it took setup from +12 ps (repaired) back to -20.0 ps. The run was stopped
+after the ECO, while it wrote the final database, so its sign-off and own
+checks were not run. The next step for slack, slew and insertion alike is
+an ECO that keeps the routed clock nets and the global route's guides and
+rebuilds only the wires of the nets that it changes.

@@ -37,8 +37,9 @@ clock net on M5 to M7), 142178e (margins in the route stage's repair) and
 `make signoff` of them ([runs/third_make_signoff.rst](runs/third_make_signoff.rst))
 measured 343.2 ps of clk_core insertion and 54.5 ps of skew on its routed
 database before the ECO, against 424.1 ps and 98.3 ps for the second run
-measured the same way. Its ECO had not finished when these figures were
-committed.
+measured the same way. Its ECO, which rebuilds every wire, took them to
+356.1 ps and 75.5 ps, and setup to -20.0 ps at SS and hold to -10.9 ps at
+FF. That run was stopped after its ECO, so it has no sign-off.
 
 The RTL was frozen at commit ceb3023, with the die of 189.0 x 127.44 um that
 the 54% starting utilization gave. An RTL change since then needs a reason
@@ -56,8 +57,8 @@ tables, for signoff's RTL comparison), and the run above includes it.
 | throughput, one and three engines | 5,200 and 2,000 | 2,770 and 1,406 | `make regression` |
 | size | about 49,000 placed cells | 63,323 cells without buffers and ties, 67,279 synthesized | second make signoff |
 | starting utilization | 54% | 54.32% | own check |
-| clock insertion, clk_core | at most 350 ps | 413.1 ps latest register at SS; 343.2 ps on the tree of 1344a19 (routed, before its ECO) | own check; third run |
-| clock skew, clk_core | at most 80 ps | 89.3 ps over registers and SRAM pins at SS; 54.5 ps on the tree of 1344a19 | own check; third run |
+| clock insertion, clk_core | at most 350 ps | 413.1 ps latest register at SS; 343.2 ps on the tree of 1344a19 routed, 356.1 ps after its ECO | own check; third run |
+| clock skew, clk_core | at most 80 ps | 89.3 ps over registers and SRAM pins at SS; 54.5 ps on the tree of 1344a19 routed, 75.5 ps after its ECO | own check; third run |
 | port register skew | within 59 ps of the mean | 29.9 ps at SS | second make signoff |
 | clock-pin slew | at most 60 ps at TT | 88 ps at 12 list-unit registers | second make signoff |
 | SLVT share | at most 35% of cells | 20.7% | own check |
