@@ -130,9 +130,9 @@ without macros.
      -
      -
      - :doc:`tree_trials`
-   * - third make signoff, new tree (stopped after the ECO)
+   * - third make signoff, new tree (stopped while it wrote the views)
      - 23d4f27
-     - ECO
+     - ECO, GDS
      - -0.020
      - -0.488
      - -0.011

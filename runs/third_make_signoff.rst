@@ -81,8 +81,8 @@ and the own insertion script on the ECO's database and extraction gave:
 
 The ECO rebuilds every wire, the clock nets' too, and that alone took the
 latest arrival from 343.2 to 356.1 ps and the skew from 54.5 to 75.5 ps, as
-it took setup from +12 ps (repaired) back to -20.0 ps. The run was stopped
-after the ECO, while it wrote the final database, so its sign-off and own
-checks were not run. The next step for slack, slew and insertion alike is
+it took setup from +12 ps (repaired) back to -20.0 ps. The run went on
+to the final database and the GDS and was stopped while it wrote the
+hand-off views, so its sign-off and own checks were not run. The next step for slack, slew and insertion alike is
 an ECO that keeps the routed clock nets and the global route's guides and
 rebuilds only the wires of the nets that it changes.

@@ -39,7 +39,8 @@ measured 343.2 ps of clk_core insertion and 54.5 ps of skew on its routed
 database before the ECO, against 424.1 ps and 98.3 ps for the second run
 measured the same way. Its ECO, which rebuilds every wire, took them to
 356.1 ps and 75.5 ps, and setup to -20.0 ps at SS and hold to -10.9 ps at
-FF. That run was stopped after its ECO, so it has no sign-off.
+FF. That run was stopped while it wrote the hand-off views, after its GDS, so
+it has no sign-off.
 
 The RTL was frozen at commit ceb3023, with the die of 189.0 x 127.44 um that
 the 54% starting utilization gave. An RTL change since then needs a reason
