@@ -72,3 +72,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_burst_cycles"
 max = 2700
+
+[[goal]]
+figure = "die_area_um2"
+max = 24087                    # 189.0 x 127.44 um, the outline that 54% starting utilization gave at the RTL freeze
