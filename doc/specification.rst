@@ -327,6 +327,42 @@ the fabric registers, ERRADDR among them, and leaves the core running. The
 behaviour of the ports during and after each reset is given in
 :doc:`interface`.
 
+Size
+----
+
+The block was planned at about 49,000 placed cells. The placed design of the
+third ``make signoff`` run (commit 23d4f27) holds 63,323 cells without buffers
+and ties, counted by ``scripts/cells_by_unit.py`` on its placement database:
+
+=======================================  ========  =========================
+unit                                     planned   placed, without buffers
+                                                   and ties
+=======================================  ========  =========================
+engine 0                                 13,000    16,696
+engine 1                                 13,000    16,491
+engine copies (wrappers)                           558
+prefilter                                7,000     13,915
+tap tables and feedback                  5,000     8,870
+list unit                                6,000     3,948
+input buffer, coefficients, sequencer,   5,000     1,040
+control
+top level, ports and clock tree                    1,805
+total                                    49,000    63,323
+=======================================  ========  =========================
+
+The prefilter and the engines carry the excess. The prefilter's eight
+16 x 14 multipliers take about 7,000 cells on their own, and each engine's
+metric trees (four child errors squared over two antennas and summed with
+saturation) take about 2,000 cells even when shared over two cycles. Cells
+that synthesis names without a module prefix count under the top level, so
+part of control lies there.
+
+``ENGINES`` stays at 2. One engine would bring the block to about 47,000
+cells and still meet its own goal of 5,200 cycles a burst, but the block is
+specified with seven SRAMs, an engine copy and a leaf SRAM for each of two
+engines, and its quarter-load point of one burst per 10,800 cycles is four
+times the two-engine burst period.
+
 Floorplan
 ---------
 

@@ -33,9 +33,11 @@ total                                65,135    49,000
 The engines and the prefilter carry the excess. Each engine's metric trees
 are about 2,000 cells after sharing them over two cycles, and the prefilter's
 eight 16 x 14 multipliers take about 7,000 cells on their own. One engine would
-bring the block to about 47,000 cells, nearer the plan, but the bench measures
-2,780 cycles a burst with one engine against the specification's goal of
-2,700, so ``ENGINES`` stays at 2, the smallest count that meets the goal.
+bring the block to about 47,000 cells, nearer the plan. This record first
+compared the one-engine bench figure (2,780 cycles a burst) with the
+two-engine goal of 2,700; the goal for one engine is 5,200, which it meets.
+``ENGINES`` stays at 2 for the reasons that the specification's Size section
+gives.
 
 Floorplan
 ---------

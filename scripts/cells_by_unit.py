@@ -24,12 +24,14 @@ UNITS = [
     ("control", r"^u_control[./]"),
 ]
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+BUFFERS = re.compile(r"^(BUF|HB\d|TIE)")
 
 database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
 block = database.getChip().getBlock()
 
 counts = collections.Counter()
+logic = collections.Counter()
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock() or SKIPPED.match(master.getName()) or master.getType() == "CORE_WELLTAP":
@@ -37,8 +39,11 @@ for inst in block.getInsts():
     name = inst.getName().replace("\\", "")
     unit = next((label for label, pattern in UNITS if re.search(pattern, name)), "top, ports, clock tree and repair")
     counts[unit] += 1
+    if not BUFFERS.match(master.getName()):
+        logic[unit] += 1
 
+print(f"{'unit':36s} {'cells':>7s} {'without buffers and ties':>25s}")
 for label, _ in UNITS + [("top, ports, clock tree and repair", None)]:
     if counts[label]:
-        print(f"{label:36s} {counts[label]:7d}")
-print(f"{'total':36s} {sum(counts.values()):7d}")
+        print(f"{label:36s} {counts[label]:7d} {logic[label]:25d}")
+print(f"{'total':36s} {sum(counts.values()):7d} {sum(logic.values()):25d}")

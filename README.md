@@ -129,4 +129,7 @@ Verilator 5, Icarus Verilog 13, KLayout, and Python 3 with pytest.
 | `scripts/` | own checks and report scripts |
 
 `ENGINES` on the top is 2. One engine would come nearer the planned cell
-count but misses the throughput goal (2,770 cycles against 2,700).
+count and meets its own goal of 5,200 cycles a burst (2,770 measured), but the
+block is specified with seven SRAMs, an engine copy and a leaf SRAM for each of
+two engines, and its quarter-load point (one burst per 10,800 cycles) is four
+times the two-engine burst period.
