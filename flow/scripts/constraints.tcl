@@ -13,8 +13,21 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk_core 0 [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
-# wire estimates
+# wire estimates; the platform's layer values read 10 to 13% less capacitance on long nets than this block's extraction, and about half again the resistance on m2, so global-route estimates use values fitted to the extracted routed block (runs/estimate_correlation.rst)
 source $::env(PLATFORM_DIR)/setRC.tcl
+foreach {layer resistance capacitance} {
+  M2 0.0297 0.190
+  M3 0.0313 0.174
+  M4 0.0180 0.191
+  M5 0.0190 0.193
+  M6 0.0119 0.150
+  M7 0.0125 0.187
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+foreach {via resistance} {V1 0.0175 V2 0.0177 V3 0.0178 V4 0.0122 V5 0.0121 V6 0.0086} {
+  set_layer_rc -via $via -resistance $resistance
+}
 set_wire_rc -clock -layer M5
 
 # cells kept out of repair; flops stay lvt
