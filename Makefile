@@ -148,7 +148,10 @@ own-damaged: $(BUILD)/final.gds
 	tests/cases/power_ratio/damage.sh $(BUILD)/own/activity $(DAMAGED)/power
 	$(call EXPECT,power_ratio) scripts/power_ratio.sh $(BUILD)/final.v $(SIGNOFF_OUT)/parasitics/TT.spef $(addprefix $(DAMAGED)/power/,idle.vcd quarter.vcd workload.vcd)
 	tests/cases/gated_flops/damage.sh $(BUILD)/own/activity $(DAMAGED)/gated
+	cp $(BUILD)/own/activity/workload.vcd.window $(DAMAGED)/gated/
 	$(call EXPECT,gated_flops) scripts/gated_flops.sh $(BUILD)/final.v $(DAMAGED)/gated/workload.vcd
+	tests/cases/operand_isolation/damage.sh $(BUILD)/own/activity $(DAMAGED)/operands
+	$(call EXPECT,operand_isolation) scripts/operand_isolation.sh $(DAMAGED)/operands $(DAMAGED)/operands/idle.vcd
 
 # every result from the checkout: the flow to gds with its eco, the hand-off views, a whole signoff run recorded in runs/signoff.csv, and the own checks on its parasitics
 signoff: $(BUILD)/final.gds views
@@ -158,12 +161,14 @@ signoff: $(BUILD)/final.gds views
 	@grep -q "status 0" $(BUILD)/signoff_status.txt
 
 # hand-off views: lef, liberty at both corners, netlist, spef and sdc, one session a corner
+# each session writes its liberty last, and the fast one follows the slow one, which also writes the corner-free views
 VIEWS := $(BUILD)/views
 $(BUILD)/views.sum: $(BUILD)/final.odb $(BUILD)/final.gds flow/scripts/views.tcl flow/sdc/func.sdc flow/sdc/shift.sdc
-$(VIEWS)/chinquapin.lef: $(BUILD)/views.sum
+$(VIEWS)/chinquapin_slow.lib: $(BUILD)/views.sum
 	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/views_slow.log flow/scripts/views.tcl
+$(VIEWS)/chinquapin_fast.lib: $(VIEWS)/chinquapin_slow.lib
 	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/views_fast.log flow/scripts/views.tcl
-views: $(VIEWS)/chinquapin.lef
+views: $(VIEWS)/chinquapin_fast.lib
 
 clean:
 	rm -rf $(BUILD)

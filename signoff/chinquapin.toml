@@ -83,3 +83,16 @@ max = 189.0
 figure = "die_height_um"
 min = 127.44
 max = 127.44
+
+# hand-off views, each against the copy that make views has just written
+[[rebuilt]]
+committed = "views/chinquapin.lef"
+built = "build/flow/views/chinquapin.lef"
+
+[[rebuilt]]
+committed = "views/chinquapin_*.lib"
+built = "build/flow/views/chinquapin_*.lib"
+
+[[rebuilt]]
+committed = "views/chinquapin_*.sdc"
+built = "build/flow/views/chinquapin_*.sdc"
