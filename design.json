@@ -39,6 +39,7 @@
     "top": "chinquapin_tb",
     "files": [
       "tb/models/ICGx2_ASAP7_75t_L.sv",
+      "tb/models/ICGx4_ASAP7_75t_L.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram_32x46.sv",
       "tb/models/fakeram7_64x28.sv",

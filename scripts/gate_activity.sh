@@ -35,6 +35,16 @@ exec 9> "$work.lock"
 flock 9
 if [ ! -x "$work/obj/bench" ]; then
   scripts/cell_models.sh "$netlist" "$work/cells.v"
+
+  # the clock tree sizes its gates up, and every size latches and gates as the modelled one does
+  gate_models=""
+  for cell in $({ grep -oE '^ *ICGx[0-9]+_ASAP7_75t_[A-Z]+ ' "$netlist" || true; } | sort -u); do
+    if [ ! -f "tb/models/$cell.sv" ]; then
+      sed "s/\bICGx2_ASAP7_75t_L\b/$cell/" tb/models/ICGx2_ASAP7_75t_L.sv > "$work/$cell.sv"
+      gate_models="$gate_models $work/$cell.sv"
+    fi
+  done
+
   # the cell pins are dumped and the bench is not, since OpenSTA takes the activity of pins
   cat > "$work/trace.vlt" << EOF
 \`verilator_config
@@ -42,9 +52,9 @@ tracing_off -scope "chinquapin_activity" -levels 2
 EOF
   echo "gate_activity: building $netlist into $work"
   if ! verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-         -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j 4 \
+         -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j "${THREADS:-4}" \
          --top-module chinquapin_activity -Mdir "$work/obj" -o bench \
-         "$work/trace.vlt" "$work/cells.v" $(realpath "$netlist" $bench_files scripts/gate_activity.sv) > "$work/build.log" 2>&1; then
+         "$work/trace.vlt" "$work/cells.v" $gate_models $(realpath "$netlist" $bench_files scripts/gate_activity.sv) > "$work/build.log" 2>&1; then
     echo "gate_activity: FAIL, the netlist bench does not build, see $work/build.log"
     exit 1
   fi
@@ -77,12 +87,22 @@ figure() {
   echo "$value"
 }
 
-# the dump takes its final name only once the bench has passed
-rm -f "$vcd" "$vcd.whole"
+# the dump takes its final name only once the bench has passed, and the window beside it names the run
+rm -f "$vcd" "$vcd.whole" "$vcd.window"
 if [ -z "$from_figure" ]; then
   run "$vcd.log" +vcd="$vcd.whole"
+  if ! grep -q '^ *\$timescale 1ps \$end' "$vcd.whole"; then
+    echo "gate_activity: FAIL, $vcd.whole is not in picoseconds"
+    exit 1
+  fi
+  end_ps=$(tail -c 65536 "$vcd.whole" | sed -n 's/^#\([0-9]*\)$/\1/p' | tail -n 1)
+  if [ -z "$end_ps" ]; then
+    echo "gate_activity: FAIL, $vcd.whole has no time at its end"
+    exit 1
+  fi
   mv "$vcd.whole" "$vcd"
-  echo "gate_activity: $test on $netlist passes the bench, whole run in $vcd"
+  echo "test $test from start 0 to end $((end_ps / 1000))" > "$vcd.window"
+  echo "gate_activity: $test on $netlist passes the bench, whole run of $((end_ps / 1000)) ns in $vcd"
   exit 0
 fi
 
@@ -107,4 +127,5 @@ awk -v end=$((to_ns * 1000)) '
   END { if (last != end) print "#" end }' "$vcd.whole" > "$vcd.cut"
 rm "$vcd.whole"
 mv "$vcd.cut" "$vcd"
+echo "test $test from $from_figure $from_ns to $to_figure $to_ns" > "$vcd.window"
 echo "gate_activity: $test on $netlist passes the bench, $from_ns to $to_ns ns in $vcd"

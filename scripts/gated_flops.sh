@@ -28,6 +28,25 @@ TOP=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 MACROS=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 export TOP MACROS
 
+# the bench run of the dump, as gate_activity.sh records it beside the dump
+record=$(realpath "$vcd").window
+if [ ! -f "$record" ]; then
+  echo "FAIL gated_flops/window: $vcd has no record of its bench run in $record"
+  exit 1
+fi
+read -r _ test _ from from_ns _ to to_ns < "$record"
+if [ "$from" = start ]; then
+  echo "activity of bench test $test, whole run with its start-up and drain, 0 to $to_ns ns"
+else
+  echo "activity of bench test $test, FIGURE $from to FIGURE $to, $from_ns to $to_ns ns"
+fi
+echo "corner: none, the share is a count of flops from the dump (the typical libraries only identify flops and clock gates)"
+window_status=0
+if [ "$test" != workload ]; then
+  echo "FAIL gated_flops/window: the share comes from a dump of bench test $test, not of the workload"
+  window_status=1
+fi
+
 log=${vcd%.vcd}.gated.log
 status=0
 timeout 1800 sta -no_init -exit scripts/gated_flops.tcl > "$log" 2>&1 || status=$?
@@ -36,4 +55,7 @@ if ! grep -q '^\(PASS\|FAIL\) gated_flops: ' "$log"; then
   exit 1
 fi
 sed -n '/^domain \|^[0-9]* flops: \|^\(PASS\|FAIL\) gated_flops: /p' "$log"
+if [ $window_status -ne 0 ]; then
+  exit 1
+fi
 exit $status

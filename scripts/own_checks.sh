@@ -70,6 +70,10 @@ check power_ratio scripts/power_ratio.sh "$build/final.v" "$signoff_out/parasiti
   "$activity/idle.vcd" "$activity/quarter.vcd" "$activity/workload.vcd"
 check gated_flops scripts/gated_flops.sh "$build/final.v" "$activity/workload.vcd"
 
+# operand isolation on the rtl's runs and on the netlist's activity
+check operand_isolation scripts/operand_isolation.sh "$own/operands" rtl \
+  "$activity/idle.vcd" "$activity/quarter.vcd" "$activity/workload.vcd"
+
 echo
 printf '%s\n' "${summary[@]}"
 exit $status
