@@ -1,97 +1,263 @@
 Integration notes
 =================
 
-``chinquapin`` is a flat ASAP7 hard macro with signals on M1 to M7 and its
-supply pins as M7 straps. This page gives what a chip integrator needs to
-place, connect and time it. Ports and registers are described in
-:doc:`interface`.
+``chinquapin`` is a flat ASAP7 hard macro with seven SRAMs inside, two
+asynchronous clocks (``clk_core`` at 850 MHz, ``clk_fabric`` at 400 MHz) and
+its supply pins as M7 straps. This page gives what a chip integrator needs to
+place, connect, power and time it. Ports and registers are described in
+:doc:`interface`, and the function behind them in :doc:`specification`.
 
-Placement and pins
+Measured figures name the run that gave them. The second ``make signoff``
+(``runs/second_make_signoff.rst``) is the latest run with a whole signoff
+call and hand-off views. The third ``make signoff``
+(``runs/third_make_signoff.rst``) rebuilt the clock tree and measured it on its
+routed database, and was stopped while it wrote the views. Figures that only
+the closing run can give are quoted from the latest of these two runs that
+measured them, and will change with that run. Figures that rest on the SRAMs'
+typical-only views or on the assumed SRAM power are estimates.
+
+Outline and layers
 ------------------
 
 The outline is a 3:2 rectangle, long side east-west, sized from the cell area
-at 54% starting utilization, which gives a core of 184.68 x 123.12 um. Pins sit on four edges, grouped by interface:
+at 54% starting utilization and frozen with the RTL.
 
-====================================  ===================================
-interface                             edge
-====================================  ===================================
-``clk_core``, ``clk_fabric``, resets  south, at the west end
-``s_axis_*``                          west, between the input SRAMs
-``m_axis_*``                          north, over the list unit
-``ahb_*``                             south
-``scan_*``, ``scan_en``, ``test_mode``  south, east part
-====================================  ===================================
+==========================  =====================================
+item                        value
+==========================  =====================================
+die                         189.0 x 127.44 um
+core                        184.68 x 123.12 um, 2.16 um inside
+                            every die edge
+LEF class                   ``BLOCK``, origin at (0, 0)
+routing inside the block    signals M2 to M7, clock nets M5 to M7
+power grid                  M1 and M2 rails, M5 and M6 straps,
+                            M7 straps as supply pins
+obstruction in the LEF      M1 to M7 over the whole outline
+==========================  =====================================
 
-The clocks enter at the south-west corner, where the modem's clock spine
-ends, so the spine must not be routed across the block.
+Chip routing can pass over the block on M8 and above only. The outline is
+that of the second ``make signoff``, which the third run reused.
 
-Supplies
---------
+Pins
+----
 
-VDD and VSS are M7 straps inside the block, joined to M6 and M5 straps and
-M1 and M2 rails. The SRAMs are strapped from M5 over their M4 pins. The IR
-drop figure of the block rests on 1.5 mW for each 256x64 SRAM and 0.5 mW for
-each smaller one, since the SRAM views carry no power data, and is therefore
-an estimate. The block's share of the drop limit is 3% for each rail.
+Signal pins are 24 nm wide at the die edge, on M4 on the west edge and on
+M5 on the north and south edges. The positions below are from the LEF
+abstract of the second ``make signoff``. The east edge has no signal pin.
 
-Timing
+==========  ==========================================  =====  ==========================
+edge        pins                                        layer  position (um)
+==========  ==========================================  =====  ==========================
+west        ``s_axis_tdata``, ``s_axis_tvalid``,        M4     y = 60.96 to 67.22
+            ``s_axis_tlast``, ``s_axis_tready``
+north       ``m_axis_tdata``, ``m_axis_tvalid``,        M5     x = 170.88 to 177.14
+            ``m_axis_tlast``, ``m_axis_tready``
+south       ``clk_core``                                M5     x = 20.88
+south       ``rst_core_n``                              M5     x = 21.84
+south       ``clk_fabric``                              M5     x = 22.80
+south       ``rst_fabric_n``                            M5     x = 23.76
+south       ``ahb_*``                                   M5     x = 24.96 to 41.11
+south       ``scan_out``, ``test_mode``, ``scan_en``,   M5     x = 166.85 to 168.50
+            ``scan_in``
+==========  ==========================================  =====  ==========================
+
+The sample pins sit between the two input SRAMs, which fill the west edge at
+y = 2.16 to 44.16 um and 82.08 to 124.08 um. The LLR pins sit over the list
+unit at the east end of the north edge. The clock and reset pins reach
+216 nm into the block, the other pins 84 nm.
+
+Clocks
 ------
 
-The block is timed at SS (0.63 V, 100 C) with 5% on-chip variation and at FF
-for hold. Port budgets count from the mean clock arrival at the block's
-registers, whose insertion is budgeted at 320 ps and limited to 350 ps:
+Both clocks enter at the southwest corner, where the modem's clock spine
+ends, and the spine must not be routed across the block. Inside, ``clk_core``
+runs from the pin on an M5 to M7 trunk to taps in each half of the block,
+through one level of clock gates to every register. ``clk_fabric`` has a
+small tree of its own in the southwest.
 
-=============  =========  ===========  ============
-interface      clock      input delay  output delay
-=============  =========  ===========  ============
-``s_axis_*``   clk_core   530 ps       530 ps
-``m_axis_*``   clk_core   470 ps       470 ps
-``ahb_*``      clk_fabric 1.25 ns      1.1 ns
-``scan_*``     shift      5 ns         5 ns
-=============  =========  ===========  ============
+The port budgets count from the mean clock arrival at the block's registers.
+The chip must therefore deliver the clock to the registers that talk to the
+block (the front end on the sample stream and the decoder on the LLR stream)
+with the same insertion, within the skew that the chip allows between them.
+The specification limits ``clk_core`` insertion to 350 ps and skew to 80 ps at
+SS, with a target of 320 ps and 60 ps, and keeps the port registers within
+59 ps (5% of the period) of the mean arrival.
 
-The two clocks are asynchronous. Every path between them ends in a two-flop
-synchronizer or in a register that a synchronized handshake qualifies, and is
-bounded to one ``clk_core`` period. The resets are asynchronous at the pins
-and synchronized inside. In ``test_mode`` the reset pins drive their domains
-directly.
+=============================================  ======================  =====================
+figure at SS                                   value                   run
+=============================================  ======================  =====================
+``clk_core`` mean arrival at the registers     333.8 ps                second, signoff
+``clk_fabric`` mean arrival at the registers   236.6 ps                second, signoff
+``clk_core`` earliest and latest register      323.8 and 413.1 ps      second, own check
+``clk_core`` skew, registers and SRAM pins     89.3 ps                 second, own check
+port registers from the mean arrival           within 29.9 ps          second, signoff
+``clk_core`` latest and skew, routed           343.2 and 54.5 ps       third, before ECO
+``clk_core`` latest and skew, after the ECO    356.1 and 75.5 ps       third
+=============================================  ======================  =====================
 
-Modes
------
+The second run's figures use signoff's parasitics. The third run's come from
+the own insertion script on the route and ECO stages' own extraction, and
+belong to the clock tree of commit 1344a19, which the second run does not
+have. The mean arrivals of the closing run are the ones the chip must match.
+The third run measured only the earliest and latest register, so the mean
+arrival of its tree is not known yet.
 
-=======  ===================================================================
+Port timing
+-----------
+
+Every external delay counts from the mean clock arrival at the block's
+registers, as above. The setup uncertainty is 35 ps for ``clk_core`` and
+75 ps for ``clk_fabric``, and the hold uncertainty is 8 ps for both.
+
+====================================  ==========  ========  ========  =============
+ports                                 clock       input     output    left inside
+====================================  ==========  ========  ========  =============
+``s_axis_*``                          clk_core    530 ps    530 ps    611 ps
+``m_axis_*``                          clk_core    470 ps    470 ps    671 ps
+``ahb_*`` inputs                      clk_fabric  1.25 ns             1.175 ns
+``ahb_*`` outputs                     clk_fabric            1.1 ns    1.325 ns
+``scan_in[0]``, ``scan_out[0]``       clk_fabric  1.25 ns   1.25 ns   ``func`` mode
+``scan_in[7:1]``, ``scan_out[7:1]``   clk_core    588 ps    588 ps    ``func`` mode
+every port, ``shift`` mode            own side    5 ns      5 ns      half of 10 ns
+====================================  ==========  ========  ========  =============
+
+The ``left inside`` column is the period less the external delay and the
+setup uncertainty. The minimum external delay is 0 for every port, so the
+block meets hold for any chip path whose data changes no earlier than the
+clock edge at the mean arrival. The block assumes that every input is driven
+by a BUFx2_ASAP7_75t_R and that every output drives 5 fF. A stronger driver
+or a smaller load only helps. A weaker driver or a larger load must be timed
+with the netlist and its parasitics, since the Liberty models leave the driver
+out.
+
+The reset pins have an input delay of 0 and must settle within one
+``clk_core`` period (1.176 ns), with no hold requirement, because each meets
+a two-flop synchronizer of its own domain. ``scan_en`` and ``test_mode`` are
+static in ``func`` mode and are held by case analysis there. The two clocks
+are asynchronous, and every path between them stays inside the block.
+
+=======  ==================================================================
 mode     settings
-=======  ===================================================================
+=======  ==================================================================
 func     ``scan_en`` = 0, ``test_mode`` = 0, clocks at 850 and 400 MHz
 shift    ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 100 MHz
-=======  ===================================================================
+=======  ==================================================================
 
 There are eight scan chains. Chain 0 holds the ``clk_fabric`` flops (92) and
-chains 1 to 7 the ``clk_core`` flops (1,314 or 1,315 each). ASAP7's scan flop
-has only an inverted output, so a chain may return its pattern inverted.
-Clock gates open on ``scan_en``.
+chains 1 to 7 the ``clk_core`` flops (1,312 or 1,313 each), as the own scan
+shift check found them in the second ``make signoff``. ASAP7's scan flop has
+only an inverted output, so a chain may return its pattern inverted. Clock
+gates open on ``scan_en``.
 
-Views
------
+Resets
+------
 
-``make views`` writes the hand-off views from the final database into
-``build/flow/views``:
+Each reset pin is active low and asynchronous, and passes a two-flop
+synchronizer in its own domain. A domain is in reset from the second rising
+edge of its clock after its pin falls to the second rising edge after its pin
+rises, so its clock must run while the pin is low. Either domain can be reset
+alone while the other runs.
 
-=============================  ==================================================
-file                           contents
-=============================  ==================================================
-``chinquapin.gds``             layout, standard cells as instances, SRAMs empty
-``chinquapin.lef``             abstract with pins and obstructions
-``chinquapin_slow.lib``        timing model at SS, written in a session of its own
-``chinquapin_fast.lib``        timing model at FF, written in a session of its own
-``chinquapin.v``               netlist without tap and filler cells
-``chinquapin_slow.spef``       extracted parasitics (the kit has one set of
-                               extraction rules, so the fast copy is alike)
-``chinquapin_func.sdc``        functional constraints
-``chinquapin_shift.sdc``       shift-mode constraints
-=============================  ==================================================
+================  ========================================  ================================================
+reset             inside the domain                         at the ports
+================  ========================================  ================================================
+``rst_core_n``    every burst in flight is dropped, every   ``s_axis_tready`` and ``m_axis_tvalid`` are low
+                  counter cleared and both coefficient      from the third ``clk_core`` edge after the pin
+                  banks released, and the next burst        falls. Core register transfers end with ERROR
+                  takes bank 0                              until the core is ready again. The fabric runs.
+``rst_fabric_n``  the fabric registers are cleared,         a transfer sampled in reset gets the two-cycle
+                  ERRADDR among them                        ERROR response and has no effect.
+                                                            ``ahb_hreadyout`` is high and ``ahb_hresp`` low
+                                                            from the fifth ``clk_fabric`` edge after the pin
+                                                            falls, with no transfer pending. The core runs.
+================  ========================================  ================================================
 
-The timing models are written from the functional constraints without the
-port driving cells, because the model would otherwise count the driver into
-every arc. The SDC files source ``/opt/signoff/sdc.tcl`` for the mean clock
-arrival that the port budgets count from.
+The cycle-level behaviour at each port, and what a transfer in flight does
+when a reset meets it, are given in :doc:`interface`. In ``test_mode`` each
+reset pin drives its domain directly, past the synchronizer.
+
+Supplies and power grid
+-----------------------
+
+VDD and VSS are the block's only supply nets. Their pins are M7 straps that
+run the full height of the block, 17 for each net, 0.544 um wide on a
+10.8 um pitch, with the first VSS strap at x = 3.89 um and the first VDD
+strap at x = 4.59 um. Every strap must be connected from the chip's grid on
+M8. Below them the grid has M6 straps (0.288 um on a 5.4 um pitch), M5 straps
+(0.12 um on a 5.4 um pitch), and M1 and M2 rails along the rows. The SRAMs'
+M4 supply pins are strapped from M5 on a 2.7 um pitch.
+
+The specification gives the block 3% static IR drop on each rail as its share
+of the chip's limit, because the drops of the block and the chip add. The
+figure is computed with the SRAMs drawing the specification's assumed power.
+
+=======================================  ==================================  ==================
+figure                                   value                               run
+=======================================  ==================================  ==================
+assumed SRAM power                       1.5 mW for each of the four
+                                         256x64, 0.5 mW for each of the
+                                         three smaller ones, 7.5 mW in all
+static IR drop, worst rail               1.03% (7.2 mV), estimate            second, signoff
+block power, workload                    33.2 mW, estimate                   second, signoff
+standard-cell power at TT, full load     14.329 mW, estimate                 second, own check
+standard-cell power at TT, idle          1.681 mW (11.7%), estimate          second, own check
+standard-cell power at TT, quarter load  3.569 mW (24.9%), estimate          second, own check
+=======================================  ==================================  ==================
+
+The IR-drop figure takes every M7 strap as an ideal supply, so the chip's own
+drop to the straps comes on top of it. The standard-cell powers come from the
+testbench's full-load, idle and quarter-load runs on the final netlist, with
+the activity windows and corner that the own power script states.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database into
+``build/flow/views``. The LEF, the two Liberty models and the two SDC files
+are also committed in ``views/``, with a first line that names their
+generator.
+
+=============================  ====================================================  ==========================================
+file                           contents                                              use
+=============================  ====================================================  ==========================================
+``chinquapin.gds``             layout with the standard cells as instances of the    chip assembly, DRC and LVS
+                               kit's cells merged in, the SRAMs as empty cells
+``chinquapin.lef``             abstract: outline, pins, obstructions bloated over    chip floorplan, placement and routing
+                               every occupied layer
+``chinquapin_slow.lib``        timing model at SS (0.63 V, 100 C)                    chip setup timing in ``func`` mode
+``chinquapin_fast.lib``        timing model at FF (0.77 V, 0 C)                      chip hold timing in ``func`` mode
+``chinquapin.v``               final netlist without tap and filler cells            gate-level simulation, flat timing
+``chinquapin_slow.spef``       parasitics of the routed wires                        with the netlist, for flat timing
+``chinquapin_fast.spef``       the same parasitics (the kit has one set of           with the netlist at FF
+                               extraction rules)
+``chinquapin_func.sdc``        functional constraints                                block timing in ``func`` mode
+``chinquapin_shift.sdc``       shift-mode constraints                                block timing in ``shift`` mode
+=============================  ====================================================  ==========================================
+
+Each Liberty model is written in a session of its own corner, from the
+functional constraints without the port driving cells, on the extracted
+parasitics. Shift mode is not modelled, so shift timing at chip level uses
+the netlist, its parasitics and ``chinquapin_shift.sdc``. The SDC files
+source ``/opt/signoff/sdc.tcl`` for the mean clock arrival that the port
+budgets count from. A simulation of the netlist needs models of the SRAMs
+and of the clock gates, as the testbench has them in ``tb/models``.
+
+Not signed off
+--------------
+
+The block is not signed off. The views of the second ``make signoff`` are the
+latest complete set, and they carry its clock tree, which the third run
+replaced. These items stand open in ``signoff/pending``, each with its
+figure and cause:
+
+- setup -20.7 ps at SS and hold -4.7 ps at FF after one ECO round (second
+  run), and -20.0 ps and -10.9 ps after the third run's ECO
+- slew over the Liberty limit at 51 pins at SS (second run)
+- clock-pin slew up to 88 ps at TT against 60 ps at 12 registers (second run)
+- ``clk_core`` insertion and skew, as in the table under Clocks
+- the four-state reset simulation of the RTL, which Icarus cannot build (the
+  synthesized and final netlists pass it)
+
+Power and IR drop rest on the SRAMs' typical-only views and on the assumed
+SRAM power, and are estimates. The SRAMs' timing is derated by 10% at every
+corner for the same reason.
