@@ -414,7 +414,7 @@ module chq_engine (
 
   // child errors, children 0 and 1 in the error stage and children 2 and 3 in the cycle after
   // the sample and the feedback hold through both cycles, since the next read comes with the next select
-  logic [1:0][3:0][9:0] child_error;
+  logic [7:0][9:0] child_error;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -429,11 +429,11 @@ module chq_engine (
         error  = sample - 20'(signed'(feedback[k])) - own;
         scaled = 16'(error >>> 4);
         if (scaled > 16'sd511) begin
-          child_error[i][k] = 10'sd511;
+          child_error[4 * i + k] = 10'sd511;
         end else if (scaled < -16'sd512) begin
-          child_error[i][k] = -10'sd512;
+          child_error[4 * i + k] = -10'sd512;
         end else begin
-          child_error[i][k] = scaled[9:0];
+          child_error[4 * i + k] = scaled[9:0];
         end
       end
     end
@@ -468,19 +468,19 @@ module chq_engine (
   assign child_metric = {second_metric, first_metric};
 
   // sort, ties to the lower child
-  logic [3:0][3:0]  ahead;
+  logic [15:0]      ahead;
   logic [3:0][1:0]  rank;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
         if (j < i) begin
-          ahead[i][j] = child_metric[j] <= child_metric[i];
+          ahead[4 * i + j] = child_metric[j] <= child_metric[i];
         end else begin
-          ahead[i][j] = child_metric[j] < child_metric[i];
+          ahead[4 * i + j] = child_metric[j] < child_metric[i];
         end
       end
-      rank[i] = 2'(ahead[i][0]) + 2'(ahead[i][1]) + 2'(ahead[i][2]) + 2'(ahead[i][3]);
+      rank[i] = 2'(ahead[4 * i]) + 2'(ahead[4 * i + 1]) + 2'(ahead[4 * i + 2]) + 2'(ahead[4 * i + 3]);
     end
 
     sorted_child  = '0;

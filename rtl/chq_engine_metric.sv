@@ -13,11 +13,13 @@ module chq_engine_metric (
   // a negative error e is squared as u^2 + 2u + 1 with u = ~e, which avoids a negation
   always_comb begin
     for (int k = 0; k < 4; k++) begin
+      logic [9:0] value;
       logic [8:0] magnitude;
       logic       negative;
 
-      negative  = error[k][9];
-      magnitude = error[k][8:0] ^ {9{negative}};
+      value     = error[k];
+      negative  = value[9];
+      magnitude = value[8:0] ^ {9{negative}};
 
       for (int i = 0; i < 9; i++) begin
         row[k * 10 + i] = magnitude[i] ? ((22'(magnitude >> (i + 1)) << (2 * i + 2)) | (22'd1 << (2 * i))) : 22'd0;

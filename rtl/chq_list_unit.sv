@@ -79,11 +79,11 @@ module chq_list_unit #(
 
   localparam int WINDOWS = plan(MAX_WINDOWS, 0);
 
-  function automatic logic [MAX_WINDOWS-1:0][1:0] plan_engines();
-    logic [MAX_WINDOWS-1:0][1:0] result;
+  function automatic logic [2*MAX_WINDOWS-1:0] plan_engines();
+    logic [2*MAX_WINDOWS-1:0] result;
     result = '0;
     for (int g = 0; g < WINDOWS; g++) begin
-      result[g] = 2'(plan(g, 0));
+      result[2 * g +: 2] = 2'(plan(g, 0));
     end
     return result;
   endfunction
@@ -98,36 +98,37 @@ module chq_list_unit #(
   endfunction
 
   // byte j of a window's three beats is position 8 * (start / 8) + j
-  function automatic logic [MAX_WINDOWS-1:0][23:0] plan_masks();
-    logic [MAX_WINDOWS-1:0][23:0] result;
+  function automatic logic [24*MAX_WINDOWS-1:0] plan_masks();
+    logic [24*MAX_WINDOWS-1:0] result;
     result = '0;
     for (int g = 0; g < WINDOWS; g++) begin
       for (int j = 0; j < 24; j++) begin
         int position;
         position     = plan(g, 1) / 8 * 8 + j;
-        result[g][j] = position >= plan(g, 2) && position < plan(g, 3);
+        result[24 * g + j] = position >= plan(g, 2) && position < plan(g, 3);
       end
     end
     return result;
   endfunction
 
-  function automatic logic [MAX_WINDOWS-1:0][2:0] plan_finals();
-    logic [MAX_WINDOWS-1:0][2:0] result;
+  function automatic logic [3*MAX_WINDOWS-1:0] plan_finals();
+    logic [3*MAX_WINDOWS-1:0] result;
     result = '0;
     for (int g = 0; g < WINDOWS; g++) begin
       for (int c = 0; c < 3; c++) begin
         int position;
         position     = plan(g, 1) / 8 * 8 + 8 * c;
-        result[g][c] = plan(g, 3) == 156 && position <= 155 && position + 8 > 155;
+        result[3 * g + c] = plan(g, 3) == 156 && position <= 155 && position + 8 > 155;
       end
     end
     return result;
   endfunction
 
-  localparam logic [MAX_WINDOWS-1:0][1:0]  WINDOW_ENGINE = plan_engines();
-  localparam logic [MAX_WINDOWS-1:0]       WINDOW_SHIFT  = plan_shifts();
-  localparam logic [MAX_WINDOWS-1:0][23:0] WINDOW_MASK   = plan_masks();
-  localparam logic [MAX_WINDOWS-1:0][2:0]  WINDOW_FINAL  = plan_finals();
+  // the tables are flat vectors with one field a window, since icarus takes no packed array parameter
+  localparam logic [2*MAX_WINDOWS-1:0]  WINDOW_ENGINE = plan_engines();
+  localparam logic [MAX_WINDOWS-1:0]    WINDOW_SHIFT  = plan_shifts();
+  localparam logic [24*MAX_WINDOWS-1:0] WINDOW_MASK   = plan_masks();
+  localparam logic [3*MAX_WINDOWS-1:0]  WINDOW_FINAL  = plan_finals();
 
   logic                       unit_clock;
   logic                       pack_clock;
@@ -280,15 +281,15 @@ module chq_list_unit #(
     window_finals = '0;
     for (int g = 0; g < WINDOWS; g++) begin
       if (window_index == 4'(g)) begin
-        launch_engine = WINDOW_ENGINE[g];
+        launch_engine = WINDOW_ENGINE[2 * g +: 2];
       end
       if (read_window == 4'(g)) begin
-        read_engine = WINDOW_ENGINE[g];
+        read_engine = WINDOW_ENGINE[2 * g +: 2];
       end
       if (pack_window == 4'(g)) begin
         pack_shift    = WINDOW_SHIFT[g];
-        window_mask   = WINDOW_MASK[g];
-        window_finals = WINDOW_FINAL[g];
+        window_mask   = WINDOW_MASK[24 * g +: 24];
+        window_finals = WINDOW_FINAL[3 * g +: 3];
       end
     end
   end

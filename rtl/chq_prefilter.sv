@@ -447,9 +447,14 @@ module chq_prefilter #(
     );
   end
 
+  // copied element by element, since icarus cannot assign a whole unpacked array
   always_ff @(posedge product_clock) begin
-    product_real      <= real_rows;
-    product_imaginary <= imaginary_rows;
+    for (int a = 0; a < 2; a++) begin
+      for (int r = 0; r < 3; r++) begin
+        product_real[a][r]      <= real_rows[a][r];
+        product_imaginary[a][r] <= imaginary_rows[a][r];
+      end
+    end
   end
 
   // accumulate eight taps in carry-save form. The sum starts from 2^13 - 1, so the final quotient is
@@ -482,10 +487,12 @@ module chq_prefilter #(
   end
 
   always_ff @(posedge accumulator_clock) begin
-    accumulator_real_sum        <= next_real_sum;
-    accumulator_real_carry      <= next_real_carry;
-    accumulator_imaginary_sum   <= next_imaginary_sum;
-    accumulator_imaginary_carry <= next_imaginary_carry;
+    for (int a = 0; a < 2; a++) begin
+      accumulator_real_sum[a]        <= next_real_sum[a];
+      accumulator_real_carry[a]      <= next_real_carry[a];
+      accumulator_imaginary_sum[a]   <= next_imaginary_sum[a];
+      accumulator_imaginary_carry[a] <= next_imaginary_carry[a];
+    end
   end
 
   // final addition over two stages, low fourteen bits first
