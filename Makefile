@@ -34,7 +34,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 repair: $(BUILD)/repair.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/eco2.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -54,9 +54,11 @@ $(BUILD)/place.sum: $(BUILD)/global.odb flow/scripts/place.tcl $(COMMON)
 $(BUILD)/cts.sum: $(BUILD)/place.odb flow/scripts/cts.tcl $(COMMON)
 $(BUILD)/repair.sum: $(BUILD)/cts.odb flow/scripts/repair.tcl $(COMMON)
 $(BUILD)/route.sum: $(BUILD)/repair.odb flow/scripts/route.tcl $(COMMON)
-$(BUILD)/eco.sum: $(BUILD)/route.odb flow/scripts/eco.tcl $(COMMON)
-# the finish normally takes the eco's database; FINISH_FROM=route finishes the routed database as it stands
-FINISH_FROM ?= eco
+ECO_SCRIPTS := flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/eco_route.tcl
+$(BUILD)/eco.sum: $(BUILD)/route.odb $(ECO_SCRIPTS) $(COMMON)
+$(BUILD)/eco2.sum: $(BUILD)/eco.odb $(ECO_SCRIPTS) $(COMMON)
+# the finish normally takes the second eco round's database; FINISH_FROM=route finishes the routed database as it stands
+FINISH_FROM ?= eco2
 $(BUILD)/finish.sum: $(BUILD)/$(FINISH_FROM).odb flow/scripts/finish.tcl flow/scripts/libraries.tcl
 
 # synthesis
@@ -67,6 +69,13 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 # own stages, one database each
 $(BUILD)/%.odb: $(BUILD)/%.sum
 	$(OPENROAD) -log $(BUILD)/$*.log flow/scripts/$*.tcl
+
+# eco rounds on the routed database, each repairing from the extraction of the one before
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	OPENROAD="$(OPENROAD)" flow/scripts/eco.sh route eco
+
+$(BUILD)/eco2.odb: $(BUILD)/eco2.sum
+	OPENROAD="$(OPENROAD)" flow/scripts/eco.sh eco eco2
 
 $(BUILD)/final.odb: $(BUILD)/finish.sum
 	FINISH_FROM=$(FINISH_FROM) $(OPENROAD) -log $(BUILD)/finish.log flow/scripts/finish.tcl

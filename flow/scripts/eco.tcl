@@ -1,17 +1,17 @@
 source $::env(FLOW_DIR)/scripts/libraries.tcl
-read_db $build/route.odb
+set from $::env(ECO_FROM)
+set stage $::env(ECO_STAGE)
+read_db $build/$from.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/constraints.tcl
 
 # global route estimates come first, so that the nets that repair changes are estimated from their global routes; the extracted parasitics then replace them on every routed net
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $build/$from.spef
 }
 
 set block [ord::get_db_block]
-
-# the route stage's layers, so that the rerouted clock nets stay on m5 to m7
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 proc report_corners {step} {
@@ -25,17 +25,42 @@ proc report_corners {step} {
 report_corners "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# cells as routed
+# the clock tree keeps its cells and wires
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets [sta::find_net [$net getName]]
+  }
+}
+set_dont_touch $clock_nets
+puts "eco: [llength $clock_nets] clock nets kept as routed"
+
+# cells and connections as routed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set routed_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+}
+set routed_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set routed_nets [$net getName] [net_pins $net]
 }
 
-# repair on the extracted parasitics; the reroute of every wire below moves the worst paths again (repaired to +10 ps, setup came back at -23 ps and hold at FF at -10 ps, with 107 slews over), so the margins cover that
+# repair on the extracted parasitics; only the nets that repair touches are routed again, so the margins stay small
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 35 -repair_tns 100
-repair_timing -hold -hold_margin 25
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 8
 
 # only new and resized cells are legalized, and every other cell is locked meanwhile
 set changed_cells {}
@@ -58,51 +83,56 @@ dict for {name cell} $routed_cells {
 global_connect
 puts "eco: [llength $changed_cells] new or resized cells"
 
-# every wire is rebuilt; a detailed route that kept the unchanged wires stopped on kept pins that had lost their access points beside the new cells (DRT-1231), and its rerun in the same session was left with 423 markers that a fresh session did not see
-global_route -end_incremental -allow_congestion
+# a net is routed again when it is new, its pins changed, or one of its cells is new, resized or moved
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_cells $name] && [lindex [dict get $routed_cells $name] 2] ne [$inst getLocation]} {
+    lappend changed_cells $inst
+    incr moved
+  }
+}
+puts "eco: $moved cells moved by legalization"
+set reroute [dict create]
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
+    dict set reroute $name 1
+  }
+}
+# a resized or moved register takes its leaf clock net along, and no other clock net may change
+set destroyed 0
+set clock_reroute {}
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [lsearch -exact $changed_cells [$iterm getInst]] >= 0} {
+        error "eco: clock driver [[$iterm getInst] getName] changed"
+      }
+    }
+    lappend clock_reroute $name
+  }
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
+puts "eco: [dict size $reroute] nets to route again, $destroyed wires removed, [llength $clock_reroute] of them leaf clock nets"
 
-# the incremental global route left overflow around 851 new cells (GRT-0116), so the guides are made again in a full global route, which stops on any overflow
-global_route -congestion_report_file $build/eco_congestion.rpt -verbose
-set route_arguments [list -output_drc $build/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
+# guides for the changed nets only; the kept nets keep theirs
+global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
+set reroute_file [open $build/${stage}_nets.txt w]
+puts $reroute_file [join [lsort [dict keys $reroute]] \n]
+close $reroute_file
 
-# antennas, with one more detailed route for any repair
-if {[repair_antennas]} {
-  detailed_route {*}$route_arguments
-}
-set antennas [check_antennas -report_file $build/eco_antennas.rpt]
-puts "eco: $antennas antenna violations"
-puts "eco: [drt::detailed_route_num_drvs] drc markers after detailed route"
-
-# every signal net with two pins or more carries a wire
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "eco: [llength $unrouted] nets have no wires, first [lindex $unrouted 0]"
-}
-report_design_area
-
-write_db $build/eco.odb
-
-# parasitics of the final wires, extracted once the database is written because extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco.spef
-}
-report_corners "after the eco"
-report_tns -max
-report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $build/${stage}_placed.odb
