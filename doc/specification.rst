@@ -470,3 +470,34 @@ only with work, so they hold still while their unit is idle.
 For static IR drop the SRAMs are taken to draw 1.5 mW for each 256x64 and
 0.5 mW for each smaller one, with a limit of 3% for each rail. Figures that
 rest on these values are estimates.
+
+Verification
+------------
+
+The self-checking testbench (``tb/chinquapin_tb.sv``) is written from this
+specification and :doc:`interface`, and compares every LLR beat with the
+reference model. Signoff's mutant check runs it against mutated RTL. Three
+mutants survive the run of commit e6d96a8, and each is left as it stands:
+
+=====================================  ==================================  ==========================================
+mutant                                 change                              reason it survives
+=====================================  ==================================  ==========================================
+``chq_clock_gate.sv`` line 10, in      the gate's SE input stuck at 1, so  the operand registers load in idle cycles,
+``u_prefilter.u_operand_gate``         the prefilter's operand clock       but every value is overwritten at the next
+                                       never stops                         tap before a product register takes it;
+                                                                           nothing changes at the ports, and the
+                                                                           RTL assertion on operand isolation and
+                                                                           the project's operand-isolation check
+                                                                           see it, while signoff's mutant runs have
+                                                                           no assertions
+``chq_control_counter.sv`` line 27,    the reset value of ``active``       equivalent: the gate opens once more in the
+in ``u_done_counter``                  flipped from 0 to 1                 first cycle after reset, when the step is 0;
+                                                                           a k-induction proof of original against
+                                                                           mutant passes, and fails once the reset
+                                                                           value of the step is altered too
+``chq_list_unit.sv`` line 211          bit 0 of the pending sub-channel    timing only: after every fourth burst the
+                                       count stuck at 1 at the adder       list unit can start a window one cycle
+                                                                           later, with the same data and order; this
+                                                                           specification fixes data, order and
+                                                                           throughput but no cycle-level LLR latency
+=====================================  ==================================  ==========================================
