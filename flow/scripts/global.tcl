@@ -19,8 +19,8 @@ foreach inst [$block getInsts] {
   set key [expr {$row % 2 ? -$x : $x}]
   dict lappend flops [$property getValue] [list $row $key $inst]
 }
-set walk_fabric [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $flops clk_fabric]]] {lindex $entry 2}]
-set walk_core [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $flops clk_core]]] {lindex $entry 2}]
+set walk_fabric [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops clk_fabric]]] {lindex $entry 2}]
+set walk_core [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops clk_core]]] {lindex $entry 2}]
 set chains [list $walk_fabric]
 set count [llength $walk_core]
 for {set chain 0} {$chain < 7} {incr chain} {
