@@ -51,7 +51,7 @@ $(BUILD)/grid.sum: $(BUILD)/floorplan.odb flow/scripts/grid.tcl flow/scripts/lib
 $(BUILD)/scan.sum: $(BUILD)/grid.odb flow/scripts/scan.tcl flow/scripts/libraries.tcl
 $(BUILD)/global.sum: $(BUILD)/scan.odb flow/scripts/global.tcl $(COMMON)
 $(BUILD)/place.sum: $(BUILD)/global.odb flow/scripts/place.tcl $(COMMON)
-$(BUILD)/cts.sum: $(BUILD)/place.odb flow/scripts/cts.tcl $(COMMON)
+$(BUILD)/cts.sum: $(BUILD)/place.odb flow/scripts/cts.tcl flow/scripts/restitch.tcl $(COMMON)
 $(BUILD)/repair.sum: $(BUILD)/cts.odb flow/scripts/repair.tcl $(COMMON)
 $(BUILD)/route.sum: $(BUILD)/repair.odb flow/scripts/route.tcl $(COMMON)
 ECO_SCRIPTS := flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/eco_route.tcl

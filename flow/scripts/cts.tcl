@@ -401,6 +401,7 @@ for {set round 0} {$round < 8} {incr round} {
   puts "balance round $round: target [format %.1f $target] ps, $early groups delayed"
   if {$early == 0} break
 }
+source $::env(FLOW_DIR)/scripts/restitch.tcl
 detailed_placement
 check_placement -verbose
 global_connect
