@@ -93,8 +93,9 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py
 
-# constraints and taps on the placed design
-early: $(BUILD)/place.odb
+# constraints and taps on the globally placed design, as far as CI's flow must go
+# no legal placement is needed, so CI runs this beside the detailed placement
+early: $(BUILD)/global.odb
 	signoff run signoff/chinquapin.toml --early $< --out build/signoff/early -j $(THREADS)
 
 # floorplan and scan targets, then the same check on a damaged copy, which must fail on each damage
@@ -108,7 +109,15 @@ check: $(BUILD)/place.odb
 	@echo "check_floorplan failed the damaged copy on every expected item"
 
 # what CI runs, best with make -k so that one failure does not hide the others
-ci: bench mutants coverage model-tests early check
+# the simulations run at low priority beside the flow, which is the longest path and mostly uses one thread
+# synthesis gets a serial make, because it names two orfs steps that must not run at once
+CI_SIMULATIONS := bench mutants coverage model-tests
+ci:
+	nice -n 10 $(MAKE) --no-print-directory -j 4 --output-sync=target $(CI_SIMULATIONS) & simulations=$$!; \
+	$(MAKE) --no-print-directory -j 1 synth && $(MAKE) --no-print-directory -j 2 --output-sync=target early check; flow=$$?; \
+	wait $$simulations; simulations=$$?; \
+	echo "ci: flow exit status $$flow, simulations exit status $$simulations"; \
+	test $$flow = 0 && test $$simulations = 0
 
 bench:
 	signoff run signoff/chinquapin.toml --only lock,design,bench -j $(THREADS)
