@@ -140,3 +140,23 @@ without macros.
      - 0
      - 10,854
      - :doc:`third_make_signoff`
+   * - estimate correlation on the third run's routed database (global-route estimate against extraction, before and after the fitted layer values)
+     - aa42522
+     - global route again on the routed database
+     - -0.041
+     -
+     - 0.013
+     -
+     -
+     -
+     - :doc:`estimate_correlation`
+   * - incremental ECO, one round, on the third run's routed database
+     - b62abd7
+     - ECO
+     - 0.010
+     - 0.000
+     - 0.007
+     -
+     - 0
+     -
+     - :doc:`incremental_eco`
