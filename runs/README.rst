@@ -160,3 +160,13 @@ without macros.
      - 0
      -
      - :doc:`incremental_eco`
+   * - scan order by clock branch, tree and repair on the placement of the third run (control against reordered)
+     - 1120eb3
+     - repair
+     - 0.003
+     -
+     - 0.009
+     -
+     -
+     - 13,073
+     - :doc:`scan_order`
