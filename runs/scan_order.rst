@@ -21,7 +21,7 @@ Fixes
 
 Commit 805f164 sorts by band first. On the scan database of commit
 b62abd7 the mean link from driver to SI pin fell from 36.0 to 2.1 um, and the
-place stage of the next run found 257 slew violations and inserted 733
+place stage of the fifth run found 257 slew violations and inserted 733
 buffers, against 755 and 1,468.
 
 Commit 1120eb3 adds ``flow/scripts/restitch.tcl``, which ``cts.tcl`` runs once
@@ -65,7 +65,8 @@ Not checked
 Hold misses on SRAM data inputs rose from 117 to 249 endpoints, because QN
 nets lost their long scan loads and became faster, and the hold buffers on
 SRAM pins rose from 254 to 418. The trial stopped after repair, so routing
-and the ECO with the new order run first in the fourth and fifth runs. The
+and the ECO with the new order come first in the fifth ``make signoff`` run
+(commit 56b31bc). The
 shift simulation is zero-delay and shows that the chains connect, not that
 they meet hold in shift mode. The script uses the resizer's
 ``rsz::repair_net_cmd`` for the long scan nets.
