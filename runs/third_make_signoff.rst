@@ -86,3 +86,34 @@ to the final database and the GDS and was stopped while it wrote the
 hand-off views, so its sign-off and own checks were not run. The next step for slack, slew and insertion alike is
 an ECO that keeps the routed clock nets and the global route's guides and
 rebuilds only the wires of the nets that it changes.
+
+Read later from its databases
+-----------------------------
+
+The worst setup paths after the ECO all start at
+``g_engine[1].u_engine/top_metric[47]`` and end at that engine's
+``list_path`` registers, inside engine 1. The tap tables' path into engine
+1's feedback sum, the worst in the second run, is no longer among them, so
+the tap set was left where it is. The path has about 25 logic stages, and
+two causes stand out:
+
+.. code-block:: text
+
+   317.5   clock network delay (propagated)
+   28.8 fF, slew 370.3, delay 198.8  top_metric[47]/QN (SDFHx1_ASAP7_75t_L)
+   255.4   clock network delay (propagated), capture
+   -20.0   slack (VIOLATED)
+
+The launching SDFHx1 drives 28.8 fF, part of it a long scan net, at a slew
+above the Liberty limit, and the capture clock arrives 62 ps before the
+launch clock. The scan order of ``runs/scan_order.rst`` shortens that net,
+and the incremental ECO of ``runs/incremental_eco.rst`` repairs the slew and
+keeps it.
+
+Clock-pin slew at TT was read with OpenSTA on the ECO's database and
+extraction, with the TT libraries, over the clock pins of all 9,294 edge-
+triggered registers. The worst was 40.7 ps
+(``u_control.u_ahb_slave.request_data[22]``), against the limit of 60 ps and
+the second run's 88 ps, so the tree of commit 1344a19 removed that miss. This
+is the project's own reading, not signoff's check, which did not run on this
+database.
