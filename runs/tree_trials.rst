@@ -132,3 +132,42 @@ gates without root buffers, the SRAM buffers at the pin and the M5 to M7
 clock layers. These figures are all tree-stage estimates with M5's resistance
 for every clock wire; the routed insertion comes from the whole run of that
 commit.
+
+Third series: after the fitted estimate
+---------------------------------------
+
+With the fitted layer values of ``runs/estimate_correlation.rst``, the tree
+stage of commit b62abd7 estimated 376 ps of insertion and 45 ps of skew, and
+the fourth run's routed database measured 352.4 ps and 60.7 ps with the
+project's script on the route stage's extraction, 9 ps later than the third
+run's 343.2 ps. The latest register was ``u_list_unit/read_subchannel`` at the
+northeast corner. The latest clock path of the incremental ECO trial
+(``runs/incremental_eco.rst``) was read stage by stage, as the capture path
+at SS:
+
+.. code-block:: text
+
+   14.9  clk_core (in)
+   23.8  clock_trunk_corner_buffer  BUFx12f
+   52.8  clock_trunk_centre_buffer  BUFx24
+   40.9  clock_trunk_east_buffer    BUFx24, fanout 16, 83.2 fF, slew 67.6
+   78.4  clock_tap_21_buffer        BUFx24, fanout 21, 32.6 fF
+   43.8  g_engine[1]... u_entry_gate.u_gate  ICGx4
+   31.2  leaf buffer                BUFx12f
+    4.9  wire to the register
+
+Each half buffer drives 16 tap buffers, and the slew it gives them makes the
+tap stage the slowest one. Two trials of the tree stage ran at one thread on
+the fifth run's placement (commit 56b31bc):
+
+=============================================  ============  ======
+tree stage, placement of 56b31bc               insertion     skew
+=============================================  ============  ======
+as committed                                   376 ps        45 ps
+tap buffers BUFx12 (half the input pin load)   375 ps        45 ps
+gate copies of at most 24 registers, not 48    386 ps        49 ps
+=============================================  ============  ======
+
+Smaller tap buffers changed nothing, so the tap stage is not set by their
+pin load. Smaller gate groups gave 404 gate copies instead of 218, more taps
+on each half buffer and a later tree. Neither was taken.
