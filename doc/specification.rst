@@ -409,10 +409,12 @@ Clocking
 
 Both clocks enter at the south-west corner. The ``clk_core`` trunk is drawn
 by the clock-tree stage, not by the tree builder: a buffer at the pin drives
-one at the core centre, which drives one buffer in the centre of each half.
-Each half has four tap sites, one in the centre of each quarter of the half.
-The loads of a site are split by place into groups of at most 12, and each
-group gets a tap buffer of its own in its middle, driven by the half buffer.
+one at the core centre, which drives two buffers in each half, on the half's
+centre line at three and five eighths of the core height. Each half has four
+tap sites, one in the centre of each quarter of the half, and each of its two
+buffers drives the taps of the two sites on its side. The loads of a site are
+split by place into groups of at most 12, and each group gets a tap buffer of
+its own in its middle.
 Every clock net is routed on M5 to M7. The trunk wires take double spacing on
 M5 to M7 and double width on M6 and M7. M5 keeps its minimum width, because
 the kit's M5 rules allow no even multiple of it (the next legal width is five

@@ -163,11 +163,17 @@ the fifth run's placement (commit 56b31bc):
 =============================================  ============  ======
 tree stage, placement of 56b31bc               insertion     skew
 =============================================  ============  ======
-as committed                                   376 ps        45 ps
+as in 56b31bc                                  376 ps        45 ps
 tap buffers BUFx12 (half the input pin load)   375 ps        45 ps
 gate copies of at most 24 registers, not 48    386 ps        49 ps
+two buffers in each half, north and south      371 ps        49 ps
 =============================================  ============  ======
 
 Smaller tap buffers changed nothing, so the tap stage is not set by their
 pin load. Smaller gate groups gave 404 gate copies instead of 218, more taps
-on each half buffer and a later tree. Neither was taken.
+on each half buffer and a later tree. Neither was taken. Two buffers in each
+half, at three and five eighths of the core height, each driving the taps of
+its side's two sites, gained 5 ps at the tree stage and are taken. Unlike
+the quarter buffers of the second series, they leave the centre buffer's
+wires as short as before. The gain was not yet measured on a routed
+database.

@@ -104,7 +104,7 @@ foreach entry $gates {
 }
 puts "clock gates: [llength $gates] in the netlist, [llength [lsearch -all -inline -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] ICG*]] after copying"
 
-# clk_core trunk: a buffer at the southwest pin drives one at the core centre, which drives one in each half, and each half drives four taps, one in the centre of each quarter of the half
+# clk_core trunk: a buffer at the southwest pin drives one at the core centre, which drives two in each half, one for the north and one for the south tap sites; one buffer for all 16 taps of a half gave them a 68 ps slew and made the tap the slowest stage
 set core [$block getCoreArea]
 set core_width [expr {[$core xMax] - [$core xMin]}]
 set core_height [expr {[$core yMax] - [$core yMin]}]
@@ -131,10 +131,10 @@ set centre_net [trunk_buffer trunk_centre BUFx24_ASAP7_75t_L \
   [expr {[$core xMin] + $core_width / 2}] [expr {[$core yMin] + $core_height / 2}] $corner_net]
 set tap_sites {}
 foreach half {west east} half_column {0 1} {
-  set half_net [trunk_buffer trunk_$half BUFx24_ASAP7_75t_L \
-    [expr {[$core xMin] + $core_width * (2 * $half_column + 1) / 4}] [expr {[$core yMin] + $core_height / 2}] $centre_net]
-  foreach column {0 1} {
-    foreach row {0 1} {
+  foreach row {0 1} {
+    set half_net [trunk_buffer trunk_${half}_$row BUFx24_ASAP7_75t_L \
+      [expr {[$core xMin] + $core_width * (2 * $half_column + 1) / 4}] [expr {[$core yMin] + $core_height * (3 + 2 * $row) / 8}] $centre_net]
+    foreach column {0 1} {
       set x [expr {[$core xMin] + $core_width * (4 * $half_column + 2 * $column + 1) / 8}]
       set y [expr {[$core yMin] + $core_height * (2 * $row + 1) / 4}]
       lappend tap_sites [list $x $y $half_net]
