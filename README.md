@@ -18,68 +18,69 @@ between them, and the leaf SRAMs at the east end of each engine.
 
 ## Status
 
-The design is not signed off. The latest whole run is the second `make
-signoff` ([runs/second_make_signoff.rst](runs/second_make_signoff.rst)). It
-built synthesis to repair in a clean clone of commit e475519 and was stopped
-while routing. A clone of 2a0a2ad, whose RTL, flow and checks are the same,
-went on from those databases: route, ECO, GDS, the hand-off views, a whole
-signoff run in the `func` and `shift` modes at SS, TT and FF, and the own
-checks. Its signoff call ended SIGNOFF FAIL only on the pending row of the
-RTL comparison, which now passes. With that row removed, signoff ran again
-on the same build and ended SIGNOFF OPEN, with 25 checks passed and slack,
-clocks and electrical open. The figures below come from that run unless the
-table says otherwise.
+The design is not signed off. The latest whole signoff run is still that of
+the second `make signoff` ([runs/second_make_signoff.rst](runs/second_make_signoff.rst),
+RTL and flow of commit e475519), which ended SIGNOFF OPEN with 25 checks
+passed and slack, clocks and electrical open. The fourth and fifth runs below
+had not reached signoff when the figures here were taken.
 
-Commits 1344a19 (the clock tree: taps of at most 12 loads, ICGx4 gates that
-drive the first level of their tree, SRAM clock buffers at the pin, every
-clock net on M5 to M7), 142178e (margins in the route stage's repair) and
-23d4f27 (the route stage's layers in the ECO) follow from that run. A third
-`make signoff` of them ([runs/third_make_signoff.rst](runs/third_make_signoff.rst))
-measured 343.2 ps of clk_core insertion and 54.5 ps of skew on its routed
-database before the ECO, against 424.1 ps and 98.3 ps for the second run
-measured the same way. Its ECO, which rebuilds every wire, took them to
-356.1 ps and 75.5 ps, and setup to -20.0 ps at SS and hold to -10.9 ps at
-FF. That run was stopped while it wrote the hand-off views, after its GDS, so
-it has no sign-off.
+Since then the flow has changed at the causes that the runs showed:
+
+- The global-route estimate uses layer values fitted to this block's
+  extraction (commit aa42522, [runs/estimate_correlation.rst](runs/estimate_correlation.rst)).
+  The fourth `make signoff` (commit b62abd7, clean clone, eight threads)
+  routed at +8.7 ps of setup at SS after the route stage's repair had read
+  +10.1 ps on the estimate, where the third run went from +12.7 to -49.6 ps.
+- The ECO is incremental and runs in two scripted rounds (commit b62abd7,
+  [runs/incremental_eco.rst](runs/incremental_eco.rst)). On the third run's
+  routed database one round ended at +10.1 ps of setup at SS and +6.8 ps of
+  hold at FF with 0 markers, and kept clk_core insertion at 344.3 ps and skew
+  at 54.9 ps, where the ECO that rebuilt every wire gave -20.0 ps, -10.9 ps,
+  356.1 ps and 75.5 ps.
+- Scan chains are walked band by band at global placement and ordered by
+  clock branch after the tree (commits 805f164 and 1120eb3,
+  [runs/scan_order.rst](runs/scan_order.rst)). Repair's hold endpoints fell
+  from 1,825 to 494 in the trial and scan wire by a factor of six. The fifth
+  `make signoff` (commit 56b31bc, clean clone, six threads) routed at +46.0 ps
+  of setup at SS and +4.9 ps of hold at FF with 0 markers.
+- The clock trunk gives each half two buffers (commit 87f525d,
+  [runs/tree_trials.rst](runs/tree_trials.rst)), 5 ps less insertion at the
+  tree stage. No routed run has it yet.
+- Icarus builds the RTL, and its four-state check passes (commit bc298cc).
 
 The RTL was frozen at commit ceb3023, with the die of 189.0 x 127.44 um that
-the 54% starting utilization gave. An RTL change since then needs a reason
-from a report, a review finding or a failing test, recorded with the change.
-Commit 3ac663b is the one such change so far (the list unit's window-plan
-tables, for signoff's RTL comparison), and the run above includes it.
+the 54% starting utilization gave. Commits 3ac663b (the list unit's
+window-plan tables, for signoff's RTL comparison) and bc298cc (forms that
+Icarus reads, shown equivalent module by module) are the RTL changes since.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup -0.021 ns at SS (3 endpoints, TNS -0.025 ns) | second make signoff |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup -0.021 ns at SS in signoff; +0.0087 ns routed (fourth run) and +0.046 ns routed (fifth run), flow's timing before the ECO | second make signoff; fourth and fifth runs |
 | fabric clock | 400 MHz (2.5 ns) | within the setup figure above, which the run does not split by clock | second make signoff |
-| hold | no violation at FF | -0.005 ns at FF (1 endpoint, `func` and `shift`) | second make signoff |
+| hold | no violation at FF | -0.005 ns at FF in signoff; +0.0058 and +0.0049 ns routed (fourth and fifth runs, flow's timing) | second make signoff; fourth and fifth runs |
 | shift mode | 100 MHz, hold at every corner | setup +0.839 ns, hold -0.005 ns at FF | second make signoff |
 | throughput, two engines | at most 2,700 cycles a burst | 1,389 | bench `test=workload` |
 | throughput, one and three engines | 5,200 and 2,000 | 2,770 and 1,406 | `make regression` |
 | size | about 49,000 placed cells | 63,323 cells without buffers and ties, 67,279 synthesized | second make signoff |
-| starting utilization | 54% | 54.32% | own check |
-| clock insertion, clk_core | at most 350 ps | 413.1 ps latest register at SS; 343.2 ps on the tree of 1344a19 routed, 356.1 ps after its ECO | own check; third run |
-| clock skew, clk_core | at most 80 ps | 89.3 ps over registers and SRAM pins at SS; 54.5 ps on the tree of 1344a19 routed, 75.5 ps after its ECO | own check; third run |
+| starting utilization | 54% | 54.32% | own check, second make signoff |
+| clock insertion, clk_core | at most 350 ps | 352.4 ps routed (fourth run); 344.3 ps after the incremental ECO trial on the third run's database | own check |
+| clock skew, clk_core | at most 80 ps | 60.7 ps routed (fourth run); 54.9 ps in the ECO trial | own check |
 | port register skew | within 59 ps of the mean | 29.9 ps at SS | second make signoff |
-| clock-pin slew | at most 60 ps at TT | 88 ps at 12 list-unit registers | second make signoff |
-| SLVT share | at most 35% of cells | 20.7% | own check |
-| clock-gated flops | at least 90% | 98.8% (9,177 of 9,287) from the workload's activity | own check |
-| idle power | at most 15% of full load | 11.7% (1.681 of 14.329 mW, estimate) | own check |
-| quarter-load power | at most 40% of full load | 24.9% (3.569 mW, estimate) | own check |
+| clock-pin slew | at most 60 ps at TT | 40.7 ps, own reading on the third run's ECO database (88 ps in the second run's signoff, older tree) | third make signoff |
+| SLVT share | at most 35% of cells | 20.7% | own check, second make signoff |
+| clock-gated flops | at least 90% | 98.8% (9,177 of 9,287) from the workload's activity | own check, second and third runs |
+| idle power | at most 15% of full load | 12.5% (1.770 of 14.114 mW at TT, estimate) | own check on the third run's netlist and ECO extraction |
+| quarter-load power | at most 40% of full load | 25.6% (3.610 mW at TT, estimate) | own check on the third run's netlist and ECO extraction |
+| operand isolation | no operand toggle while idle | 0 toggles over 322 operand bits, RTL and netlist | own check on the third run's netlist |
 | static IR drop | at most 3% per rail | 1.03% (7.2 mV, estimate) | second make signoff |
-| routing and DRC | no marker | 0 router markers, 0 DRC markers outside the stock classes | second make signoff |
-| signoff | SIGNOFF PASS | OPEN: slack, clocks, electrical (25 passed) | second make signoff, signoff repeated with the updated pending list |
+| routing and DRC | no marker | 0 router markers; 0 DRC markers outside the stock classes in signoff | fourth and fifth runs; second make signoff |
+| die area | at most 24,087 um2 | 24,086.7 um2 (189.0 x 127.44 um) | floorplan |
+| signoff | SIGNOFF PASS | OPEN: slack, clocks, electrical (25 passed) | second make signoff |
 
-Closed: function (bench, gate-level simulation from random starts on both
-netlists, coverage, mutants), equivalence of the synthesized and final
-netlists, the RTL comparison, crossings, structure, LVS, DRC, routing,
-parasitics, power and IR drop, the grid, placement, macros, constraints and
-port skew, and the own checks of utilization, SLVT share, gating, power
-ratios, the scan shift and the four-state check of both netlists. Open, each
-with its figure and cause in `signoff/pending`: setup and hold after one ECO
-round, slew at 51 pins (mostly SDFHx1 outputs and scan inputs), clock-pin
-slew at 12 list-unit registers, clock insertion and skew of the run's tree,
-and the four-state check of the RTL, which Icarus cannot build. Power and IR
+Open, each with its figure and cause in `signoff/pending`: setup, hold and
+slew until a signoff run on the new flow shows them, clock insertion (352.4
+ps routed in the fourth run), and the committed views, which come from the
+third run's database until a closing run refreshes them. Power and IR
 figures rest on the SRAMs' typical-only views and the specification's
 assumed SRAM power, and are estimates. The records of each run are in
 [runs/](runs/README.rst).
