@@ -245,18 +245,19 @@ and of the clock gates, as the testbench has them in ``tb/models``.
 Not signed off
 --------------
 
-The block is not signed off. The views of the second ``make signoff`` are the
-latest complete set, and they carry its clock tree, which the third run
-replaced. These items stand open in ``signoff/pending``, each with its
+The block is not signed off. The views committed in ``views/`` come from the
+third ``make signoff`` run's final database, which has the present clock tree
+but was not judged by signoff, and they will be replaced by those of the
+closing run. These items stand open in ``signoff/pending``, each with its
 figure and cause:
 
-- setup -20.7 ps at SS and hold -4.7 ps at FF after one ECO round (second
-  run), and -20.0 ps and -10.9 ps after the third run's ECO
+- setup -20.7 ps at SS and hold -4.7 ps at FF in the second run's signoff;
+  the fourth run routed at +8.7 ps and +5.8 ps in the flow's own timing
 - slew over the Liberty limit at 51 pins at SS (second run)
-- clock-pin slew up to 88 ps at TT against 60 ps at 12 registers (second run)
-- ``clk_core`` insertion and skew, as in the table under Clocks
-- the four-state reset simulation of the RTL, which Icarus cannot build (the
-  synthesized and final netlists pass it)
+- clock-pin slew up to 88 ps at TT at 12 registers (second run, older tree);
+  40.7 ps in the project's own reading of the third run's ECO database
+- ``clk_core`` insertion, 352.4 ps routed in the fourth run against 350 ps
+- the committed views, until the closing run refreshes them
 
 Power and IR drop rest on the SRAMs' typical-only views and on the assumed
 SRAM power, and are estimates. The SRAMs' timing is derated by 10% at every
