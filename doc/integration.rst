@@ -246,7 +246,7 @@ Not signed off
 --------------
 
 The block is not signed off. The views committed in ``views/`` come from the
-third ``make signoff`` run's final database, which has the present clock tree
+third ``make signoff`` run's final database, with the clock tree of commit 1344a19,
 but was not judged by signoff, and they will be replaced by those of the
 closing run. These items stand open in ``signoff/pending``, each with its
 figure and cause:
