@@ -246,9 +246,9 @@ Not signed off
 --------------
 
 The block is not signed off. The views committed in ``views/`` come from the
-third ``make signoff`` run's final database, with the clock tree of commit 1344a19,
-but was not judged by signoff, and they will be replaced by those of the
-closing run. These items stand open in ``signoff/pending``, each with its
+third ``make signoff`` run's final database, with the clock tree of commit
+1344a19. That database was not judged by signoff, and the views will be
+replaced by those of the closing run. These items stand open in ``signoff/pending``, each with its
 figure and cause:
 
 - setup -20.7 ps at SS and hold -4.7 ps at FF in the second run's signoff;
