@@ -170,3 +170,23 @@ without macros.
      -
      - 13,073
      - :doc:`scan_order`
+   * - fourth make signoff, clean clone (running: ECO)
+     - b62abd7
+     - route
+     - 0.009
+     - 0.000
+     - 0.006
+     - 0
+     - 0
+     - 13,711
+     - :doc:`fourth_make_signoff`
+   * - fifth make signoff, clean clone, scan order by clock branch (running: ECO)
+     - 56b31bc
+     - route
+     - 0.046
+     - 0.000
+     - 0.005
+     - 0
+     - 0
+     - 13,537
+     - :doc:`fifth_make_signoff`

@@ -1,0 +1,41 @@
+Fifth make signoff
+==================
+
+``make signoff THREADS=6`` ran in a clean clone of commit 56b31bc, beside the
+fourth run. It adds the band sort of the global stage's scan walk and the
+reorder of the chains by clock branch after the tree (``runs/scan_order.rst``),
+and CI's shorter schedule.
+
+Stages
+------
+
+=======================  ==================  =================  ==================
+stage                    setup at SS         hold at FF         notes
+=======================  ==================  =================  ==================
+place                                                           257 slew repairs,
+                                                                733 buffers
+tree                     -57.7 ps            -32.4 ps           estimate 376 ps,
+                                                                skew 45 ps
+repair                   +3.6 ps             +9.3 ps            549 hold
+                                                                endpoints, 1,044
+                                                                buffers
+global route             -57.3 ps            +8.7 ps            fitted estimate
+global route, repaired   +24.5 ps            +15.1 ps           128 buffers on 56
+                                                                nets, 5,299 hold
+                                                                buffers
+routed (extraction)      +46.0 ps            +4.9 ps            0 markers, 13,537
+                                                                um2 of cells
+=======================  ==================  =================  ==================
+
+The reorder left 8,360 of 9,274 links on a shared leaf net:
+
+.. code-block:: text
+
+   restitch: neighbours sharing a leaf net 8360, a gate or free buffer 694, a tap 193, a site 19, only the trunk 8
+
+Against the fourth run, the place stage repaired a third of the slews and the
+tree stage's repair half the hold endpoints. The route stage's hold margin of
+20 ps then took 5,299 hold buffers, because the scan paths between neighbours
+on one leaf net are short and sit between 0 and 20 ps of hold slack, and the
+detailed route still lost 10 ps of hold at FF against the estimate. Setup came
+out 37 ps better than in the fourth run.

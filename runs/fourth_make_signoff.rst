@@ -1,0 +1,68 @@
+Fourth make signoff
+===================
+
+``make signoff THREADS=8`` ran in a clean clone of commit b62abd7, the first
+with the fitted estimate (``runs/estimate_correlation.rst``), the incremental
+ECO in two rounds (``runs/incremental_eco.rst``), the RTL in forms that Icarus
+reads, the clock layers M5 to M7 from the floorplan on, and the operand
+isolation check. Its scan chains still came from the global stage's x-first
+walk, since the band sort and the reorder by clock branch came after it.
+
+Stages
+------
+
+=======================  ==================  =================  ==================
+stage                    setup at SS         hold at FF         notes
+=======================  ==================  =================  ==================
+place                                                           755 slew repairs,
+                                                                1,468 buffers
+tree                     -54.3 ps            -32.2 ps           estimate 376 ps,
+                                                                skew 45 ps
+repair                   +0.5 ps             +8.5 ps            1,825 hold
+                                                                endpoints, 2,233
+                                                                buffers
+global route             -66.7 ps            -4.3 ps            fitted estimate
+global route, repaired   +10.1 ps            +13.0 ps           779 buffers on 445
+                                                                nets, 222 hold
+                                                                buffers
+routed (extraction)      +8.7 ps             +5.8 ps            0 markers, 13,711
+                                                                um2 of cells
+=======================  ==================  =================  ==================
+
+The estimate now tracks the extraction: the repair's +10.1 ps came out at
++8.7 ps after the detailed route, where the third run went from -17.7 ps (the
+platform's values, after legalization) to -49.6 ps. The project's insertion
+script on the route stage's extraction gave:
+
+.. code-block:: text
+
+   latest 352.4 ps at u_list_unit/read_subchannel$_DFFE_PP_/CLK
+   earliest 291.7 ps at u_prefilter/accumulator_imaginary_sum[0][46]$_DFF_P_/CLK
+   FAIL clock_insertion: insertion 352.4 ps (at most 350 ps)
+   PASS clock_insertion: skew 60.7 ps (at most 80 ps)
+
+That is 9 ps later than the third run's routed tree. The tree stage now
+estimates clock wires with the fitted M5 capacitance, 12% above the
+platform's, and balanced to 366.7 ps where the third run balanced to
+355.2 ps.
+
+ECO
+---
+
+The first round repaired 113 nets for slew, resized one cell for setup and
+added four hold buffers, 230 new or resized cells in all, and routed 456 nets
+again, 39 of them leaf clock nets of resized registers:
+
+.. code-block:: text
+
+   eco: 1405 clock nets kept as routed
+   eco: 230 new or resized cells
+   eco: 456 nets to route again, 0 wires removed, 39 of them leaf clock nets
+   [ERROR DRT-1231] Pin u_tap_tables/taps\[407\]$_DFF_P_/SE does not have access point
+   eco: attempt 1 stopped on 1 pins without access, routing again
+   eco route: 1 more wires removed for pin access
+   eco route: 457 nets to route
+
+The stop on a kept pin without an access point came after 14 minutes of pin
+access, and the second attempt went on with that pin's net unrouted, as the
+stage intends.
