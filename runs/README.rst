@@ -170,19 +170,19 @@ without macros.
      -
      - 13,073
      - :doc:`scan_order`
-   * - fourth make signoff, clean clone (running: ECO)
+   * - fourth make signoff, clean clone (stopped in its second ECO round; signoff's timing on the first round's database)
      - b62abd7
-     - route
-     - 0.009
+     - ECO, one round
+     - 0.013
      - 0.000
-     - 0.006
+     - -0.018
      - 0
      - 0
      - 13,711
      - :doc:`fourth_make_signoff`
-   * - fifth make signoff, clean clone, scan order by clock branch (running: ECO)
+   * - fifth make signoff, clean clone, scan order by clock branch (stopped in its whole signoff run)
      - 56b31bc
-     - route
+     - ECO, two rounds, GDS
      - 0.046
      - 0.000
      - 0.005

@@ -39,3 +39,24 @@ tree stage's repair half the hold endpoints. The route stage's hold margin of
 on one leaf net are short and sit between 0 and 20 ps of hold slack, and the
 detailed route still lost 10 ps of hold at FF against the estimate. Setup came
 out 37 ps better than in the fourth run.
+
+ECO
+---
+
+The first round found one slew violation and one hold endpoint, added one
+buffer and routed two nets again. The second round changed no cell, but one
+net was found without a wire and the round routed it, which cost another
+whole pass of the router (26 minutes):
+
+.. code-block:: text
+
+   eco: 1 new or resized cells
+   eco: 2 nets to route again, 0 wires removed, 0 of them leaf clock nets
+   after the eco at slow: setup 46.0 ps, hold 30.4 ps
+   after the eco at fast: setup 376.0 ps, hold 5.5 ps
+   eco: 0 new or resized cells
+   eco route: 1 nets to route
+   after the eco2 at slow: setup 46.0 ps, hold 30.4 ps
+   after the eco2 at fast: setup 376.0 ps, hold 5.0 ps
+
+Which net lost its wire in the second round was not traced.

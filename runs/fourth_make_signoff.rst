@@ -66,3 +66,52 @@ again, 39 of them leaf clock nets of resized registers:
 The stop on a kept pin without an access point came after 14 minutes of pin
 access, and the second attempt went on with that pin's net unrouted, as the
 stage intends.
+
+The second attempt stopped in the router's third pass on another kept pin
+(``[ERROR DRT-1231] Pin u_coefficients.radius\[7\]$_DFFE_PP_/SI does not have
+access point``), and the third attempt routed clean:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   eco route: 0 drc markers after detailed route
+   after the eco at slow: setup 12.9 ps, hold 31.2 ps
+   after the eco at fast: setup 378.4 ps, hold 7.6 ps
+
+and the project's insertion script on the round's extraction:
+
+.. code-block:: text
+
+   latest 352.1 ps at u_list_unit/read_subchannel$_DFFE_PP_/CLK
+   FAIL clock_insertion: insertion 352.1 ps (at most 350 ps)
+   PASS clock_insertion: skew 60.4 ps (at most 80 ps)
+
+The round kept the routed tree (352.4 ps before it) and moved setup by
++4.2 ps and hold at FF by +1.8 ps, as repaired. The two failed attempts cost
+about 50 minutes of the round's 90.
+
+Signoff on the first round
+--------------------------
+
+The session's time ran out before the second round and the whole signoff
+run. The first round's database was finished as it stood (fillers, final
+database, netlist) in a clone of the same commit, and signoff's timing
+groups were run on it with ``--only parasitics,slack,clocks,electrical``:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        33 of 36 items passed
+           fail hold/shift/SS: -0.01778 ns, rst_core_n to u_control.u_core_reset_sync.stage1$_DFF_P_/D; 1 of 19070 endpoints miss
+           fail hold/shift/TT: -0.010523 ns, same endpoint
+           fail hold/shift/FF: -0.008021 ns, same endpoint
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst u_tap_tables/g_set_gate[0].u_gate.u_gate_copy13/SE 0.3223 ns (at most 0.32)
+           fail slew/shift/SS: the same 2 pins
+
+Setup and hold in ``func`` pass at SS, TT and FF, and setup in ``shift``. The
+one hold miss is the reset pin into its synchronizer's first stage in
+``shift``, where the pins are timed against their own clock. The flow
+repairs only the functional constraints, in which the reset pins have no
+hold requirement, so nothing repaired it. The two slews over the limit are on
+the scan enable's distribution to two clock-gate copies, 2 ps over.

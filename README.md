@@ -11,18 +11,24 @@ core clock of 850 MHz and a fabric clock of 400 MHz.
 
 <img src="runs/layout.png" width="450" alt="routed chinquapin: SRAMs in dark grey, M2 blue, M3 green, M4 orange">
 
-The picture is the routed layout of the second `make signoff` run (RTL and
-flow of commit e475519, die 189.0 x 127.44 um). The input SRAMs stand at the
-west edge, the engine copies in the second column with the coefficient SRAM
-between them, and the leaf SRAMs at the east end of each engine.
+The picture is the routed layout of the fourth `make signoff` run after its
+first ECO round (commit b62abd7, die 189.0 x 127.44 um). The input SRAMs
+stand at the west edge, the engine copies in the second column with the
+coefficient SRAM between them, and the leaf SRAMs at the east end of each
+engine.
 
 ## Status
 
 The design is not signed off. The latest whole signoff run is still that of
 the second `make signoff` ([runs/second_make_signoff.rst](runs/second_make_signoff.rst),
 RTL and flow of commit e475519), which ended SIGNOFF OPEN with 25 checks
-passed and slack, clocks and electrical open. The fourth and fifth runs below
-had not reached signoff when the figures here were taken.
+passed and slack, clocks and electrical open. The fourth `make signoff`
+(commit b62abd7) was stopped in its second ECO round, and signoff's timing
+groups were run on its first round's database: setup and hold pass in `func`
+at SS, TT and FF, one reset-pin endpoint misses hold in `shift` by 17.8 ps,
+and two scan-enable pins are 2 ps over the slew limit
+([runs/fourth_make_signoff.rst](runs/fourth_make_signoff.rst)). The fifth
+run (commit 56b31bc) was stopped in its whole signoff run.
 
 Since then the flow has changed at the causes that the runs showed:
 
@@ -55,9 +61,9 @@ Icarus reads, shown equivalent module by module) are the RTL changes since.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup -0.021 ns at SS in signoff; +0.0087 ns routed (fourth run) and +0.046 ns routed (fifth run), flow's timing before the ECO | second make signoff; fourth and fifth runs |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup passes at SS, TT and FF in signoff's timing of the fourth run after one ECO round (+0.0129 ns at SS in the flow's timing); -0.021 ns in the second run's whole signoff | fourth run, signoff's timing groups; second make signoff |
 | fabric clock | 400 MHz (2.5 ns) | within the setup figure above, which the run does not split by clock | second make signoff |
-| hold | no violation at FF | -0.005 ns at FF in signoff; +0.0058 and +0.0049 ns routed (fourth and fifth runs, flow's timing) | second make signoff; fourth and fifth runs |
+| hold | no violation at FF | `func` passes at every corner; `shift` misses by 0.0178 ns at SS and 0.0080 ns at FF on one endpoint, the reset pin into its synchronizer's first stage | fourth run, signoff's timing groups |
 | shift mode | 100 MHz, hold at every corner | setup +0.839 ns, hold -0.005 ns at FF | second make signoff |
 | throughput, two engines | at most 2,700 cycles a burst | 1,389 | bench `test=workload` |
 | throughput, one and three engines | 5,200 and 2,000 | 2,770 and 1,406 | `make regression` |
@@ -77,9 +83,10 @@ Icarus reads, shown equivalent module by module) are the RTL changes since.
 | die area | at most 24,087 um2 | 24,086.7 um2 (189.0 x 127.44 um) | floorplan |
 | signoff | SIGNOFF PASS | OPEN: slack, clocks, electrical (25 passed) | second make signoff |
 
-Open, each with its figure and cause in `signoff/pending`: setup, hold and
-slew until a signoff run on the new flow shows them, clock insertion (352.4
-ps routed in the fourth run), and the committed views, which come from the
+Open, each with its figure and cause in `signoff/pending`: the hold of the
+reset pin into its synchronizer in `shift`, slew at two scan-enable pins,
+clock-pin slew until a whole signoff run judges the new tree, clock
+insertion (352.1 ps in the fourth run after one ECO round), and the committed views, which come from the
 third run's database until a closing run refreshes them. Power and IR
 figures rest on the SRAMs' typical-only views and the specification's
 assumed SRAM power, and are estimates. The records of each run are in
