@@ -108,10 +108,14 @@ groups were run on it with ``--only parasitics,slack,clocks,electrical``:
    OPEN  electrical   11 of 13 items passed
            fail slew/func/SS: 2 pins over; worst u_tap_tables/g_set_gate[0].u_gate.u_gate_copy13/SE 0.3223 ns (at most 0.32)
            fail slew/shift/SS: the same 2 pins
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row chinquapin:clocks: remove the row
 
 Setup and hold in ``func`` pass at SS, TT and FF, and setup in ``shift``. The
 one hold miss is the reset pin into its synchronizer's first stage in
 ``shift``, where the pins are timed against their own clock. The flow
 repairs only the functional constraints, in which the reset pins have no
 hold requirement, so nothing repaired it. The two slews over the limit are on
-the scan enable's distribution to two clock-gate copies, 2 ps over.
+the scan enable's distribution to two clock-gate copies, 2 ps over. Every
+item of the clocks check passed, clock-pin slew at TT among them, so its
+pending row was removed.
