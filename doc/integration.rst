@@ -251,12 +251,12 @@ third ``make signoff`` run's final database, with the clock tree of commit
 replaced by those of the closing run. These items stand open in ``signoff/pending``, each with its
 figure and cause:
 
-- setup -20.7 ps at SS and hold -4.7 ps at FF in the second run's signoff;
-  the fourth run routed at +8.7 ps and +5.8 ps in the flow's own timing
-- slew over the Liberty limit at 51 pins at SS (second run)
-- clock-pin slew up to 88 ps at TT at 12 registers (second run, older tree);
-  40.7 ps in the project's own reading of the third run's ECO database
-- ``clk_core`` insertion, 352.4 ps routed in the fourth run against 350 ps
+- hold in ``shift`` at one endpoint, ``rst_core_n`` into its synchronizer's
+  first stage (-17.8 ps at SS), in signoff's timing of the fourth run after
+  one ECO round, where ``func`` setup and hold pass at every corner
+- slew 2 ps over the Liberty limit at two scan-enable pins of clock-gate
+  copies (same database)
+- ``clk_core`` insertion, 352.1 ps against 350 ps (same database)
 - the committed views, until the closing run refreshes them
 
 Power and IR drop rest on the SRAMs' typical-only views and on the assumed
