@@ -13,6 +13,9 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk_core 0 [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
+# the reset pins keep their hold check in the flow: the functional constraints drop it, since each pin meets a synchronizer, but the shift constraints time each pin at a minimum delay of 0 against its domain's clock, and the flow repairs only the functional constraints; with test_mode held low the only such path is the pin to its synchronizer's first stage, which the shift mode checks too (-17.8 ps at SS in signoff's timing of the fourth run)
+unset_path_exceptions -hold -from [get_ports {rst_core_n rst_fabric_n}]
+
 # wire estimates; the platform's layer values read 10 to 13% less capacitance on long nets than this block's extraction, and about half again the resistance on m2, so global-route estimates use values fitted to the extracted routed block (runs/estimate_correlation.rst)
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach {layer resistance capacitance} {
