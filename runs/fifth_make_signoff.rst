@@ -60,3 +60,48 @@ whole pass of the router (26 minutes):
    after the eco2 at fast: setup 376.0 ps, hold 5.0 ps
 
 Which net lost its wire in the second round was not traced.
+
+Signoff's timing groups
+-----------------------
+
+The run was stopped in its whole signoff run. ``signoff run --only
+parasitics,slack,clocks,electrical`` then ran on its final database (after
+both ECO rounds) in the clean clone of commit 56b31bc:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 471 s
+           fail pending/*: nothing fails under the pending row chinquapin:electrical: remove the row
+   PASS  parasitics   3 of 3 items passed, 474 s
+   OPEN  slack        35 of 36 items passed, 475 s
+           fail hold/shift/SS: -0.00538 ns (at least 0), rst_core_n to u_control.u_core_reset_sync.stage1$_DFF_P_/D; 1 of 19070 endpoints miss
+   FAIL  clocks       16 of 17 items passed, 831 s
+           fail pending/*: nothing fails under the pending row chinquapin:clocks: remove the row
+
+=====================  ==========  ==========  ==========
+figure                 SS          TT          FF
+=====================  ==========  ==========  ==========
+setup, func            +46.2 ps    +312.1 ps   +374.7 ps
+hold, func             +22.9 ps    +19.8 ps    +5.0 ps
+setup, shift           +838.2 ps   +950.2 ps   +1010.1 ps
+hold, shift            -5.4 ps     +3.3 ps     +5.0 ps
+=====================  ==========  ==========  ==========
+
+Every slew, capacitance and clock item passes, so the second ECO round
+cleared the two scan-enable pins that the fourth run's first round had left
+at 0.322 ns. signoff reads a clk_core skew of 64.8 ps. The own insertion
+script on the final database with the second round's extraction reads
+
+.. code-block:: text
+
+   latest 323.0 ps at u_list_unit/g_ring[1].u_ring.write_data[5]$_DFF_P_/CLK
+   earliest 268.3 ps at u_prefilter/quotient_i[0][0]$_DFF_P_/CLK
+   PASS clock_insertion: insertion 323.0 ps (at most 350 ps)
+   PASS clock_insertion: skew 54.6 ps (at most 80 ps)
+
+The one miss is the reset pin into the core synchronizer's first stage in
+``shift``, where the pin is timed at a minimum delay of 0 against clk_core.
+The functional constraints give the reset pins no hold requirement, and the
+flow repaired only those. Commit 4935549 keeps the reset pins' hold check in
+the flow's constraints, which on the fourth run's database reads the same
+path at -40.5 ps at SS with signoff's extraction, so that repair meets it.
