@@ -103,5 +103,4 @@ The one miss is the reset pin into the core synchronizer's first stage in
 ``shift``, where the pin is timed at a minimum delay of 0 against clk_core.
 The functional constraints give the reset pins no hold requirement, and the
 flow repaired only those. Commit 4935549 keeps the reset pins' hold check in
-the flow's constraints, which on the fourth run's database reads the same
-path at -40.5 ps at SS with signoff's extraction, so that repair meets it.
+the flow's constraints, so that the flow's hold repair meets it too.
