@@ -131,6 +131,24 @@ puts "eco: [dict size $reroute] nets to route again, $destroyed wires removed, [
 
 # guides for the changed nets only; the kept nets keep theirs
 global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
+
+# the trunk's double width on m6 and m7 left short pieces whose ends are twice the minimum width, which the kit forbids (M6.W.3 and M7.W.3), so the trunk's wires are routed again on their guides at minimum width, keeping the double spacing
+set wide_rule [$block findNonDefaultRule clock_trunk]
+if {$wide_rule ne "NULL" && [$block findNonDefaultRule clock_trunk_single] eq "NULL"} {
+  create_ndr -name clock_trunk_single -width {M5:M7 *1} -spacing {M5:M7 *2}
+}
+set narrowed 0
+foreach net [$block getNets] {
+  if {$wide_rule eq "NULL" || [$net getNonDefaultRule] ne $wide_rule} continue
+  assign_ndr -ndr clock_trunk_single -net [$net getName]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set reroute [$net getName] 1
+  incr narrowed
+}
+puts "eco: $narrowed trunk nets routed again at minimum width"
+
 set reroute_file [open $build/${stage}_nets.txt w]
 puts $reroute_file [join [lsort [dict keys $reroute]] \n]
 close $reroute_file
