@@ -58,6 +58,20 @@ foreach net [$block getNets] {
 
 # repair on the extracted parasitics; only the nets that repair touches are routed again, so the margins stay small
 global_route -start_incremental
+
+# endpoints that miss hold on the extraction get a buffer before their pin first, where setup has room; repair estimates each net that it tries, and an undone try left an sram enable reading as met that the extraction still had at -0.5 ps at FF
+# insert_buffer needs the placer's grid, which check_placement reads
+check_placement
+set buffered 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
+  set pin [$path_end pin]
+  if {[get_property $pin slack_max] < 100} continue
+  incr buffered
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+    -buffer_name ${stage}_hold_$buffered -net_name ${stage}_hold_net_$buffered
+}
+puts "eco: $buffered hold misses on the extraction given a buffer before their pin"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 8
