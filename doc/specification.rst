@@ -416,9 +416,11 @@ buffers drives the taps of the two sites on its side. The loads of a site are
 split by place into groups of at most 12, and each group gets a tap buffer of
 its own in its middle.
 Every clock net is routed on M5 to M7. The trunk wires take double spacing on
-M5 to M7 and double width on M6 and M7. M5 keeps its minimum width, because
-the kit's M5 rules allow no even multiple of it (the next legal width is five
-times the minimum). The trunk buffers and the clock gates are LVT.
+M5 to M7 at minimum width. The kit's W.3 rules on M5 to M7 forbid a wire end
+that is an even multiple of the minimum width, and the doubled M6 and M7
+wires of the first routing left short pieces with such ends, so the first ECO
+round routes the trunk again at minimum width on its guides. The trunk buffers
+and the clock gates are LVT.
 
 There is one level of clock gates between the root and any flop, about one for
 each pipeline stage group of a unit. A gate's enable comes from a flip-flop,
