@@ -180,13 +180,23 @@ without macros.
      - 0
      - 13,711
      - :doc:`fourth_make_signoff`
-   * - fifth make signoff, clean clone, scan order by clock branch (stopped in its whole signoff run)
+   * - fifth make signoff, clean clone, scan order by clock branch (stopped in its whole signoff run; signoff's timing and layout groups run on its final database)
      - 56b31bc
      - ECO, two rounds, GDS
      - 0.046
      - 0.000
-     - 0.005
+     - -0.005
      - 0
-     - 0
+     - 6 (W.3, signoff's drc)
      - 13,537
      - :doc:`fifth_make_signoff`
+   * - trunk at minimum width, first ECO round on the fifth run's final database
+     - 19f35d3
+     - ECO, one round
+     - 0.045
+     - 0.000
+     - 0.006
+     -
+     - 0 (router)
+     -
+     - :doc:`trunk_width`

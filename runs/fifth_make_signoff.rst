@@ -104,3 +104,11 @@ The one miss is the reset pin into the core synchronizer's first stage in
 The functional constraints give the reset pins no hold requirement, and the
 flow repaired only those. Commit 4935549 keeps the reset pins' hold check in
 the flow's constraints, so that the flow's hold repair meets it too.
+
+The layout groups of a later signoff call on the same database (``--only``
+every check but the bench, coverage, mutant, RTL, timing and view checks)
+passed size, structure, placement, grid, lvs, crossings, routing, macros,
+equiv, exceptions, constrained, sdc, power, ir and gatesim. drc failed on six
+markers of M6.W.3 and M7.W.3 at the ends of short trunk pieces
+(``runs/trunk_width.rst``), and goals failed only because that call ran no
+bench to give ``bench_burst_cycles``.
