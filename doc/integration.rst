@@ -7,14 +7,11 @@ its supply pins as M7 straps. This page gives what a chip integrator needs to
 place, connect, power and time it. Ports and registers are described in
 :doc:`interface`, and the function behind them in :doc:`specification`.
 
-Measured figures name the run that gave them. The second ``make signoff``
-(``runs/second_make_signoff.rst``) is the latest run with a whole signoff
-call and hand-off views. The third ``make signoff``
-(``runs/third_make_signoff.rst``) rebuilt the clock tree and measured it on its
-routed database, and was stopped while it wrote the views. Figures that only
-the closing run can give are quoted from the latest of these two runs that
-measured them, and will change with that run. Figures that rest on the SRAMs'
-typical-only views or on the assumed SRAM power are estimates.
+Measured figures come from the sixth ``make signoff`` run
+(``runs/sixth_make_signoff.rst``, commit bdbc4c7), which built the views
+committed in ``views/`` and ran the whole signoff call on its final database.
+Figures that rest on the SRAMs' typical-only views or on the assumed SRAM
+power are estimates.
 
 Outline and layers
 ------------------
@@ -32,18 +29,22 @@ LEF class                   ``BLOCK``, origin at (0, 0)
 routing inside the block    signals M2 to M7, clock nets M5 to M7
 power grid                  M1 and M2 rails, M5 and M6 straps,
                             M7 straps as supply pins
-obstruction in the LEF      M1 to M7 over the whole outline
+obstruction in the LEF      M1 to M7 from x = 0 to 186.84 um over
+                            the whole height
 ==========================  =====================================
 
-Chip routing can pass over the block on M8 and above only. The outline is
-that of the second ``make signoff``, which the third run reused.
+Chip routing can pass over the block on M8 and above only. The obstruction
+covers every layer that the block occupies. It ends at the core's east edge,
+since the block has no shape in the 2.16 um strip east of it, and chip wires
+must keep out of that strip as well. The outline was frozen with the RTL, and
+every run since has used it.
 
 Pins
 ----
 
 Signal pins are 24 nm wide at the die edge, on M4 on the west edge and on
 M5 on the north and south edges. The positions below are from the LEF
-abstract of the second ``make signoff``. The east edge has no signal pin.
+abstract of the sixth ``make signoff``. The east edge has no signal pin.
 
 ==========  ==========================================  =====  ==========================
 edge        pins                                        layer  position (um)
@@ -83,24 +84,19 @@ The specification limits ``clk_core`` insertion to 350 ps and skew to 80 ps at
 SS, with a target of 320 ps and 60 ps, and keeps the port registers within
 59 ps (5% of the period) of the mean arrival.
 
-=============================================  ======================  =====================
-figure at SS                                   value                   run
-=============================================  ======================  =====================
-``clk_core`` mean arrival at the registers     333.8 ps                second, signoff
-``clk_fabric`` mean arrival at the registers   236.6 ps                second, signoff
-``clk_core`` earliest and latest register      323.8 and 413.1 ps      second, own check
-``clk_core`` skew, registers and SRAM pins     89.3 ps                 second, own check
-port registers from the mean arrival           within 29.9 ps          second, signoff
-``clk_core`` latest and skew, routed           343.2 and 54.5 ps       third, before ECO
-``clk_core`` latest and skew, after the ECO    356.1 and 75.5 ps       third
-=============================================  ======================  =====================
+=============================================  ======================  ==========
+figure at SS                                   value                   source
+=============================================  ======================  ==========
+``clk_core`` mean arrival at the registers     269.0 ps                signoff
+``clk_fabric`` mean arrival at the registers   219.6 ps                signoff
+``clk_core`` earliest and latest register      263.9 and 319.1 ps      own check
+``clk_core`` skew, registers and SRAM pins     55.2 ps                 own check
+``clk_core`` skew                              65.4 ps                 signoff
+port registers from the mean arrival           within 43.6 ps          signoff
+=============================================  ======================  ==========
 
-The second run's figures use signoff's parasitics. The third run's come from
-the own insertion script on the route and ECO stages' own extraction, and
-belong to the clock tree of commit 1344a19, which the second run does not
-have. The mean arrivals of the closing run are the ones the chip must match.
-The third run measured only the earliest and latest register, so the mean
-arrival of its tree is not known yet.
+Both sources read signoff's parasitics of the sixth run's final database. The
+mean arrivals are the ones the chip must match.
 
 Port timing
 -----------
@@ -130,9 +126,11 @@ or a smaller load only helps. A weaker driver or a larger load must be timed
 with the netlist and its parasitics, since the Liberty models leave the driver
 out.
 
-The reset pins have an input delay of 0 and must settle within one
-``clk_core`` period (1.176 ns), with no hold requirement, because each meets
-a two-flop synchronizer of its own domain. ``scan_en`` and ``test_mode`` are
+In ``func`` mode the reset pins have an input delay of 0 and must settle
+within one ``clk_core`` period (1.176 ns), with no hold requirement, because
+each meets a two-flop synchronizer of its own domain. In ``shift`` mode they
+are timed like the other ports, since test mode takes them past the
+synchronizers. ``scan_en`` and ``test_mode`` are
 static in ``func`` mode and are held by case analysis there. The two clocks
 are asynchronous, and every path between them stays inside the block.
 
@@ -144,8 +142,9 @@ shift    ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 100 MHz
 =======  ==================================================================
 
 There are eight scan chains. Chain 0 holds the ``clk_fabric`` flops (92) and
-chains 1 to 7 the ``clk_core`` flops (1,312 or 1,313 each), as the own scan
-shift check found them in the second ``make signoff``. ASAP7's scan flop has
+chains 1 to 7 the ``clk_core`` flops (1,290 to 1,349 each), as the own scan
+shift check found them in the sixth ``make signoff``. Each chain is ordered by
+clock branch after the tree, so its length follows the branches. ASAP7's scan flop has
 only an inverted output, so a chain may return its pattern inverted. Clock
 gates open on ``scan_en``.
 
@@ -197,11 +196,11 @@ figure                                   value                               run
 assumed SRAM power                       1.5 mW for each of the four
                                          256x64, 0.5 mW for each of the
                                          three smaller ones, 7.5 mW in all
-static IR drop, worst rail               1.03% (7.2 mV), estimate            second, signoff
-block power, workload                    33.2 mW, estimate                   second, signoff
-standard-cell power at TT, full load     14.329 mW, estimate                 second, own check
-standard-cell power at TT, idle          1.681 mW (11.7%), estimate          second, own check
-standard-cell power at TT, quarter load  3.569 mW (24.9%), estimate          second, own check
+static IR drop, worst rail               0.89% (6.3 mV), estimate            sixth, signoff
+block power, workload                    32.4 mW, estimate                   sixth, signoff
+standard-cell power at TT, full load     13.489 mW, estimate                 sixth, own check
+standard-cell power at TT, idle          1.907 mW (14.1%), estimate          sixth, own check
+standard-cell power at TT, quarter load  3.635 mW (27.0%), estimate          sixth, own check
 =======================================  ==================================  ==================
 
 The IR-drop figure takes every M7 strap as an ideal supply, so the chip's own
@@ -245,19 +244,18 @@ and of the clock gates, as the testbench has them in ``tb/models``.
 Not signed off
 --------------
 
-The block is not signed off. The views committed in ``views/`` come from the
-third ``make signoff`` run's final database, with the clock tree of commit
-1344a19. That database was not judged by signoff, and the views will be
-replaced by those of the closing run. These items stand open in ``signoff/pending``, each with its
-figure and cause:
+The block is not signed off. The sixth run passed every timing, clock,
+electrical, layout and power check of signoff, and these items stand open in
+``signoff/pending``, each with its figure and cause:
 
-- hold in ``shift`` at one endpoint, ``rst_core_n`` into its synchronizer's
-  first stage (-17.8 ps at SS), in signoff's timing of the fourth run after
-  one ECO round, where ``func`` setup and hold pass at every corner
-- slew 2 ps over the Liberty limit at two scan-enable pins of clock-gate
-  copies (same database)
-- ``clk_core`` insertion, 352.1 ps against 350 ps (same database)
-- the committed views, until the closing run refreshes them
+- signoff's RTL comparison pairs 260 of 9,527 registers wrongly or not at
+  all, all in the prefilter's two-element arrays, whose bits synthesis names
+  under element 0. The testbench on the final netlist and the equivalence of
+  the synthesized and final netlists pass.
+- the starting utilization is 54.55% against 54%.
+
+Both come from RTL forms that the next rebuild from synthesis replaces, so the
+netlist and the views will change with it.
 
 Power and IR drop rest on the SRAMs' typical-only views and on the assumed
 SRAM power, and are estimates. The SRAMs' timing is derated by 10% at every

@@ -331,23 +331,23 @@ Size
 ----
 
 The block was planned at about 49,000 placed cells. The placed design of the
-third ``make signoff`` run (commit 23d4f27) holds 63,323 cells without buffers
-and ties, counted by ``scripts/cells_by_unit.py`` on its placement database:
+sixth ``make signoff`` run (commit bdbc4c7) holds 63,692 cells without buffers
+and ties, counted by ``scripts/cells_by_unit.py`` on its floorplan database:
 
 =======================================  ========  =========================
-unit                                     planned   placed, without buffers
-                                                   and ties
+unit                                     planned   measured, without
+                                                   buffers and ties
 =======================================  ========  =========================
-engine 0                                 13,000    16,696
-engine 1                                 13,000    16,491
+engine 0                                 13,000    16,868
+engine 1                                 13,000    16,866
 engine copies (wrappers)                           558
-prefilter                                7,000     13,915
+prefilter                                7,000     13,755
 tap tables and feedback                  5,000     8,870
 list unit                                6,000     3,948
 input buffer, coefficients, sequencer,   5,000     1,040
 control
-top level, ports and clock tree                    1,805
-total                                    49,000    63,323
+top level, ports and clock tree                    1,787
+total                                    49,000    63,692
 =======================================  ========  =========================
 
 The prefilter and the engines carry the excess. The prefilter's eight
@@ -355,7 +355,9 @@ The prefilter and the engines carry the excess. The prefilter's eight
 metric trees (four child errors squared over two antennas and summed with
 saturation) take about 2,000 cells even when shared over two cycles. Cells
 that synthesis names without a module prefix count under the top level, so
-part of control lies there.
+part of control lies there. The engines hold 547 cells more than before
+commit bc298cc, whose indexing of the child errors, sort flags and metric
+error terms costs them, and the starting utilization is 54.55% with them.
 
 ``ENGINES`` stays at 2. One engine would bring the block to about 47,000
 cells and still meet its own goal of 5,200 cycles a burst, but the block is

@@ -200,3 +200,13 @@ without macros.
      - 0 (router)
      -
      - :doc:`trunk_width`
+   * - sixth make signoff, clean clone of 1f01288 to routing, then of bdbc4c7 with that build folder from the ECO on; whole signoff run and own checks
+     - bdbc4c7
+     - signoff
+     - 0.048
+     - 0.000
+     - 0.010
+     - 0
+     - 0
+     - 13,552
+     - :doc:`sixth_make_signoff`
