@@ -102,40 +102,8 @@ module chq_prefilter #(
 
   // datapath
   logic [27:0]        coefficient [16];
-  logic [15:0]        x_i [2];
-  logic [15:0]        x_q [2];
-  logic [20:0]        booth_i [2];
-  logic [20:0]        booth_q [2];
-  logic [6:0]         negative_minus_q [2];
-  logic [20:0]        data_booth_i [2];
-  logic [20:0]        data_booth_q [2];
-
-  logic [33:0]        real_rows [2][3];
-  logic [33:0]        imaginary_rows [2][3];
-  logic [33:0]        product_real [2][3];
-  logic [33:0]        product_imaginary [2][3];
-
-  logic [33:0]        next_real_sum [2];
-  logic [33:0]        next_real_carry [2];
-  logic [33:0]        next_imaginary_sum [2];
-  logic [33:0]        next_imaginary_carry [2];
-  logic [33:0]        accumulator_real_sum [2];
-  logic [33:0]        accumulator_real_carry [2];
-  logic [33:0]        accumulator_imaginary_sum [2];
-  logic [33:0]        accumulator_imaginary_carry [2];
-  logic [19:0]        total_sum_i [2];
-  logic [19:0]        total_carry_i [2];
-  logic [19:0]        total_sum_q [2];
-  logic [19:0]        total_carry_q [2];
-  logic               total_low_carry_i [2];
-  logic               total_low_carry_q [2];
-  logic               total_tie_i [2];
-  logic               total_tie_q [2];
-  logic [19:0]        quotient_i [2];
-  logic [19:0]        quotient_q [2];
-  logic               tie_i [2];
-  logic               tie_q [2];
-  logic [55:0]        rounded;
+  wire  [55:0]        rounded;
+  wire  [161:0]       operand_bits;
 
   // output queue
   logic [55:0] entry_data [2];
@@ -390,137 +358,12 @@ module chq_prefilter #(
     return {negative, two, one};
   endfunction
 
-  always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      data_booth_i[a] = booth(coefficient[a*8 + int'(data_tap)][13:0]);
-      data_booth_q[a] = booth(coefficient[a*8 + int'(data_tap)][27:14]);
-    end
-  end
-
-  // operands, zero past the end of the burst
-  always_ff @(posedge operand_clock) begin
-    for (int a = 0; a < 2; a++) begin
-      if (data_zero) begin
-        x_i[a] <= '0;
-        x_q[a] <= '0;
-      end else if (slot) begin
-        x_i[a] <= input_data_b[a*32 +: 16];
-        x_q[a] <= input_data_b[a*32+16 +: 16];
-      end else begin
-        x_i[a] <= input_data_a[a*32 +: 16];
-        x_q[a] <= input_data_a[a*32+16 +: 16];
-      end
-      booth_i[a]          <= data_booth_i[a];
-      booth_q[a]          <= data_booth_q[a];
-      negative_minus_q[a] <= (data_booth_q[a][6:0] | data_booth_q[a][13:7]) & ~data_booth_q[a][20:14];
-    end
-  end
-
-  // complex products in carry-save form
-  for (genvar a = 0; a < 2; a++) begin : g_lane
-    chq_front_product_pair u_real (
-      .x_a        (x_i[a]),
-      .one_a      (booth_i[a][6:0]),
-      .two_a      (booth_i[a][13:7]),
-      .negative_a (booth_i[a][20:14]),
-      .x_b        (x_q[a]),
-      .one_b      (booth_q[a][6:0]),
-      .two_b      (booth_q[a][13:7]),
-      .negative_b (negative_minus_q[a]),
-      .row_0      (real_rows[a][0]),
-      .row_1      (real_rows[a][1]),
-      .row_2      (real_rows[a][2])
-    );
-
-    chq_front_product_pair u_imaginary (
-      .x_a        (x_i[a]),
-      .one_a      (booth_q[a][6:0]),
-      .two_a      (booth_q[a][13:7]),
-      .negative_a (booth_q[a][20:14]),
-      .x_b        (x_q[a]),
-      .one_b      (booth_i[a][6:0]),
-      .two_b      (booth_i[a][13:7]),
-      .negative_b (booth_i[a][20:14]),
-      .row_0      (imaginary_rows[a][0]),
-      .row_1      (imaginary_rows[a][1]),
-      .row_2      (imaginary_rows[a][2])
-    );
-  end
-
-  // copied element by element, since icarus cannot assign a whole unpacked array
-  always_ff @(posedge product_clock) begin
-    for (int a = 0; a < 2; a++) begin
-      for (int r = 0; r < 3; r++) begin
-        product_real[a][r]      <= real_rows[a][r];
-        product_imaginary[a][r] <= imaginary_rows[a][r];
-      end
-    end
-  end
-
-  // accumulate eight taps in carry-save form. The sum starts from 2^13 - 1, so the final quotient is
-  // already rounded half down.
+  // the rounding bias starts every sum at 2^13 - 1, so the final quotient is already rounded half down
   localparam logic [33:0] ROUNDING_BIAS = 34'd8191;
 
   function automatic logic [67:0] compress(logic [33:0] a, logic [33:0] b, logic [33:0] c);
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
-
-  always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      logic [33:0] previous_sum;
-      logic [33:0] previous_carry;
-      logic [33:0] sum_1;
-      logic [33:0] carry_1;
-      logic [33:0] sum_2;
-      logic [33:0] carry_2;
-      previous_sum   = product_first ? ROUNDING_BIAS : accumulator_real_sum[a];
-      previous_carry = product_first ? '0 : accumulator_real_carry[a];
-      {carry_1, sum_1} = compress(product_real[a][0], product_real[a][1], product_real[a][2]);
-      {carry_2, sum_2} = compress(previous_sum, previous_carry, sum_1);
-      {next_real_carry[a], next_real_sum[a]} = compress(sum_2, carry_2, carry_1);
-      previous_sum   = product_first ? ROUNDING_BIAS : accumulator_imaginary_sum[a];
-      previous_carry = product_first ? '0 : accumulator_imaginary_carry[a];
-      {carry_1, sum_1} = compress(product_imaginary[a][0], product_imaginary[a][1], product_imaginary[a][2]);
-      {carry_2, sum_2} = compress(previous_sum, previous_carry, sum_1);
-      {next_imaginary_carry[a], next_imaginary_sum[a]} = compress(sum_2, carry_2, carry_1);
-    end
-  end
-
-  always_ff @(posedge accumulator_clock) begin
-    for (int a = 0; a < 2; a++) begin
-      accumulator_real_sum[a]        <= next_real_sum[a];
-      accumulator_real_carry[a]      <= next_real_carry[a];
-      accumulator_imaginary_sum[a]   <= next_imaginary_sum[a];
-      accumulator_imaginary_carry[a] <= next_imaginary_carry[a];
-    end
-  end
-
-  // final addition over two stages, low fourteen bits first
-  always_ff @(posedge total_clock) begin
-    for (int a = 0; a < 2; a++) begin
-      logic [14:0] low_i;
-      logic [14:0] low_q;
-      low_i = {1'b0, accumulator_real_sum[a][13:0]} + {1'b0, accumulator_real_carry[a][13:0]};
-      low_q = {1'b0, accumulator_imaginary_sum[a][13:0]} + {1'b0, accumulator_imaginary_carry[a][13:0]};
-      total_low_carry_i[a] <= low_i[14];
-      total_low_carry_q[a] <= low_q[14];
-      total_tie_i[a]       <= (low_i[13:0] == 14'h3fff);
-      total_tie_q[a]       <= (low_q[13:0] == 14'h3fff);
-      total_sum_i[a]       <= accumulator_real_sum[a][33:14];
-      total_carry_i[a]     <= accumulator_real_carry[a][33:14];
-      total_sum_q[a]       <= accumulator_imaginary_sum[a][33:14];
-      total_carry_q[a]     <= accumulator_imaginary_carry[a][33:14];
-    end
-  end
-
-  always_ff @(posedge quotient_clock) begin
-    for (int a = 0; a < 2; a++) begin
-      quotient_i[a] <= total_sum_i[a] + total_carry_i[a] + 20'(total_low_carry_i[a]);
-      quotient_q[a] <= total_sum_q[a] + total_carry_q[a] + 20'(total_low_carry_q[a]);
-      tie_i[a]      <= total_tie_i[a];
-      tie_q[a]      <= total_tie_q[a];
-    end
-  end
 
   // a positive tie still goes up by one, the saturation is decided beside the increment
   function automatic logic [13:0] round_saturate(logic [19:0] quotient, logic tie);
@@ -536,8 +379,150 @@ module chq_prefilter #(
     return quotient[13:0] + 14'(up);
   endfunction
 
-  assign rounded = {round_saturate(quotient_q[1], tie_q[1]), round_saturate(quotient_i[1], tie_i[1]),
-                    round_saturate(quotient_q[0], tie_q[0]), round_saturate(quotient_i[0], tie_i[0])};
+  // one lane for each antenna; its registers are declared in the lane so that each keeps its own name
+  for (genvar a = 0; a < 2; a++) begin : g_lane
+    logic [20:0] data_booth_i;
+    logic [20:0] data_booth_q;
+    logic [15:0] x_i;
+    logic [15:0] x_q;
+    logic [20:0] booth_i;
+    logic [20:0] booth_q;
+    logic [6:0]  negative_minus_q;
+    logic [2:0][33:0] real_rows;
+    logic [2:0][33:0] imaginary_rows;
+    logic [2:0][33:0] product_real;
+    logic [2:0][33:0] product_imaginary;
+    logic [33:0] next_real_sum;
+    logic [33:0] next_real_carry;
+    logic [33:0] next_imaginary_sum;
+    logic [33:0] next_imaginary_carry;
+    logic [33:0] accumulator_real_sum;
+    logic [33:0] accumulator_real_carry;
+    logic [33:0] accumulator_imaginary_sum;
+    logic [33:0] accumulator_imaginary_carry;
+    logic [19:0] total_sum_i;
+    logic [19:0] total_carry_i;
+    logic [19:0] total_sum_q;
+    logic [19:0] total_carry_q;
+    logic        total_low_carry_i;
+    logic        total_low_carry_q;
+    logic        total_tie_i;
+    logic        total_tie_q;
+    logic [19:0] quotient_i;
+    logic [19:0] quotient_q;
+    logic        tie_i;
+    logic        tie_q;
+
+    assign data_booth_i = booth(coefficient[a * 8 + int'(data_tap)][13:0]);
+    assign data_booth_q = booth(coefficient[a * 8 + int'(data_tap)][27:14]);
+
+    // operands, zero past the end of the burst
+    always_ff @(posedge operand_clock) begin
+      if (data_zero) begin
+        x_i <= '0;
+        x_q <= '0;
+      end else if (slot) begin
+        x_i <= input_data_b[a * 32 +: 16];
+        x_q <= input_data_b[a * 32 + 16 +: 16];
+      end else begin
+        x_i <= input_data_a[a * 32 +: 16];
+        x_q <= input_data_a[a * 32 + 16 +: 16];
+      end
+      booth_i          <= data_booth_i;
+      booth_q          <= data_booth_q;
+      negative_minus_q <= (data_booth_q[6:0] | data_booth_q[13:7]) & ~data_booth_q[20:14];
+    end
+
+    // complex products in carry-save form
+    chq_front_product_pair u_real (
+      .x_a        (x_i),
+      .one_a      (booth_i[6:0]),
+      .two_a      (booth_i[13:7]),
+      .negative_a (booth_i[20:14]),
+      .x_b        (x_q),
+      .one_b      (booth_q[6:0]),
+      .two_b      (booth_q[13:7]),
+      .negative_b (negative_minus_q),
+      .row_0      (real_rows[0]),
+      .row_1      (real_rows[1]),
+      .row_2      (real_rows[2])
+    );
+
+    chq_front_product_pair u_imaginary (
+      .x_a        (x_i),
+      .one_a      (booth_q[6:0]),
+      .two_a      (booth_q[13:7]),
+      .negative_a (booth_q[20:14]),
+      .x_b        (x_q),
+      .one_b      (booth_i[6:0]),
+      .two_b      (booth_i[13:7]),
+      .negative_b (booth_i[20:14]),
+      .row_0      (imaginary_rows[0]),
+      .row_1      (imaginary_rows[1]),
+      .row_2      (imaginary_rows[2])
+    );
+
+    always_ff @(posedge product_clock) begin
+      product_real      <= real_rows;
+      product_imaginary <= imaginary_rows;
+    end
+
+    // accumulate eight taps in carry-save form
+    always_comb begin
+      logic [33:0] previous_sum;
+      logic [33:0] previous_carry;
+      logic [33:0] sum_1;
+      logic [33:0] carry_1;
+      logic [33:0] sum_2;
+      logic [33:0] carry_2;
+      previous_sum   = product_first ? ROUNDING_BIAS : accumulator_real_sum;
+      previous_carry = product_first ? '0 : accumulator_real_carry;
+      {carry_1, sum_1} = compress(product_real[0], product_real[1], product_real[2]);
+      {carry_2, sum_2} = compress(previous_sum, previous_carry, sum_1);
+      {next_real_carry, next_real_sum} = compress(sum_2, carry_2, carry_1);
+      previous_sum   = product_first ? ROUNDING_BIAS : accumulator_imaginary_sum;
+      previous_carry = product_first ? '0 : accumulator_imaginary_carry;
+      {carry_1, sum_1} = compress(product_imaginary[0], product_imaginary[1], product_imaginary[2]);
+      {carry_2, sum_2} = compress(previous_sum, previous_carry, sum_1);
+      {next_imaginary_carry, next_imaginary_sum} = compress(sum_2, carry_2, carry_1);
+    end
+
+    always_ff @(posedge accumulator_clock) begin
+      accumulator_real_sum        <= next_real_sum;
+      accumulator_real_carry      <= next_real_carry;
+      accumulator_imaginary_sum   <= next_imaginary_sum;
+      accumulator_imaginary_carry <= next_imaginary_carry;
+    end
+
+    // final addition over two stages, low fourteen bits first
+    always_ff @(posedge total_clock) begin
+      logic [14:0] low_i;
+      logic [14:0] low_q;
+      low_i = {1'b0, accumulator_real_sum[13:0]} + {1'b0, accumulator_real_carry[13:0]};
+      low_q = {1'b0, accumulator_imaginary_sum[13:0]} + {1'b0, accumulator_imaginary_carry[13:0]};
+      total_low_carry_i <= low_i[14];
+      total_low_carry_q <= low_q[14];
+      total_tie_i       <= (low_i[13:0] == 14'h3fff);
+      total_tie_q       <= (low_q[13:0] == 14'h3fff);
+      total_sum_i       <= accumulator_real_sum[33:14];
+      total_carry_i     <= accumulator_real_carry[33:14];
+      total_sum_q       <= accumulator_imaginary_sum[33:14];
+      total_carry_q     <= accumulator_imaginary_carry[33:14];
+    end
+
+    always_ff @(posedge quotient_clock) begin
+      quotient_i <= total_sum_i + total_carry_i + 20'(total_low_carry_i);
+      quotient_q <= total_sum_q + total_carry_q + 20'(total_low_carry_q);
+      tie_i      <= total_tie_i;
+      tie_q      <= total_tie_q;
+    end
+
+    assign rounded[a * 28 +: 28] = {round_saturate(quotient_q, tie_q), round_saturate(quotient_i, tie_i)};
+    assign operand_bits[a * 81 +: 81] = {x_i, x_q, booth_i, booth_q, negative_minus_q};
+  end
+
+  // operand isolation: multiplier inputs move only on the cycle after a tap reached the data stage
+  assert property (@(posedge clock) disable iff (reset) $past(data_valid) | (operand_bits == $past(operand_bits)));
 
   // output queue toward the engine copies
   for (genvar n = 0; n < 2; n++) begin : g_entry
@@ -581,13 +566,6 @@ module chq_prefilter #(
   assign write_data = entry_data[pop_pointer];
   assign write_last = entry_last[pop_pointer];
 
-  // operand isolation: multiplier inputs move only on the cycle after a tap reached the data stage
-  logic [161:0] operand_bits;
-
-  assign operand_bits = {x_i[1], x_q[1], x_i[0], x_q[0], booth_i[1], booth_q[1], booth_i[0], booth_q[0],
-                         negative_minus_q[1], negative_minus_q[0]};
-
-  assert property (@(posedge clock) disable iff (reset) $past(data_valid) | (operand_bits == $past(operand_bits)));
   assert property (@(posedge clock) disable iff (reset) ~(quotient_valid & (queue_count == 2'd2)));
   assert property (@(posedge clock) disable iff (reset)
     ~(coefficient_valid & (issue_valid | fetch_valid | data_valid)));

@@ -3,8 +3,9 @@ import collections
 import re
 import sys
 
-# multiplier operands of the prefilter's two lanes and squarer operands of each engine, with their widths in the rtl
-PREFILTER_OPERANDS = {"x_i": 32, "x_q": 32, "booth_i": 42, "booth_q": 42, "negative_minus_q": 14}
+# multiplier operands of each of the prefilter's two lanes and squarer operands of each engine, with their widths in the rtl
+LANES = 2
+PREFILTER_OPERANDS = {"x_i": 16, "x_q": 16, "booth_i": 21, "booth_q": 21, "negative_minus_q": 7}
 ENGINE_OPERAND_BITS = 80
 FLOP = re.compile(r"^(.+?)\$_\w*DFF\w*_$")
 ENGINE = re.compile(r"^g_engine\[(\d+)\]\.u_engine\.active$")
@@ -75,8 +76,7 @@ def find(name):
     return code, inverted
 
 
-# a register takes every rtl vector or netlist flop under its name, since synthesis numbers the bits of an
-# unpacked array in its own way (the netlist has booth_i[0][0] to booth_i[0][41] for both lanes)
+# a register takes every rtl vector or netlist flop under its name, whatever the numbering of its bits
 def register_bits(register, width):
     pattern = re.compile(re.escape(register) + r"(\[\d+\])*$")
     found = [entry for name, entries in signals.items() if pattern.match(name) for entry in entries]
@@ -99,8 +99,10 @@ for e in engines:
     busy[f"engine {e}"] = [find(f"{scope}.active"), find(writeback)]
 
 registers = {}
-for name, width in PREFILTER_OPERANDS.items():
-    registers[f"u_prefilter.{name}"] = ("prefilter", register_bits(f"u_prefilter.{name}", width))
+for lane in range(LANES):
+    for name, width in PREFILTER_OPERANDS.items():
+        register = f"u_prefilter.g_lane[{lane}].{name}"
+        registers[register] = ("prefilter", register_bits(register, width))
 for e in engines:
     registers[f"g_engine[{e}].u_engine.operand_error"] = (f"engine {e}",
         register_bits(f"g_engine[{e}].u_engine.operand_error", ENGINE_OPERAND_BITS))

@@ -11,7 +11,7 @@ read -r _ _ _ _ from_ns _ _ to_ns < "$1/idle.vcd.window"
 # the idle dump with a multiplier input of the prefilter and a squarer input of engine 1 inverted for one clock period halfway through
 awk -v middle=$(( (from_ns + to_ns) * 500 )) '
   $1 == "$scope" { scope = $3 }
-  $1 == "$var" && $5 == "QN" && prefilter == "" && scope ~ /^u_prefilter\/x_i\[0\]\[/ { prefilter = $4 }
+  $1 == "$var" && $5 == "QN" && prefilter == "" && scope ~ /^u_prefilter\/g_lane\[0\]\.x_i\[/ { prefilter = $4 }
   $1 == "$var" && $5 == "QN" && engine == "" && scope ~ /^g_engine\[1\]\.u_engine\/operand_error\[/ { engine = $4 }
   $1 == "$enddefinitions" && (prefilter == "" || engine == "") {
     print "damage.sh: no operand flops in the idle dump" > "/dev/stderr"
