@@ -331,23 +331,24 @@ Size
 ----
 
 The block was planned at about 49,000 placed cells. The placed design of the
-sixth ``make signoff`` run (commit bdbc4c7) holds 63,692 cells without buffers
-and ties, counted by ``scripts/cells_by_unit.py`` on its floorplan database:
+seventh ``make signoff`` run (commit 4137768) holds 63,129 cells without
+buffers and ties, counted by ``scripts/cells_by_unit.py`` on its floorplan
+database:
 
 =======================================  ========  =========================
 unit                                     planned   measured, without
                                                    buffers and ties
 =======================================  ========  =========================
-engine 0                                 13,000    16,868
-engine 1                                 13,000    16,866
+engine 0                                 13,000    16,807
+engine 1                                 13,000    16,263
 engine copies (wrappers)                           558
-prefilter                                7,000     13,755
-tap tables and feedback                  5,000     8,870
+prefilter                                7,000     13,769
+tap tables and feedback                  5,000     8,972
 list unit                                6,000     3,948
 input buffer, coefficients, sequencer,   5,000     1,040
 control
-top level, ports and clock tree                    1,787
-total                                    49,000    63,692
+top level, ports and clock tree                    1,772
+total                                    49,000    63,129
 =======================================  ========  =========================
 
 The prefilter and the engines carry the excess. The prefilter's eight
@@ -355,9 +356,11 @@ The prefilter and the engines carry the excess. The prefilter's eight
 metric trees (four child errors squared over two antennas and summed with
 saturation) take about 2,000 cells even when shared over two cycles. Cells
 that synthesis names without a module prefix count under the top level, so
-part of control lies there. The engines hold 547 cells more than before
-commit bc298cc, whose indexing of the child errors, sort flags and metric
-error terms costs them, and the starting utilization is 54.55% with them.
+part of control lies there. The two engines are the same RTL, and the 544
+cells between them come from ABC, whose result moves with the order of the
+netlist that it is given. An edit elsewhere in the RTL moves each engine by a
+few hundred cells, which is as much as the half percent of room on either
+side of the starting utilization.
 
 ``ENGINES`` stays at 2. One engine would bring the block to about 47,000
 cells and still meet its own goal of 5,200 cycles a burst, but the block is
@@ -483,7 +486,7 @@ Verification
 The self-checking testbench (``tb/chinquapin_tb.sv``) is written from this
 specification and :doc:`interface`, and compares every LLR beat with the
 reference model. Signoff's mutant check runs it against mutated RTL. Three
-mutants survive the run of commit e6d96a8, and each is left as it stands:
+mutants survive the run of commit 4137768, and each is left as it stands:
 
 =====================================  ==================================  ==========================================
 mutant                                 change                              reason it survives
