@@ -7,9 +7,10 @@ its supply pins as M7 straps. This page gives what a chip integrator needs to
 place, connect, power and time it. Ports and registers are described in
 :doc:`interface`, and the function behind them in :doc:`specification`.
 
-Measured figures come from the sixth ``make signoff`` run
-(``runs/sixth_make_signoff.rst``, commit bdbc4c7), which built the views
-committed in ``views/`` and ran the whole signoff call on its final database.
+Measured figures come from the seventh ``make signoff`` run
+(``runs/seventh_make_signoff.rst``, commit c072671, release 1.0), which built
+the views committed in ``views/`` and ran the whole signoff call on its final
+database.
 Figures that rest on the SRAMs' typical-only views or on the assumed SRAM
 power are estimates.
 
@@ -44,7 +45,7 @@ Pins
 
 Signal pins are 24 nm wide at the die edge, on M4 on the west edge and on
 M5 on the north and south edges. The positions below are from the LEF
-abstract of the sixth ``make signoff``. The east edge has no signal pin.
+abstract of the seventh ``make signoff``. The east edge has no signal pin.
 
 ==========  ==========================================  =====  ==========================
 edge        pins                                        layer  position (um)
@@ -87,15 +88,15 @@ SS, with a target of 320 ps and 60 ps, and keeps the port registers within
 =============================================  ======================  ==========
 figure at SS                                   value                   source
 =============================================  ======================  ==========
-``clk_core`` mean arrival at the registers     269.0 ps                signoff
-``clk_fabric`` mean arrival at the registers   219.6 ps                signoff
-``clk_core`` earliest and latest register      263.9 and 319.1 ps      own check
-``clk_core`` skew, registers and SRAM pins     55.2 ps                 own check
-``clk_core`` skew                              65.4 ps                 signoff
-port registers from the mean arrival           within 43.6 ps          signoff
+``clk_core`` mean arrival at the registers     255.7 ps                signoff
+``clk_fabric`` mean arrival at the registers   212.2 ps                signoff
+``clk_core`` earliest and latest register      254.1 and 302.1 ps      own check
+``clk_core`` skew, registers and SRAM pins     48.0 ps                 own check
+``clk_core`` skew                              50.7 ps                 signoff
+port registers from the mean arrival           within 32.8 ps          signoff
 =============================================  ======================  ==========
 
-Both sources read signoff's parasitics of the sixth run's final database. The
+Both sources read signoff's parasitics of the seventh run's final database. The
 mean arrivals are the ones the chip must match.
 
 Port timing
@@ -142,8 +143,8 @@ shift    ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 100 MHz
 =======  ==================================================================
 
 There are eight scan chains. Chain 0 holds the ``clk_fabric`` flops (92) and
-chains 1 to 7 the ``clk_core`` flops (1,290 to 1,349 each), as the own scan
-shift check found them in the sixth ``make signoff``. Each chain is ordered by
+chains 1 to 7 the ``clk_core`` flops (1,291 to 1,326 each), as the own scan
+shift check found them in the seventh ``make signoff``. Each chain is ordered by
 clock branch after the tree, so its length follows the branches. ASAP7's scan flop has
 only an inverted output, so a chain may return its pattern inverted. Clock
 gates open on ``scan_en``.
@@ -196,11 +197,11 @@ figure                                   value                               run
 assumed SRAM power                       1.5 mW for each of the four
                                          256x64, 0.5 mW for each of the
                                          three smaller ones, 7.5 mW in all
-static IR drop, worst rail               0.89% (6.3 mV), estimate            sixth, signoff
-block power, workload                    32.4 mW, estimate                   sixth, signoff
-standard-cell power at TT, full load     13.489 mW, estimate                 sixth, own check
-standard-cell power at TT, idle          1.907 mW (14.1%), estimate          sixth, own check
-standard-cell power at TT, quarter load  3.635 mW (27.0%), estimate          sixth, own check
+static IR drop, worst rail               0.89% (6.25 mV), estimate           seventh, signoff
+block power, workload                    32.1 mW, estimate                   seventh, signoff
+standard-cell power at TT, full load     13.228 mW, estimate                 seventh, own check
+standard-cell power at TT, idle          1.707 mW (12.9%), estimate          seventh, own check
+standard-cell power at TT, quarter load  3.424 mW (25.9%), estimate          seventh, own check
 =======================================  ==================================  ==================
 
 The IR-drop figure takes every M7 strap as an ideal supply, so the chip's own
@@ -241,21 +242,14 @@ source ``/opt/signoff/sdc.tcl`` for the mean clock arrival that the port
 budgets count from. A simulation of the netlist needs models of the SRAMs
 and of the clock gates, as the testbench has them in ``tb/models``.
 
-Not signed off
---------------
+Sign-off
+--------
 
-The block is not signed off. The sixth run passed every timing, clock,
-electrical, layout and power check of signoff, and these items stand open in
-``signoff/pending``, each with its figure and cause:
-
-- signoff's RTL comparison pairs 260 of 9,527 registers wrongly or not at
-  all, all in the prefilter's two-element arrays, whose bits synthesis names
-  under element 0. The testbench on the final netlist and the equivalence of
-  the synthesized and final netlists pass.
-- the starting utilization is 54.55% against 54%.
-
-Both come from RTL forms that the next rebuild from synthesis replaces, so the
-netlist and the views will change with it.
+The block is signed off as release 1.0. The seventh run gave SIGNOFF PASS in
+its ``make signoff`` call and with ``--release``, every own check passed, and
+nothing stands in ``signoff/pending``. The RTL comparison proved 9,084 of
+9,536 registers' next states and found no difference on the other 452 (the
+engines' child metrics) in 64 random runs of 20,000 cycles.
 
 Power and IR drop rest on the SRAMs' typical-only views and on the assumed
 SRAM power, and are estimates. The SRAMs' timing is derated by 10% at every

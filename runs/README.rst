@@ -210,3 +210,23 @@ without macros.
      - 0
      - 13,552
      - :doc:`sixth_make_signoff`
+   * - synthesis trials of the prefilter lanes and the sort, four full syntheses to the floorplan
+     - 4137768
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`prefilter_lanes`
+   * - seventh make signoff, release 1.0: commit 4137768 to the views, then a clean clone of c072671 with that build folder; whole signoff run, own checks and ``--release``
+     - c072671
+     - signoff
+     - 0.031
+     - 0.000
+     - 0.009
+     - 0
+     - 0
+     - 13,490
+     - :doc:`seventh_make_signoff`

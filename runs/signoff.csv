@@ -4,16 +4,16 @@ chinquapin,bench_idle_end_ns,24680
 chinquapin,bench_idle_start_ns,1160
 chinquapin,bench_quarter_end_ns,39484
 chinquapin,bench_quarter_start_ns,14082
-chinquapin,cell_area_um2,10428.5
+chinquapin,cell_area_um2,10367.8
 chinquapin,core_area_um2,22737.8
 chinquapin,die_area_um2,24086.2
 chinquapin,excepted_endpoints,240
 chinquapin,exceptions,14
-chinquapin,hold_slack_ns,0.009966
+chinquapin,hold_slack_ns,0.008508
 chinquapin,max_delays_ns,1.176
 chinquapin,period_ns,1.176
-chinquapin,power_mw,32.4122
-chinquapin,setup_slack_ns,0.047849
-chinquapin,synth_cells,67684
+chinquapin,power_mw,32.1497
+chinquapin,setup_slack_ns,0.030525
+chinquapin,synth_cells,67090
 chinquapin,timed_endpoints,38418
-chinquapin,wire_length_um,393195
+chinquapin,wire_length_um,389129

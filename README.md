@@ -11,61 +11,51 @@ core clock of 850 MHz and a fabric clock of 400 MHz.
 
 <img src="runs/layout.png" width="450" alt="routed chinquapin: SRAMs in dark grey, M2 blue, M3 green, M4 orange">
 
-The picture is the routed layout of the sixth `make signoff` run (commit
-bdbc4c7, die 189.0 x 127.44 um). The input SRAMs stand at the west edge, the
-engine copies in the second column with the coefficient SRAM between them,
-and the leaf SRAMs at the east end of each engine.
+The picture is the routed layout of release 1.0 (the seventh `make signoff`,
+commit c072671, die 189.0 x 127.44 um). The input SRAMs stand at the west
+edge, the engine copies in the second column with the coefficient SRAM
+between them, and the leaf SRAMs at the east end of each engine.
 
 ## Status
 
-The design is not signed off. The sixth `make signoff` (commit bdbc4c7,
-[runs/sixth_make_signoff.rst](runs/sixth_make_signoff.rst)) routed to GDS
-with two ECO rounds and ran the whole signoff and every own check on its
-final database. It ended SIGNOFF FAIL with 27 checks passed, among them
-slack, electrical, clocks, drc, lvs, ir, power, gatesim and equiv. Two items
-stand open, both from the RTL forms of commit bc298cc, which let Icarus build
-the RTL:
+Release 1.0 is signed off. `make signoff` in a clean clone of commit c072671
+([runs/seventh_make_signoff.rst](runs/seventh_make_signoff.rst)), with the
+build folder that commit 4137768 had built from the same flow inputs, ended
+SIGNOFF PASS with 29 checks passed and frozen, antenna, levels, faults and
+record not applicable, and every own check passed on its final database.
+`signoff run --release` on the same checkout and build gave SIGNOFF PASS.
+Nothing stands in `signoff/pending`. The committed views in `views/` come from
+that run's final database.
 
-- signoff's RTL comparison finds 260 of 9,527 registers without a proved
-  partner, all in the prefilter's two-element arrays. Synthesis names the
-  bits of both elements under element 0, so the comparison pairs them with
-  the wrong RTL bits. The bench on the final netlist and the equivalence of
-  the synthesized and final netlists pass.
-- The starting utilization is 54.55% against 54% (53.5 to 54.5%), because
-  that commit's indexing in the engines added 547 cells.
-
-Both need RTL changes and a rebuild from synthesis, which no run has made
-yet. The committed views in `views/` come from the sixth run's final
-database.
-
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup +0.0478 ns at SS, +0.305 ns at TT, +0.377 ns at FF | sixth make signoff |
-| fabric clock | 400 MHz (2.5 ns) | within the setup figure above, which signoff does not split by clock | sixth make signoff |
-| hold | no violation at SS, TT and FF | +0.0100 ns at FF, +0.0200 ns at SS | sixth make signoff |
-| shift mode | 100 MHz, hold at every corner | setup +0.839 ns, hold +0.0100 ns at FF, +0.0152 ns at SS | sixth make signoff |
-| throughput, two engines | at most 2,700 cycles a burst | 1,389 | bench `test=workload`, sixth make signoff |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup +0.0305 ns at SS, +0.316 ns at TT, +0.377 ns at FF | signoff |
+| fabric clock | 400 MHz (2.5 ns) | within the setup figure above, which signoff does not split by clock | signoff |
+| hold | no violation at SS, TT and FF | +0.0085 ns at FF, +0.0199 ns at SS | signoff |
+| shift mode | 100 MHz, hold at every corner | setup +0.841 ns, hold +0.0085 ns at FF, +0.0156 ns at SS | signoff |
+| throughput, two engines | at most 2,700 cycles a burst | 1,389 | bench `test=workload` |
 | throughput, one and three engines | 5,200 and 2,000 | 2,770 and 1,406 | `make regression` |
-| size | about 49,000 placed cells | 63,692 cells without buffers and ties, 67,684 synthesized | sixth make signoff |
-| starting utilization | 54% | 54.55% (open) | own check, sixth make signoff |
-| clock insertion, clk_core | at most 350 ps | 319.1 ps | own check, sixth make signoff |
-| clock skew, clk_core | at most 80 ps | 55.2 ps (own check), 65.4 ps (signoff) | sixth make signoff |
-| port register skew | within 59 ps of the mean | 43.6 ps at SS | sixth make signoff |
-| clock-pin slew | at most 60 ps at TT | 41.0 ps | sixth make signoff |
-| slew, capacitance | Liberty limits | no pin over at SS, TT or FF | sixth make signoff |
-| SLVT share | at most 35% of cells | 21.1% | own check, sixth make signoff |
-| clock-gated flops | at least 90% | 98.8% (9,177 of 9,287) from the workload's activity | own check, sixth make signoff |
-| idle power | at most 15% of full load | 14.1% (1.907 of 13.489 mW at TT, estimate) | own check, sixth make signoff |
-| quarter-load power | at most 40% of full load | 27.0% (3.635 mW at TT, estimate) | own check, sixth make signoff |
-| operand isolation | no operand toggle while idle | 0 toggles over 322 operand bits, RTL and netlist, idle, quarter and full load | own check, sixth make signoff |
-| static IR drop | at most 3% per rail | 0.89% (6.3 mV, estimate) | sixth make signoff |
-| routing and DRC | no marker | 0 router markers; 0 DRC markers outside the stock classes | sixth make signoff |
-| die area | at most 24,087 um2 | 24,086.7 um2 (189.0 x 127.44 um) | floorplan |
-| RTL comparison | every register proved | 260 of 9,527 registers unpaired or differing (open) | sixth make signoff |
-| signoff | SIGNOFF PASS | FAIL: rtl (27 passed) | sixth make signoff |
+| size | about 49,000 placed cells | 63,129 cells without buffers and ties, 67,090 synthesized, 76,890 placed | signoff |
+| starting utilization | 54% | 54.22% | own check |
+| clock insertion, clk_core | at most 350 ps | 302.1 ps | own check |
+| clock skew, clk_core | at most 80 ps | 48.0 ps (own check), 50.7 ps (signoff) | own check, signoff |
+| port register skew | within 59 ps of the mean | 32.8 ps at SS | signoff |
+| clock-pin slew | at most 60 ps at TT | 37.1 ps | signoff |
+| slew, capacitance | Liberty limits | no pin over at SS, TT or FF | signoff |
+| SLVT share | at most 35% of cells | 21.2% | own check |
+| clock-gated flops | at least 90% | 98.8% (9,177 of 9,287) from the workload's activity | own check |
+| idle power | at most 15% of full load | 12.9% (1.707 of 13.228 mW at TT, estimate) | own check |
+| quarter-load power | at most 40% of full load | 25.9% (3.424 mW at TT, estimate) | own check |
+| operand isolation | no operand toggle while idle | 0 toggles over 322 operand bits, RTL and netlist | own check |
+| static IR drop | at most 3% per rail | 0.89% (6.25 mV, estimate) | signoff |
+| routing and DRC | no marker | 0 router markers; 0 DRC markers outside the stock classes | signoff |
+| die area | at most 24,087 um2 | 24,086.2 um2 (189.0 x 127.44 um) | signoff |
+| RTL comparison | every register matches | 9,084 of 9,536 registers' next states proved, the other 452 with 0 differences in 64 random runs of 20,000 cycles | signoff |
+| signoff | SIGNOFF PASS | PASS (29 passed), and PASS with `--release` | signoff |
 
-The open items stand in `signoff/pending` with their figures and causes.
-Power and IR figures rest on the SRAMs' typical-only views and the
+Every figure comes from the seventh `make signoff` at commit c072671 except the
+throughput at one and three engines, which `make regression` measures on the
+RTL. Power and IR figures rest on the SRAMs' typical-only views and the
 specification's assumed SRAM power, and are estimates, as are the timing
 figures of paths through the SRAMs. The records of each run are in
 [runs/](runs/README.rst).
@@ -102,7 +92,7 @@ of their inputs changes. `build/` may be a link to a cache folder.
 `make views` writes the hand-off views into `build/flow/views/`, one
 OpenROAD session a corner. The LEF, the Liberty models and the SDCs are also
 committed in `views/`, and signoff's `rebuilt` check compares them with the
-ones just built. The committed copies come from the sixth run's final
+ones just built. The committed copies come from the seventh run's final
 database.
 
 | view | file | committed |
