@@ -67,8 +67,8 @@ It runs signoff's lock, design, bench, mutant and coverage checks and the
 model's tests at low priority beside the flow, which goes through synthesis
 and placement with `signoff run --early` on the globally placed database and
 the floorplan and scan check on the detailed placement, together with that
-check's run on a damaged copy. A clean clone took 16 minutes on three cores
-at commit c815b97.
+check's run on a damaged copy. A clean clone took 17 minutes on three cores
+at commit 0aa05cc.
 
 | target | what it does |
 |---|---|
