@@ -7,10 +7,11 @@ its supply pins as M7 straps. This page gives what a chip integrator needs to
 place, connect, power and time it. Ports and registers are described in
 :doc:`interface`, and the function behind them in :doc:`specification`.
 
-Measured figures come from the seventh ``make signoff`` run
-(``runs/seventh_make_signoff.rst``, commit c072671, release 1.0), which built
-the views committed in ``views/`` and ran the whole signoff call on its final
-database.
+Measured figures come from the eighth ``make signoff`` run
+(``runs/eighth_make_signoff.rst``, release 1.0), which built every stage and
+the views committed in ``views/`` from a clean clone of commit 1453ea5, and ran
+the whole signoff call on its final database in a clean clone of commit
+9f2c24b, which adds those views.
 Figures that rest on the SRAMs' typical-only views or on the assumed SRAM
 power are estimates.
 
@@ -45,7 +46,7 @@ Pins
 
 Signal pins are 24 nm wide at the die edge, on M4 on the west edge and on
 M5 on the north and south edges. The positions below are from the LEF
-abstract of the seventh ``make signoff``. The east edge has no signal pin.
+abstract of the eighth ``make signoff``. The east edge has no signal pin.
 
 ==========  ==========================================  =====  ==========================
 edge        pins                                        layer  position (um)
@@ -96,7 +97,7 @@ figure at SS                                   value                   source
 port registers from the mean arrival           within 32.8 ps          signoff
 =============================================  ======================  ==========
 
-Both sources read signoff's parasitics of the seventh run's final database. The
+Both sources read signoff's parasitics of the eighth run's final database. The
 mean arrivals are the ones the chip must match.
 
 Port timing
@@ -144,7 +145,7 @@ shift    ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 100 MHz
 
 There are eight scan chains. Chain 0 holds the ``clk_fabric`` flops (92) and
 chains 1 to 7 the ``clk_core`` flops (1,291 to 1,326 each), as the own scan
-shift check found them in the seventh ``make signoff``. Each chain is ordered by
+shift check found them in the eighth ``make signoff``. Each chain is ordered by
 clock branch after the tree, so its length follows the branches. ASAP7's scan flop has
 only an inverted output, so a chain may return its pattern inverted. Clock
 gates open on ``scan_en``.
@@ -197,11 +198,11 @@ figure                                   value                               run
 assumed SRAM power                       1.5 mW for each of the four
                                          256x64, 0.5 mW for each of the
                                          three smaller ones, 7.5 mW in all
-static IR drop, worst rail               0.89% (6.25 mV), estimate           seventh, signoff
-block power, workload                    32.1 mW, estimate                   seventh, signoff
-standard-cell power at TT, full load     13.228 mW, estimate                 seventh, own check
-standard-cell power at TT, idle          1.707 mW (12.9%), estimate          seventh, own check
-standard-cell power at TT, quarter load  3.424 mW (25.9%), estimate          seventh, own check
+static IR drop, worst rail               0.89% (6.25 mV), estimate           eighth, signoff
+block power, workload                    32.1 mW, estimate                   eighth, signoff
+standard-cell power at TT, full load     13.228 mW, estimate                 eighth, own check
+standard-cell power at TT, idle          1.707 mW (12.9%), estimate          eighth, own check
+standard-cell power at TT, quarter load  3.424 mW (25.9%), estimate          eighth, own check
 =======================================  ==================================  ==================
 
 The IR-drop figure takes every M7 strap as an ideal supply, so the chip's own
@@ -245,7 +246,7 @@ and of the clock gates, as the testbench has them in ``tb/models``.
 Sign-off
 --------
 
-The block is signed off as release 1.0. The seventh run gave SIGNOFF PASS in
+The block is signed off as release 1.0. The eighth run gave SIGNOFF PASS in
 its ``make signoff`` call and with ``--release``, every own check passed, and
 nothing stands in ``signoff/pending``. The RTL comparison proved 9,084 of
 9,536 registers' next states and found no difference on the other 452 (the
@@ -254,3 +255,9 @@ engines' child metrics) in 64 random runs of 20,000 cycles.
 Power and IR drop rest on the SRAMs' typical-only views and on the assumed
 SRAM power, and are estimates. The SRAMs' timing is derated by 10% at every
 corner for the same reason.
+
+The views match the build that wrote them, not every rebuild. Two clean runs
+of the flow route a little differently, because the global placement stage
+removes the tie cells of ``scan_out`` in the order of their object addresses.
+The eighth run's Liberty models differ from the seventh run's by more than 1%
+in some port capacitances and arcs, with slack within half a picosecond.

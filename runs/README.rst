@@ -230,3 +230,13 @@ without macros.
      - 0
      - 13,490
      - :doc:`seventh_make_signoff`
+   * - eighth make signoff, release 1.0: clean clone of 1453ea5 from an empty build folder to the views and a signoff call that failed only ``rebuilt``, then a clean clone of 9f2c24b (the new Liberty models) with that build folder; whole signoff run, own checks and ``--release``
+     - 9f2c24b
+     - signoff
+     - 0.031
+     - 0.000
+     - 0.008
+     - 0
+     - 0
+     - 13,490
+     - :doc:`eighth_make_signoff`

@@ -9,11 +9,11 @@ chinquapin,core_area_um2,22737.8
 chinquapin,die_area_um2,24086.2
 chinquapin,excepted_endpoints,240
 chinquapin,exceptions,14
-chinquapin,hold_slack_ns,0.008508
+chinquapin,hold_slack_ns,0.008441
 chinquapin,max_delays_ns,1.176
 chinquapin,period_ns,1.176
-chinquapin,power_mw,32.1497
-chinquapin,setup_slack_ns,0.030525
+chinquapin,power_mw,32.1499
+chinquapin,setup_slack_ns,0.030527
 chinquapin,synth_cells,67090
 chinquapin,timed_endpoints,38418
-chinquapin,wire_length_um,389129
+chinquapin,wire_length_um,389138

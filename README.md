@@ -11,28 +11,41 @@ core clock of 850 MHz and a fabric clock of 400 MHz.
 
 <img src="runs/layout.png" width="450" alt="routed chinquapin: SRAMs in dark grey, M2 blue, M3 green, M4 orange">
 
-The picture is the routed layout of release 1.0 (the seventh `make signoff`,
-commit c072671, die 189.0 x 127.44 um). The input SRAMs stand at the west
-edge, the engine copies in the second column with the coefficient SRAM
-between them, and the leaf SRAMs at the east end of each engine.
+The picture is the routed layout of release 1.0 (the eighth `make signoff`,
+commit 1453ea5 built from an empty build folder, die 189.0 x 127.44 um). The
+input SRAMs stand at the west edge, the engine copies in the second column
+with the coefficient SRAM between them, and the leaf SRAMs at the east end of
+each engine.
 
 ## Status
 
-Release 1.0 is signed off. `make signoff` in a clean clone of commit c072671
-([runs/seventh_make_signoff.rst](runs/seventh_make_signoff.rst)), with the
-build folder that commit 4137768 had built from the same flow inputs, ended
-SIGNOFF PASS with 29 checks passed and frozen, antenna, levels, faults and
-record not applicable, and every own check passed on its final database.
+Release 1.0 is signed off. `make signoff THREADS=12` in a clean clone of
+commit 1453ea5 built every stage from an empty build folder to the hand-off
+views ([runs/eighth_make_signoff.rst](runs/eighth_make_signoff.rst)). Its
+signoff call failed only `rebuilt`, because the Liberty models committed from
+the seventh run differ from this run's by more than 1% in port capacitance
+and arcs. Those models went into commit 9f2c24b, and `make signoff
+THREADS=12` in a clean clone of 9f2c24b with that build folder, whose every
+stage has the same inputs by content, ran the signoff call and the own checks
+again. It ended SIGNOFF PASS with 29 checks passed and frozen, antenna,
+levels, faults and record not applicable, and every own check passed.
 `signoff run --release` on the same checkout and build gave SIGNOFF PASS.
-Nothing stands in `signoff/pending`. The committed views in `views/` come from
-that run's final database.
+Nothing stands in `signoff/pending`.
+
+One weakness is known and not yet mended. Two clean runs do not route
+exactly alike, because the global placement stage removes the tie cells of
+`scan_out` in the order of their object addresses, which address-space
+randomization changes from run to run. The routed results then differ by a
+few tenths of a picosecond of slack and a few percent of port capacitance,
+so the committed Liberty models match only the build that wrote them. The
+record gives the cause and the change, which needs a whole run of its own.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup +0.0305 ns at SS, +0.316 ns at TT, +0.377 ns at FF | signoff |
 | fabric clock | 400 MHz (2.5 ns) | within the setup figure above, which signoff does not split by clock | signoff |
-| hold | no violation at SS, TT and FF | +0.0085 ns at FF, +0.0199 ns at SS | signoff |
-| shift mode | 100 MHz, hold at every corner | setup +0.841 ns, hold +0.0085 ns at FF, +0.0156 ns at SS | signoff |
+| hold | no violation at SS, TT and FF | +0.0084 ns at FF, +0.0199 ns at SS | signoff |
+| shift mode | 100 MHz, hold at every corner | setup +0.841 ns, hold +0.0084 ns at FF, +0.0156 ns at SS | signoff |
 | throughput, two engines | at most 2,700 cycles a burst | 1,389 | bench `test=workload` |
 | throughput, one and three engines | 5,200 and 2,000 | 2,770 and 1,406 | `make regression` |
 | size | about 49,000 placed cells | 63,129 cells without buffers and ties, 67,090 synthesized, 76,890 placed | signoff |
@@ -53,8 +66,8 @@ that run's final database.
 | RTL comparison | every register matches | 9,084 of 9,536 registers' next states proved, the other 452 with 0 differences in 64 random runs of 20,000 cycles | signoff |
 | signoff | SIGNOFF PASS | PASS (29 passed), and PASS with `--release` | signoff |
 
-Every figure comes from the seventh `make signoff` at commit c072671 except the
-throughput at one and three engines, which `make regression` measures on the
+Every figure comes from the eighth `make signoff` (commits 1453ea5 and 9f2c24b)
+except the throughput at one and three engines, which `make regression` measures on the
 RTL. Power and IR figures rest on the SRAMs' typical-only views and the
 specification's assumed SRAM power, and are estimates, as are the timing
 figures of paths through the SRAMs. The records of each run are in
@@ -67,8 +80,8 @@ It runs signoff's lock, design, bench, mutant and coverage checks and the
 model's tests at low priority beside the flow, which goes through synthesis
 and placement with `signoff run --early` on the globally placed database and
 the floorplan and scan check on the detailed placement, together with that
-check's run on a damaged copy. A clean clone took 17 minutes on three cores
-at commit 0aa05cc.
+check's run on a damaged copy. A clean clone took 18 minutes on three cores
+at commit 1453ea5, beside a flow run on the other cores.
 
 | target | what it does |
 |---|---|
@@ -92,7 +105,7 @@ of their inputs changes. `build/` may be a link to a cache folder.
 `make views` writes the hand-off views into `build/flow/views/`, one
 OpenROAD session a corner. The LEF, the Liberty models and the SDCs are also
 committed in `views/`, and signoff's `rebuilt` check compares them with the
-ones just built. The committed copies come from the seventh run's final
+ones just built. The committed copies come from the eighth run's final
 database.
 
 | view | file | committed |
