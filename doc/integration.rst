@@ -200,6 +200,9 @@ assumed SRAM power                       1.5 mW for each of the four
                                          three smaller ones, 7.5 mW in all
 static IR drop, worst rail               0.89% (6.25 mV), estimate           eighth, signoff
 block power, workload                    32.1 mW, estimate                   eighth, signoff
+standard-cell power at SS, full load     12.258 mW, estimate                 eighth, own check
+standard-cell power at SS, idle          3.311 mW (27.0%), estimate          eighth, own check
+standard-cell power at SS, quarter load  4.356 mW (35.5%), estimate          eighth, own check
 standard-cell power at TT, full load     13.228 mW, estimate                 eighth, own check
 standard-cell power at TT, idle          1.707 mW (12.9%), estimate          eighth, own check
 standard-cell power at TT, quarter load  3.424 mW (25.9%), estimate          eighth, own check
@@ -246,9 +249,12 @@ and of the clock gates, as the testbench has them in ``tb/models``.
 Sign-off
 --------
 
-The block is signed off as release 1.0. The eighth run gave SIGNOFF PASS in
-its ``make signoff`` call and with ``--release``, every own check passed, and
-nothing stands in ``signoff/pending``. The RTL comparison proved 9,084 of
+Release 1.0 passes signoff but misses the specification's idle-power limit
+at SS: 27.0% of full-load standard-cell power against 15%. The eighth run gave
+SIGNOFF PASS in its ``make signoff`` call and with ``--release``, and every
+own check passed as the power check then stood, judging the ratios at TT. The
+check now judges them at SS, and the idle ratio stands in
+``signoff/pending``. The RTL comparison proved 9,084 of
 9,536 registers' next states and found no difference on the other 452 (the
 engines' child metrics) in 64 random runs of 20,000 cycles.
 
@@ -257,7 +263,8 @@ SRAM power, and are estimates. The SRAMs' timing is derated by 10% at every
 corner for the same reason.
 
 The views match the build that wrote them, not every rebuild. Two clean runs
-of the flow route a little differently, because the global placement stage
-removes the tie cells of ``scan_out`` in the order of their object addresses.
+of release 1.0 routed a little differently, because the global placement
+stage removed the tie cells of ``scan_out`` in the order of their object
+addresses. The stage now removes them in name order.
 The eighth run's Liberty models differ from the seventh run's by more than 1%
 in some port capacitances and arcs, with slack within half a picosecond.

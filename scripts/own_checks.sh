@@ -65,8 +65,8 @@ check activity_workload scripts/gate_activity.sh "$build/final.v" workload "$act
 check clock_insertion env CLOCK_DB="$build/final.odb" CLOCK_SPEF="$signoff_out/parasitics/SS.spef" \
   $openroad_run -log "$own/clock_insertion.log" scripts/clock_insertion.tcl
 
-# power and gating on the typical parasitics
-check power_ratio scripts/power_ratio.sh "$build/final.v" "$signoff_out/parasitics/TT.spef" \
+# power at SS, with TT beside it, each on signoff's parasitics of its corner; gating on the typical parasitics
+check power_ratio scripts/power_ratio.sh "$build/final.v" "$signoff_out/parasitics/SS.spef" "$signoff_out/parasitics/TT.spef" \
   "$activity/idle.vcd" "$activity/quarter.vcd" "$activity/workload.vcd"
 check gated_flops scripts/gated_flops.sh "$build/final.v" "$activity/workload.vcd"
 

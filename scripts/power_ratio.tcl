@@ -58,3 +58,84 @@ if {$cells <= 0.0} {
 }
 puts [format "standard_cells_mw %.4f flops %.4f other_cells %.4f srams_left_out %.4f" [expr {1e3 * $cells}] \
   [expr {1e3 * $watts(Sequential)}] [expr {1e3 * ($watts(Combinational) + $watts(Clock))}] [expr {1e3 * $watts(Macro)}]]
+
+# leakage by threshold flavour, from the name suffix of each standard cell
+set flavours {R RVT L LVT SL SLVT}
+foreach {suffix flavour} $flavours {
+  set leakage($flavour) 0.0
+  set count($flavour) 0
+}
+foreach inst [get_cells *] {
+  set cell [$inst liberty_cell]
+  if {$cell eq "NULL" || [get_property $inst ref_name] in $::env(MACROS)} continue
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} [get_property $inst ref_name] -> suffix]} {
+    error "[get_full_name $inst] is a [get_property $inst ref_name], which has no flavour suffix"
+  }
+  lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching cell_leakage total
+  set flavour [dict get $flavours $suffix]
+  set leakage($flavour) [expr {$leakage($flavour) + $cell_leakage}]
+  incr count($flavour)
+  set dynamic([get_full_name $inst]) [expr {$internal + $switching}]
+}
+foreach {suffix flavour} $flavours {
+  puts [format "leakage_mw %s %.4f cells %d" $flavour [expr {1e3 * $leakage($flavour)}] $count($flavour)]
+}
+
+# dynamic power by clock stage: the cells that a clock reaches, walked from each clock port through buffers and gates
+proc clock_stage {name} {
+  if {[regexp {^clock_trunk_} $name]} { return trunk }
+  if {[regexp {^clock_tap_} $name]} { return taps }
+  return ""
+}
+set stage_of [dict create]
+set pending {}
+lappend pending [list [get_nets clk_core] free_tree] [list [get_nets clk_fabric] fabric]
+while {[llength $pending]} {
+  set pending [lassign $pending entry]
+  lassign $entry net stage
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set inst [get_cells -of_objects $pin]
+    set name [get_full_name $inst]
+    if {[dict exists $stage_of $name]} continue
+    set reference [get_property $inst ref_name]
+    if {$stage eq "fabric"} {
+      dict set stage_of $name fabric
+      if {[regexp {^(BUF|INV|ICG)} $reference]} {
+        foreach output [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+          if {[pin_net $output] ne ""} {
+            lappend pending [list [pin_net $output] fabric]
+          }
+        }
+      }
+    } elseif {[string match ICG* $reference]} {
+      dict set stage_of $name gate_pins
+      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        if {[pin_net $output] ne ""} {
+          lappend pending [list [pin_net $output] below_gates]
+        }
+      }
+    } elseif {[regexp {^(BUF|INV|HB)} $reference]} {
+      set own [clock_stage $name]
+      dict set stage_of $name [expr {$own ne "" ? $own : $stage}]
+      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        if {[pin_net $output] ne ""} {
+          lappend pending [list [pin_net $output] [expr {$own ne "" ? "free_tree" : $stage}]]
+        }
+      }
+    } elseif {$stage eq "free_tree"} {
+      dict set stage_of $name ungated_flops
+    } else {
+      dict set stage_of $name below_gates
+    }
+  }
+}
+foreach stage {trunk taps free_tree ungated_flops gate_pins below_gates fabric logic} {
+  set stage_power($stage) 0.0
+}
+foreach {name power} [array get dynamic] {
+  set stage [expr {[dict exists $stage_of $name] ? [dict get $stage_of $name] : "logic"}]
+  set stage_power($stage) [expr {$stage_power($stage) + $power}]
+}
+foreach stage {trunk taps free_tree ungated_flops gate_pins below_gates fabric logic} {
+  puts [format "dynamic_mw %s %.4f" $stage [expr {1e3 * $stage_power($stage)}]]
+}

@@ -1,9 +1,16 @@
 set platform $::env(PLATFORM_DIR)
 
-# standard cells of every flavour at the typical corner
-set libraries [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_TT_nldm_*.lib*]]
+# standard cells of every flavour at one corner, TT unless LIBRARY_CORNER names another
+set corner TT
+if {[info exists ::env(LIBRARY_CORNER)]} {
+  set corner $::env(LIBRARY_CORNER)
+}
+if {$corner ni {TT SS FF}} {
+  error "LIBRARY_CORNER is $corner, not TT, SS or FF"
+}
+set libraries [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_${corner}_nldm_2*.lib*]]
 if {[llength $libraries] != 15} {
-  error "expected 15 typical libraries in $platform/lib/NLDM, found [llength $libraries]"
+  error "expected 15 $corner libraries in $platform/lib/NLDM, found [llength $libraries]"
 }
 foreach library $libraries {
   read_liberty $library
@@ -30,7 +37,7 @@ link_design $::env(TOP)
 # tap and fill cells have no Liberty and no signal pins, and any other cell without Liberty stops the check
 foreach inst [get_cells *] {
   if {[$inst liberty_cell] eq "NULL" && [llength [get_pins -quiet -of_objects $inst]] != 0} {
-    error "[get_full_name $inst] is a [get_property $inst ref_name], which has no typical Liberty"
+    error "[get_full_name $inst] is a [get_property $inst ref_name], which has no $corner Liberty"
   }
 }
 
