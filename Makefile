@@ -8,7 +8,9 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export BUILD_DIR := $(abspath $(BUILD))
 export FLOW_DIR := $(abspath flow)
 
-OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# the layout stages run at one pinned thread count, since detailed routing gives a different layout at another, and the release was built at this one
+LAYOUT_THREADS := 12
+OPENROAD := openroad -exit -no_init -threads $(LAYOUT_THREADS)
 
 # the platform sets DONT_USE_CELLS itself, so it only takes effect on the command line
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -164,7 +166,7 @@ own-damaged: $(BUILD)/final.gds
 	NETLIST=$(BUILD)/final.v DAMAGED=$(DAMAGED)/scan.v sta -no_init -exit tests/cases/scan_shift/damage.tcl > $(DAMAGED)/scan_damage.log 2>&1
 	$(call EXPECT,scan_shift) scripts/scan_shift.sh $(DAMAGED)/scan.v $(DAMAGED)/scan
 	tests/cases/power_ratio/damage.sh $(BUILD)/own/activity $(DAMAGED)/power
-	$(call EXPECT,power_ratio) scripts/power_ratio.sh $(BUILD)/final.v $(SIGNOFF_OUT)/parasitics/TT.spef $(addprefix $(DAMAGED)/power/,idle.vcd quarter.vcd workload.vcd)
+	$(call EXPECT,power_ratio) scripts/power_ratio.sh $(BUILD)/final.v $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/TT.spef $(addprefix $(DAMAGED)/power/,idle.vcd quarter.vcd workload.vcd)
 	tests/cases/gated_flops/damage.sh $(BUILD)/own/activity $(DAMAGED)/gated
 	cp $(BUILD)/own/activity/workload.vcd.window $(DAMAGED)/gated/
 	$(call EXPECT,gated_flops) scripts/gated_flops.sh $(BUILD)/final.v $(DAMAGED)/gated/workload.vcd

@@ -53,8 +53,9 @@ foreach chain_flops $chains chain {0 1 2 3 4 5 6 7} {
   puts "scan: chain $chain holds [llength $chain_flops] flops"
 }
 
-# the tie cells that held scan_out low go once they drive nothing
-foreach net [lsort -unique $tie_nets] {
+# the tie cells that held scan_out low go once they drive nothing, in name order, since the order of removal sets the object ids that detailed routing later follows
+foreach name [lsort -unique [lmap net $tie_nets {$net getName}]] {
+  set net [$block findNet $name]
   if {[llength [$net getBTerms]]} continue
   set loads 0
   foreach iterm [$net getITerms] {
