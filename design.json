@@ -24,6 +24,7 @@
     "rtl/chq_list_ring.sv",
     "rtl/chq_list_llr.sv",
     "rtl/chq_list_unit.sv",
+    "rtl/chq_idle_control.sv",
     "rtl/chinquapin.sv"
   ],
   "inc": [],
@@ -40,6 +41,7 @@
     "files": [
       "tb/models/ICGx2_ASAP7_75t_L.sv",
       "tb/models/ICGx4_ASAP7_75t_L.sv",
+      "tb/models/ICGx8DC_ASAP7_75t_L.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram_32x46.sv",
       "tb/models/fakeram7_64x28.sv",

@@ -7,8 +7,9 @@ function behind them is in :doc:`specification`.
 Ports
 -----
 
-Every output comes straight from a flip-flop. The stream ports use two-entry
-skid buffers, so ``s_axis_tready`` and ``m_axis_tvalid`` are registered.
+Every output comes straight from a flip-flop. The sample stream enters a
+four-entry FIFO and the LLR stream leaves through a two-entry skid buffer, so
+``s_axis_tready`` and ``m_axis_tvalid`` are registered.
 
 ==================  ===  =====  ============  ==========================================
 port                dir  width  clock         use
@@ -48,8 +49,14 @@ A beat is taken on a rising ``clk_core`` edge with ``s_axis_tvalid`` and
 ``s_axis_tready`` both high. ``s_axis_tready`` is low while the core is in
 reset, while no input SRAM is free, and, before the first beat of a burst,
 until the burst's coefficient bank is armed. Within a burst, once the first
-beat is taken, ``s_axis_tready`` stays high except for skid-buffer recovery,
-so a burst can arrive at one beat a cycle. Malformed bursts are defined in
+beat is taken, ``s_axis_tready`` stays high, so a burst can arrive at one beat
+a cycle.
+
+The port, its burst framing and the input FIFO are clocked by ``clk_core``
+ahead of the block's idle gate, so they take beats while the rest of the core
+is stopped. A beat wakes the core, and the FIFO holds the beats that arrive
+while it starts (at most three), so ``s_axis_tready`` behaves the same whether
+the core was idle or not. Malformed bursts are defined in
 :doc:`specification`.
 
 LLR stream
@@ -74,7 +81,11 @@ no wait and an OKAY response.
 Fabric registers answer with no wait state. A read that directly follows a
 write to the same register returns the written value's effect. Core registers
 are reached through a request and acknowledge handshake across the clock
-domains and hold ``ahb_hreadyout`` low for about six ``clk_fabric`` cycles.
+domains and hold ``ahb_hreadyout`` low for about six ``clk_fabric`` cycles. A
+core register access that finds the core idle wakes it; it reaches the core one
+``clk_core`` cycle later and may hold ``ahb_hreadyout`` low for one more
+``clk_fabric`` cycle (seven in place of six). The core stays awake until its
+acknowledge has fallen again, so every access completes.
 While the core domain is in reset or not yet ready, a core register transfer
 gets an ERROR response and has no effect. If the core is reset during the
 transfer, the transfer ends with ERROR and a write may or may not have taken

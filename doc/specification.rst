@@ -427,21 +427,23 @@ wires of the first routing left short pieces with such ends, so the first ECO
 round routes the trunk again at minimum width on its guides. The trunk buffers
 and the clock gates are LVT.
 
-There is one level of clock gates between the root and any flop, about one for
-each pipeline stage group of a unit. A gate's enable comes from a flip-flop,
-and the gate also opens during the synchronous reset. Every gate hangs on the
-tap nearest to its registers and is placed at that tap, so that at idle only
-the trunk and the gates' clock pins toggle. A gate with more than 48 registers
-is copied once for each group of 48, the groups taken by place. The copies
-share the enable, so the gate level stays single. The tree builder then makes
-a tree below each gate. Its root buffer is removed and the gate, sized to
-ICGx4, drives the first level of the tree itself. The few free registers of a
-tap share one buffer at the tap, with a tree of their own below it. Each SRAM
-clock pin is driven by a buffer of its own at the pin, fed from the nearest
-copy of its unit's gate, so that its 25 fF stays off the registers' leaves.
-Finally every early group gets a chain of delay buffers in front of its gate,
-to the mean arrival of the latest group. ``clk_fabric`` has a small tree of
-its own in the south-west.
+A flop sees at most two clock gates between the pin and its clock pin: the
+idle gate at the root of the trunk (see Idle gate below) and its group's gate,
+about one for each pipeline stage group of a unit. A gate's enable comes from
+a flip-flop through at most one gate, and the gate also opens during the
+synchronous reset. Every group gate hangs on the tap nearest to its registers
+and is placed at that tap, so that while the trunk runs with the units idle
+only the trunk and the gates' clock pins toggle. A gate with more than 48
+registers is copied once for each group of 48, the groups taken by place. The
+copies share the enable, so the group gate level stays single. The tree
+builder then makes a tree below each gate. Its root buffer is removed and the
+gate, sized to ICGx4, drives the first level of the tree itself. The few free
+registers of a tap share one buffer at the tap, with a tree of their own below
+it. Each SRAM clock pin is driven by a buffer of its own at the pin, fed from
+the nearest copy of its unit's gate, so that its 25 fF stays off the
+registers' leaves. Finally every early group gets a chain of delay buffers in
+front of its gate, to the mean arrival of the latest group. ``clk_fabric`` has
+a small tree of its own in the south-west.
 
 The insertion budget at SS is 320 ps against the limit of 350 ps:
 
@@ -464,12 +466,76 @@ The skew target is 60 ps against the limit of 80 ps. Port registers must lie
 within 5% of the period (59 ps) of the mean arrival, because the port budgets
 count from it.
 
+Idle gate
+~~~~~~~~~
+
+``clk_core`` passes one clock gate, ``u_idle_gate`` (cell
+``u_idle_gate.u_gate``), at the south-west corner before the trunk. Everything
+clocked by ``clk_core`` hangs below it (every group gate and the few ungated
+flops, each of which carries a comment giving its reason), except a small
+always-on branch ahead of it, clocked straight by ``clk_core``:
+
+==========================================  ==========================================
+always-on logic                             registers
+==========================================  ==========================================
+sample port and input FIFO                  ``u_input_buffer``: ``s_axis_tready``, the
+                                            burst framing (beat count, ``tlast``
+                                            checks, slot, full flags) and the four FIFO
+                                            entries, with the port and entry gates
+AHB request synchronizer, core end          ``u_control.u_core_registers.u_request_sync``
+core reset synchronizer                     ``u_control.u_core_reset_sync``
+wake logic                                  ``u_idle`` (``chq_idle_control``): the
+                                            registered ``s_axis_tvalid``,
+                                            ``gate_enable`` and a 5-bit idle count
+==========================================  ==========================================
+
+The gate's enable is the flop ``u_idle.gate_enable``. The gate also opens
+during the synchronous core reset, and takes ``scan_en`` on its test pin, as
+the group gates do; ``test_mode`` never forces it open, so scan capture loads
+and tests its enable.
+
+The enable is set at the first edge after the always-on branch sees any of:
+
+- the registered ``s_axis_tvalid``;
+- a core register access in flight, that is the synchronized AHB request
+  differing from the core's acknowledge (on the way in or out);
+- the synchronized core reset, which also forces it on.
+
+It stays set while any unit is busy: the input writer (beats in the FIFO or a
+burst being received), prefilter, coefficient and bank loader, tap build,
+sequencer, engines, list unit, or the core registers (ready level not yet
+risen, access executing or writing a coefficient, counter update), or while
+``m_axis_tvalid`` is high. The units' registered busy flags reach
+``chq_idle_control`` as one vector, so that all of the idle policy sits in that
+module. It falls 16 ``clk_core`` cycles after the last cycle
+with any of these: the trunk passes the 16th edge and stops from the 17th. All
+state below the gate is then at rest, so the stop is invisible at the ports.
+
+The input FIFO replaces the two-entry skid. Framing and ``s_axis_tready`` are
+computed on the always-on branch exactly as in release 1.0, and
+``s_axis_tready`` stays registered. The writer pops the FIFO only on an edge
+that the idle gate passes (its registered enable, the core reset or
+``scan_en``) and that the beat's input SRAM gate passes. A burst that arrives
+at idle with ``tvalid`` held has beat 0 taken at edge 0, the enable set at
+edge 1, the trunk's first edge at edge 2 (which opens the SRAM gate) and its
+first write at edge 3, so at most three beats wait. With four entries the FIFO
+never holds ``s_axis_tready`` low, and an assertion checks this in every bench
+run. The BURSTS and BADBURST events reach their counters as the writer pops the
+beat that completes or breaks a burst, which is the cycle of release 1.0
+whenever the trunk runs. For a given sample stream, ``s_axis_tready``, the LLR
+stream and its timing, and the throughput are those of release 1.0.
+
+A core register access that starts at idle reaches the core one ``clk_core``
+cycle later than with the trunk running, while the gate opens, so it may take
+one more ``clk_fabric`` cycle (see :doc:`interface`).
+
 Power
 -----
 
 Every register bank loads only with its stage's valid or its unit's busy
-flag, and almost every bank sits behind a clock gate, so at idle only the
-trunk, the gates' clock pins and a few ungated control flops toggle. The idle
+flag, and almost every bank sits behind a clock gate. At idle the idle gate
+stops the trunk, the taps and everything below them, so only the always-on
+branch toggles (see Idle gate). The idle
 budget is 10% of full-load standard-cell power at TT, against the limit of
 15%. At quarter load (one burst per 10,800 cycles) the engines are busy about
 a quarter of the time, which gives about 10 + 0.25 x 90 = 33% against the
@@ -510,3 +576,10 @@ in ``u_done_counter``                  flipped from 0 to 1                 first
                                                                            specification fixes data, order and
                                                                            throughput but no cycle-level LLR latency
 =====================================  ==================================  ==========================================
+
+The idle gate adds one survivor of the same kind as the first: in the run on
+the idle-gate RTL, ``chq_idle_control.sv`` line 34, bit 1 of ``u_idle.idle_count``
+stuck at 1, which changes only how many quiet cycles pass before the trunk
+stops. Every port behaves the same for any idle count of one or more (the
+bench passes with the count set to 1), so only power sees it. That run caught
+27 of 30 mutants over all modules and 19 of 20 in control logic.

@@ -35,6 +35,21 @@ module chinquapin #(
 
   logic core_reset;
 
+  // idle gate: clk_core feeds the always-on branch, and core_clock, behind the idle gate, the gated trunk
+  logic core_clock;
+  logic idle_enable;
+  logic request_synchronized;
+  logic acknowledge;
+  logic core_ready;
+  logic [3:0] fifo_valid;
+  logic [1:0] loader_busy;
+  logic sequencer_busy;
+  logic [6:0] register_busy;
+
+  // every unit's registered busy flags, one vector for the wake logic
+  localparam int BUSY_FLAGS = 4 + 1 + 1 + 2 + 1 + 1 + ENGINES + 1 + 7;
+  logic [BUSY_FLAGS-1:0] unit_busy;
+
   // control to front end
   logic        coef_write_valid;
   logic        coef_write_ready;
@@ -119,6 +134,7 @@ module chinquapin #(
     .ENGINES (ENGINES)
   ) u_control (
     .clk_core             (clk_core),
+    .core_clock           (core_clock),
     .clk_fabric           (clk_fabric),
     .rst_core_n           (rst_core_n),
     .rst_fabric_n         (rst_fabric_n),
@@ -135,6 +151,10 @@ module chinquapin #(
     .ahb_hreadyout        (ahb_hreadyout),
     .ahb_hresp            (ahb_hresp),
     .core_reset           (core_reset),
+    .request_synchronized (request_synchronized),
+    .acknowledge          (acknowledge),
+    .busy                 (register_busy),
+    .core_ready           (core_ready),
     .coef_write_valid     (coef_write_valid),
     .coef_write_ready     (coef_write_ready),
     .coef_write_address   (coef_write_address),
@@ -152,6 +172,8 @@ module chinquapin #(
 
   chq_input_buffer u_input_buffer (
     .clock                (clk_core),
+    .gated_clock          (core_clock),
+    .gate_open            (idle_enable),
     .reset                (core_reset),
     .scan_enable          (scan_en),
     .s_axis_tdata         (s_axis_tdata),
@@ -169,11 +191,12 @@ module chinquapin #(
     .input_full           (input_full),
     .event_burst_accepted (event_burst_accepted),
     .event_malformed      (event_malformed),
-    .receiving            (receiving)
+    .receiving            (receiving),
+    .fifo_valid           (fifo_valid)
   );
 
   chq_coefficients u_coefficients (
-    .clock              (clk_core),
+    .clock              (core_clock),
     .reset              (core_reset),
     .scan_enable        (scan_en),
     .coef_write_valid   (coef_write_valid),
@@ -192,13 +215,14 @@ module chinquapin #(
     .subchannel_valid   (subchannel_valid),
     .subchannel         (subchannel),
     .radius             (radius),
-    .start_state        (start_state)
+    .start_state        (start_state),
+    .busy               (loader_busy)
   );
 
   chq_tap_tables #(
     .ENGINES (ENGINES)
   ) u_tap_tables (
-    .clock           (clk_core),
+    .clock           (core_clock),
     .reset           (core_reset),
     .scan_enable     (scan_en),
     .build_active    (build_active),
@@ -214,7 +238,7 @@ module chinquapin #(
   chq_prefilter #(
     .ENGINES (ENGINES)
   ) u_prefilter (
-    .clock             (clk_core),
+    .clock             (core_clock),
     .reset             (core_reset),
     .scan_enable       (scan_en),
     .coefficient_valid (coefficient_valid),
@@ -243,7 +267,7 @@ module chinquapin #(
   chq_sequencer #(
     .ENGINES (ENGINES)
   ) u_sequencer (
-    .clock            (clk_core),
+    .clock            (core_clock),
     .reset            (core_reset),
     .scan_enable      (scan_en),
     .input_full       (input_full),
@@ -277,12 +301,13 @@ module chinquapin #(
     .prefilter_busy   (prefilter_busy),
     .engine_busy      (engine_busy),
     .list_busy        (list_busy),
-    .status           (status)
+    .status           (status),
+    .busy             (sequencer_busy)
   );
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     chq_engine_copy u_engine_copy (
-      .clock          (clk_core),
+      .clock          (core_clock),
       .reset          (core_reset),
       .scan_enable    (scan_en),
       .window_start   (start_valid[e]),
@@ -303,7 +328,7 @@ module chinquapin #(
     );
 
     chq_engine u_engine (
-      .clock          (clk_core),
+      .clock          (core_clock),
       .reset          (core_reset),
       .scan_enable    (scan_en),
       .start_valid    (start_valid[e]),
@@ -331,7 +356,7 @@ module chinquapin #(
   chq_list_unit #(
     .ENGINES (ENGINES)
   ) u_list_unit (
-    .clock            (clk_core),
+    .clock            (core_clock),
     .reset            (core_reset),
     .scan_enable      (scan_en),
     .leaf_valid       (leaf_valid),
@@ -347,6 +372,34 @@ module chinquapin #(
     .m_axis_tready    (m_axis_tready),
     .burst_done       (event_burst_done),
     .busy             (list_busy)
+  );
+
+  // idle gate and wake logic
+  // the enable is registered on the always-on branch, forced on by the synchronized core reset (and the
+  // gate wrapper opens on the reset as well), and takes scan_en on the test pin like the group gates
+  assign unit_busy = {fifo_valid, receiving, prefilter_busy, loader_busy, build_active, sequencer_busy,
+                      engine_busy, list_busy, register_busy};
+
+  chq_idle_control #(
+    .BUSY_FLAGS (BUSY_FLAGS)
+  ) u_idle (
+    .clock         (clk_core),
+    .reset         (core_reset),
+    .s_axis_tvalid (s_axis_tvalid),
+    .request       (request_synchronized),
+    .acknowledge   (acknowledge),
+    .ready         (core_ready),
+    .busy          (unit_busy),
+    .output_valid  (m_axis_tvalid),
+    .gate_enable   (idle_enable)
+  );
+
+  chq_clock_gate u_idle_gate (
+    .clock       (clk_core),
+    .enable      (idle_enable),
+    .reset       (core_reset),
+    .scan_enable (scan_en),
+    .gated_clock (core_clock)
   );
 
   // scan chains are stitched after placement

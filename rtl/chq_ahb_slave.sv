@@ -80,6 +80,7 @@ module chq_ahb_slave (
 
   // an acknowledge raised for a request that the reset dropped can still be on its way, so after
   // the reset no request starts until the acknowledge has stayed low for seven cycles
+  // ungated (clk_fabric has no idle gate): three flops that count only after a reset and then hold
   always_ff @(posedge clock) begin
     if (reset) begin
       settle_count <= 3'd0;
@@ -91,6 +92,8 @@ module chq_ahb_slave (
   // address phase
   assign sample = ahb_hsel & ahb_hready & ahb_htrans[1] & ahb_hreadyout;
 
+  // ungated: loaded in the address phase, whose sample comes straight from the AHB inputs, so no
+  // registered enable can open a gate for it
   always_ff @(posedge clock) begin
     if (sample) begin
       address <= ahb_haddr;
@@ -171,6 +174,7 @@ module chq_ahb_slave (
   end
 
   // the response registers have no reset, so an ERROR under way finishes during the reset
+  // ungated: they answer every transfer with no wait state, so they must see every edge
   always_ff @(posedge clock) begin
     ahb_hreadyout <= next_hreadyout;
     ahb_hresp <= next_hresp;
@@ -181,6 +185,7 @@ module chq_ahb_slave (
   end
 
   // read data
+  // ungated: a fabric read loads it in the cycle of its address phase, straight from the AHB inputs
   always_ff @(posedge clock) begin
     if (reset) begin
       ahb_hrdata <= 32'd0;

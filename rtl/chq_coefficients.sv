@@ -22,7 +22,8 @@ module chq_coefficients (
   output logic        subchannel_valid,
   output logic        subchannel,
   output logic [27:0] radius,
-  output logic [35:0] start_state
+  output logic [35:0] start_state,
+  output logic [1:0]  busy
 );
 
   localparam int AMPLITUDE = 0;
@@ -48,6 +49,7 @@ module chq_coefficients (
   logic       start_valid;
 
   // the loader flag is free-running so that a load can open the gate
+  // ungated below the idle gate: loading and active are the unit gate's enable and its source
   always_ff @(posedge clock) begin
     if (reset) begin
       loading <= 1'b0;
@@ -61,6 +63,8 @@ module chq_coefficients (
       active <= loading | load_start | coef_write_valid;
     end
   end
+
+  assign busy = {loading, active};
 
   chq_clock_gate u_gate (
     .clock       (clock),

@@ -2,6 +2,7 @@ module chq_control #(
   parameter int ENGINES = 2
 ) (
   input  logic               clk_core,
+  input  logic               core_clock,
   input  logic               clk_fabric,
   input  logic               rst_core_n,
   input  logic               rst_fabric_n,
@@ -20,6 +21,10 @@ module chq_control #(
   output logic               ahb_hresp,
 
   output logic               core_reset,
+  output logic               request_synchronized,
+  output logic               acknowledge,
+  output logic [6:0]         busy,
+  output logic               core_ready,
 
   output logic               coef_write_valid,
   input  logic               coef_write_ready,
@@ -42,12 +47,11 @@ module chq_control #(
   logic [6:0]  request_index;
   logic        request_write;
   logic [27:0] request_data;
-  logic        acknowledge;
   logic        ready;
   logic [15:0] response_data;
   logic        response_error;
 
-  // reset synchronizers
+  // reset synchronizers, on the always-on branch (clk_core ahead of the idle gate)
   chq_reset_sync u_core_reset_sync (
     .clock       (clk_core),
     .reset_pin_n (rst_core_n),
@@ -87,14 +91,19 @@ module chq_control #(
     .response_error (response_error)
   );
 
-  // core side
+  assign core_ready = ready;
+
+  // core side: the request synchronizer on the always-on branch, the rest on the gated trunk
   chq_core_registers #(
     .ENGINES (ENGINES)
   ) u_core_registers (
-    .clock                (clk_core),
+    .clock                (core_clock),
+    .sync_clock           (clk_core),
     .reset                (core_reset),
     .scan_enable          (scan_en),
     .request              (request),
+    .request_synchronized (request_synchronized),
+    .busy                 (busy),
     .request_index        (request_index),
     .request_write        (request_write),
     .request_data         (request_data),

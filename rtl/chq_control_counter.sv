@@ -5,7 +5,8 @@ module chq_control_counter #(
   input  logic              reset,
   input  logic              scan_enable,
   input  logic [EVENTS-1:0] event_pulse,
-  output logic [15:0]       count
+  output logic [15:0]       count,
+  output logic              busy
 );
 
   localparam int STEP_WIDTH = $clog2(EVENTS + 1);
@@ -23,6 +24,7 @@ module chq_control_counter #(
     end
   end
 
+  // ungated below the idle gate: active is the count gate's enable, and step is loaded with it
   always_ff @(posedge clock) begin
     if (reset) begin
       active <= 1'b0;
@@ -32,6 +34,8 @@ module chq_control_counter #(
       step <= event_total;
     end
   end
+
+  assign busy = active;
 
   // count, wrapping at 16 bits
   chq_clock_gate u_gate (

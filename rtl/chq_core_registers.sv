@@ -2,10 +2,13 @@ module chq_core_registers #(
   parameter int ENGINES = 2
 ) (
   input  logic               clock,
+  input  logic               sync_clock,
   input  logic               reset,
   input  logic               scan_enable,
 
   input  logic               request,
+  output logic               request_synchronized,
+  output logic [6:0]         busy,
   input  logic [6:0]         request_index,
   input  logic               request_write,
   input  logic [27:0]        request_data,
@@ -29,7 +32,6 @@ module chq_core_registers #(
   input  logic [3:0]         status
 );
 
-  logic        request_synchronized;
   logic [3:0]  quiet_count;
   logic        ready_rise;
 
@@ -57,13 +59,14 @@ module chq_core_registers #(
   logic [15:0] empty_count;
   logic [15:0] capped_count;
   logic [15:0] read_data;
+  logic [4:0]  counter_busy;
 
   logic        capture_clock;
   logic        response_clock;
 
-  // handshake from the fabric
+  // handshake from the fabric, synchronized on the always-on branch so that a request wakes the block
   chq_sync u_request_sync (
-    .clock    (clock),
+    .clock    (sync_clock),
     .data_in  (request),
     .data_out (request_synchronized)
   );
@@ -74,6 +77,8 @@ module chq_core_registers #(
   // in the quiet time and is failed instead of served after the reset
   assign ready_rise = ~ready & ~request_synchronized & (quiet_count == 4'd15);
 
+  // ungated below the idle gate: five flops that count only until ready rises after a reset, and hold
+  // still afterwards; ~ready keeps the idle gate open meanwhile
   always_ff @(posedge clock) begin
     if (reset) begin
       ready <= 1'b0;
@@ -121,6 +126,8 @@ module chq_core_registers #(
                         | (acknowledge & ~request_synchronized);
 
   // handshake sequence
+  // ungated below the idle gate: these flops must see every edge of an access, and the capture and
+  // response gates' enables come from them; between accesses the idle gate stops them
   always_ff @(posedge clock) begin
     if (reset) begin
       open <= 1'b0;
@@ -138,6 +145,8 @@ module chq_core_registers #(
   end
 
   // arm flags
+  // ungated below the idle gate: two flops, which the port's tready look-ahead reads in every cycle;
+  // a gate of their own would cost more than it saves
   always_ff @(posedge clock) begin
     if (reset) begin
       bank_armed <= 2'b00;
@@ -152,7 +161,8 @@ module chq_core_registers #(
     .reset       (reset),
     .scan_enable (scan_enable),
     .event_pulse (event_burst_accepted),
-    .count       (burst_count)
+    .count       (burst_count),
+    .busy        (counter_busy[0])
   );
 
   chq_control_counter #(.EVENTS(1)) u_done_counter (
@@ -160,7 +170,8 @@ module chq_core_registers #(
     .reset       (reset),
     .scan_enable (scan_enable),
     .event_pulse (event_burst_done),
-    .count       (done_count)
+    .count       (done_count),
+    .busy        (counter_busy[1])
   );
 
   chq_control_counter #(.EVENTS(1)) u_malformed_counter (
@@ -168,7 +179,8 @@ module chq_core_registers #(
     .reset       (reset),
     .scan_enable (scan_enable),
     .event_pulse (event_malformed),
-    .count       (malformed_count)
+    .count       (malformed_count),
+    .busy        (counter_busy[2])
   );
 
   chq_control_counter #(.EVENTS(ENGINES)) u_empty_counter (
@@ -176,7 +188,8 @@ module chq_core_registers #(
     .reset       (reset),
     .scan_enable (scan_enable),
     .event_pulse (event_window_empty),
-    .count       (empty_count)
+    .count       (empty_count),
+    .busy        (counter_busy[3])
   );
 
   chq_control_counter #(.EVENTS(ENGINES)) u_capped_counter (
@@ -184,8 +197,13 @@ module chq_core_registers #(
     .reset       (reset),
     .scan_enable (scan_enable),
     .event_pulse (event_window_capped),
-    .count       (capped_count)
+    .count       (capped_count),
+    .busy        (counter_busy[4])
   );
+
+  // work that the idle gate waits for besides the ready level: an access being executed or written into
+  // the coefficient SRAM, and a counter still to add its events
+  assign busy = {execute, coef_write_valid, counter_busy};
 
   // read select
   always_comb begin

@@ -251,6 +251,8 @@ module chq_engine (
   assign writeback_next = finish | (writeback_active & ~leaf_done);
 
   // ready follows valid by a cycle, so the window gate opens from a flop before the command is taken
+  // ungated below the idle gate: the window and list gates' enables, which must see the edge that opens
+  // their gates, and ready, which must answer a command while both gates are shut
   always_ff @(posedge clock) begin
     if (reset) begin
       start_ready   <= 1'b0;

@@ -31,6 +31,7 @@ module chq_engine_copy (
   logic [63:0] ring_data;
 
   // reads come only inside a window, writes only while the prefilter runs
+  // ungated below the idle gate: active is the copy gate's enable
   always_ff @(posedge clock) begin
     if (reset) begin
       active <= 1'b0;

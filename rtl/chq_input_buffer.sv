@@ -1,5 +1,7 @@
 module chq_input_buffer (
   input  logic        clock,
+  input  logic        gated_clock,
+  input  logic        gate_open,
   input  logic        reset,
   input  logic        scan_enable,
 
@@ -21,8 +23,18 @@ module chq_input_buffer (
 
   output logic        event_burst_accepted,
   output logic        event_malformed,
-  output logic        receiving
+  output logic        receiving,
+  output logic [3:0]  fifo_valid
 );
+
+  // The port side (framing, tready and the FIFO) is on the always-on branch: clock is clk_core ahead
+  // of the idle gate. The writer (the input SRAMs and their gates) is on the gated trunk, gated_clock,
+  // and sees an edge only when the idle gate passes it. The FIFO holds every beat that arrives before
+  // the writer's first edge after idle: the beat taken at edge 0 raises the idle enable at edge 1, the
+  // trunk's first edge is edge 2, where the SRAM gate enable is set, and the writer takes its first beat
+  // at edge 3, so three beats wait and the fourth entry is margin.
+  localparam int DEPTH = 4;
+  localparam int WIDTH = 76;
 
   logic port_clock;
   logic input_clock [2];
@@ -46,12 +58,37 @@ module chq_input_buffer (
   logic       slot_next;
   logic [1:0] full_next;
 
-  logic        out_valid;
-  logic        out_store;
-  logic        out_slot;
-  logic [7:0]  out_address;
-  logic [63:0] out_data;
-  logic [1:0]  write;
+  // fifo
+  logic [DEPTH-1:0]       entry_valid;
+  logic [DEPTH-1:0]       entry_open;
+  logic [DEPTH-1:0]       entry_clock;
+  logic [WIDTH-1:0]       entry [DEPTH];
+  logic [1:0]             write_pointer;
+  logic [1:0]             read_pointer;
+  logic [WIDTH-1:0]       in_word;
+  logic [WIDTH-1:0]       head;
+  logic                   head_valid;
+  logic                   head_good_end;
+  logic                   head_malformed;
+  logic                   head_store;
+  logic                   head_slot;
+  logic [7:0]             head_address;
+  logic [63:0]            head_data;
+  logic                   gate_pass;
+  logic                   writer_ready;
+  logic                   push;
+  logic                   pop;
+  logic [DEPTH-1:0]       entry_store;
+  logic [DEPTH-1:0]       entry_slot;
+  logic [DEPTH-1:0]       valid_after;
+  logic [DEPTH-1:0]       store_after;
+  logic [DEPTH-1:0]       slot_after;
+  logic [1:0]             write_pointer_next;
+  logic                   room;
+  logic                   ready_next;
+  logic [1:0]             pending;
+  logic [1:0]             pending_after;
+  logic [1:0]             write;
 
   // burst framing at the port
   assign take          = s_axis_tvalid & s_axis_tready;
@@ -73,19 +110,59 @@ module chq_input_buffer (
   // already open when tready rises.
   assign accept_early = in_burst_next | dropping_next | (bank_armed[slot_next] & ~full_next[slot_next]);
 
+  // the writer takes the head only on an edge that the idle gate passes, so no beat is popped on an
+  // edge that the gated trunk never sees; a beat to store also waits for its SRAM's gate
+  assign gate_pass    = gate_open | reset | scan_enable;
+  assign head         = entry[read_pointer];
+  assign head_valid   = entry_valid[read_pointer];
+  assign {head_good_end, head_malformed, head_store, head_slot, head_address, head_data} = head;
+  assign writer_ready = ~head_store | sram_enable[head_slot];
+  assign pop          = head_valid & writer_ready & gate_pass;
+  assign push         = take;
+  assign in_word      = {good_end, early_end | missing_last, store, slot, beat, s_axis_tdata};
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      valid_after[i] = (entry_valid[i] & ~(pop & (read_pointer == 2'(i)))) | (push & (write_pointer == 2'(i)));
+      store_after[i] = (push & (write_pointer == 2'(i))) ? store : entry_store[i];
+      slot_after[i]  = (push & (write_pointer == 2'(i))) ? slot : entry_slot[i];
+    end
+  end
+
+  assign write_pointer_next = write_pointer + 2'(push);
+  assign room               = ~&valid_after;
+  assign ready_next         = accept_early & accept_held & room;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_store[i] = entry[i][73];
+      entry_slot[i]  = entry[i][72];
+    end
+  end
+
+  // beats for each SRAM in the fifo now and after this edge
+  assign pending[0]       = |(entry_valid & entry_store & ~entry_slot);
+  assign pending[1]       = |(entry_valid & entry_store & entry_slot);
+  assign pending_after[0] = |(valid_after & store_after & ~slot_after);
+  assign pending_after[1] = |(valid_after & store_after & slot_after);
+
+  // port registers, ungated: tready, its look-ahead, the port gate's and the entries' gate enables, and
+  // the full flags, which tready reads in the cycle of a release
   always_ff @(posedge clock) begin
     if (reset) begin
-      accept_held <= 1'b0;
-      port_enable <= 1'b0;
-      input_full  <= 2'b00;
-      sram_enable <= 2'b00;
+      s_axis_tready <= 1'b0;
+      accept_held   <= 1'b0;
+      port_enable   <= 1'b0;
+      entry_open    <= '0;
+      input_full    <= 2'b00;
     end else begin
-      accept_held <= accept_early;
-      port_enable <= accept_early | take | out_valid;
-      input_full  <= full_next;
-      for (int s = 0; s < 2; s++) begin
-        sram_enable[s] <= (take & (slot == 1'(s))) | input_reading[s];
+      s_axis_tready <= ready_next;
+      accept_held   <= accept_early;
+      port_enable   <= ready_next | (|valid_after);
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_open[i] <= ready_next & (write_pointer_next == 2'(i));
       end
+      input_full    <= full_next;
     end
   end
 
@@ -97,51 +174,76 @@ module chq_input_buffer (
     .gated_clock (port_clock)
   );
 
+  // framing and fifo pointers change only with a beat taken or popped
   always_ff @(posedge port_clock) begin
     if (reset) begin
-      in_burst             <= 1'b0;
-      dropping             <= 1'b0;
-      beat                 <= '0;
-      slot                 <= 1'b0;
-      event_burst_accepted <= 1'b0;
-      event_malformed      <= 1'b0;
+      in_burst      <= 1'b0;
+      dropping      <= 1'b0;
+      beat          <= '0;
+      slot          <= 1'b0;
+      entry_valid   <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
     end else begin
-      in_burst             <= in_burst_next;
-      dropping             <= dropping_next;
-      slot                 <= slot_next;
-      event_burst_accepted <= good_end;
-      event_malformed      <= early_end | missing_last;
+      in_burst      <= in_burst_next;
+      dropping      <= dropping_next;
+      slot          <= slot_next;
       if (take) begin
         beat <= in_burst_next ? beat + 8'd1 : 8'd0;
       end
+      entry_valid   <= valid_after;
+      write_pointer <= write_pointer_next;
+      read_pointer  <= read_pointer + 2'(pop);
     end
+  end
+
+  // fifo entries, each behind a gate that is open while a beat may land in it
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    chq_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (entry_open[i]),
+      .reset       (reset),
+      .scan_enable (scan_enable),
+      .gated_clock (entry_clock[i])
+    );
+
+    logic [WIDTH-1:0] word;
+
+    always_ff @(posedge entry_clock[i]) begin
+      if (push & (write_pointer == 2'(i))) begin
+        word <= in_word;
+      end
+    end
+
+    assign entry[i] = word;
   end
 
   assign next_bank = slot;
   assign receiving = in_burst | dropping;
+  // the wake logic keeps the gated trunk running while a beat waits here
+  assign fifo_valid = entry_valid;
 
-  // the skid buffer is always drained, so it only registers the beat
-  chq_skid_buffer #(
-    .WIDTH (74)
-  ) u_skid (
-    .clock     (port_clock),
-    .reset     (reset),
-    .accept    (accept_early & accept_held),
-    .in_data   ({store, slot, beat, s_axis_tdata}),
-    .in_valid  (s_axis_tvalid),
-    .in_ready  (s_axis_tready),
-    .out_data  ({out_store, out_slot, out_address, out_data}),
-    .out_valid (out_valid),
-    .out_ready (1'b1)
-  );
+  // the burst events reach the counters in the cycle before the writer's edge that pops their beat
+  assign event_burst_accepted = pop & head_good_end;
+  assign event_malformed      = pop & head_malformed;
 
-  // input SRAMs, written by the port and read by the prefilter
+  // writer: input SRAMs, written from the fifo head and read by the prefilter
   for (genvar s = 0; s < 2; s++) begin : g_write
-    assign write[s] = out_valid & out_store & (out_slot == 1'(s));
+    assign write[s] = pop & head_store & (head_slot == 1'(s));
+  end
+
+  // ungated below the idle gate: these are the SRAM gates' enables, open while the fifo holds a beat
+  // for that SRAM or the prefilter reads it
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      sram_enable <= 2'b00;
+    end else begin
+      sram_enable <= pending_after | input_reading;
+    end
   end
 
   chq_clock_gate u_input_a_gate (
-    .clock       (clock),
+    .clock       (gated_clock),
     .enable      (sram_enable[0]),
     .reset       (reset),
     .scan_enable (scan_enable),
@@ -149,7 +251,7 @@ module chq_input_buffer (
   );
 
   chq_clock_gate u_input_b_gate (
-    .clock       (clock),
+    .clock       (gated_clock),
     .enable      (sram_enable[1]),
     .reset       (reset),
     .scan_enable (scan_enable),
@@ -160,8 +262,8 @@ module chq_input_buffer (
     .clock      (input_clock[0]),
     .enable     (write[0] | input_read[0]),
     .write      (write[0]),
-    .address    (write[0] ? out_address : input_address),
-    .write_data (out_data),
+    .address    (write[0] ? head_address : input_address),
+    .write_data (head_data),
     .read_data  (input_data_a)
   );
 
@@ -169,16 +271,23 @@ module chq_input_buffer (
     .clock      (input_clock[1]),
     .enable     (write[1] | input_read[1]),
     .write      (write[1]),
-    .address    (write[1] ? out_address : input_address),
-    .write_data (out_data),
+    .address    (write[1] ? head_address : input_address),
+    .write_data (head_data),
     .read_data  (input_data_b)
   );
 
-  assert property (@(posedge clock) disable iff (reset) ~(write[0] & input_read[0]) & ~(write[1] & input_read[1]));
-  assert property (@(posedge clock) disable iff (reset) ~(write[0] | input_read[0]) | sram_enable[0]);
-  assert property (@(posedge clock) disable iff (reset) ~(write[1] | input_read[1]) | sram_enable[1]);
-  assert property (@(posedge clock) disable iff (reset)
+  assert property (@(posedge gated_clock) disable iff (reset) ~(write[0] & input_read[0]) & ~(write[1] & input_read[1]));
+  assert property (@(posedge gated_clock) disable iff (reset) ~(write[0] | input_read[0]) | sram_enable[0]);
+  assert property (@(posedge gated_clock) disable iff (reset) ~(write[1] | input_read[1]) | sram_enable[1]);
+  assert property (@(posedge gated_clock) disable iff (reset)
     ~(write[0] & input_reading[0]) & ~(write[1] & input_reading[1]));
   assert property (@(posedge clock) disable iff (reset) ~s_axis_tready | port_enable);
+  assert property (@(posedge clock) disable iff (reset) ~push | entry_open[write_pointer]);
+  assert property (@(posedge clock) disable iff (reset) ~pop | gate_open | scan_enable);
+  // the fifo never holds tready low: tready is exactly the look-ahead of the framing, as with a skid
+  // that is always drained
+  assert property (@(posedge clock) disable iff (reset) ~(accept_early & accept_held) | room);
+  // the prefilter never reads an SRAM that still has beats waiting for it in the fifo
+  assert property (@(posedge gated_clock) disable iff (reset) ~(input_read[0] & pending[0]) & ~(input_read[1] & pending[1]));
 
 endmodule

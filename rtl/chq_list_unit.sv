@@ -197,6 +197,8 @@ module chq_list_unit #(
   assign fifo_count_next = fifo_count + {2'b00, push} - {2'b00, burst_done};
   assign pending_next    = fifo_count_next != 3'd0;
 
+  // ungated below the idle gate: the fifo takes a burst's entry while the unit gate is still shut, and
+  // pending, the unit gate's enable, comes from it
   always_ff @(posedge clock) begin
     if (reset) begin
       push_pointer     <= '0;
@@ -223,6 +225,7 @@ module chq_list_unit #(
     end
   end
 
+  // ungated below the idle gate: four one-bit entries loaded by push; a gate would cost more than it saves
   always_ff @(posedge clock) begin
     if (push) begin
       subchannel_entries[push_pointer] <= subchannel;
@@ -232,6 +235,8 @@ module chq_list_unit #(
   assign busy = pending;
 
   // burst end
+  // ungated below the idle gate: one flop that reads the output handshake, whose last beat leaves as the
+  // unit gate's enable falls
   always_ff @(posedge clock) begin
     if (reset) begin
       burst_done <= 1'b0;

@@ -115,6 +115,7 @@ module chq_prefilter #(
   logic        pop;
 
   // busy flag and clock gates
+  // ungated below the idle gate: busy is the control gate's enable and the unit's busy flag
   always_ff @(posedge clock) begin
     if (reset) begin
       busy <= 1'b0;
@@ -521,8 +522,9 @@ module chq_prefilter #(
     assign operand_bits[a * 81 +: 81] = {x_i, x_q, booth_i, booth_q, negative_minus_q};
   end
 
-  // operand isolation: multiplier inputs move only on the cycle after a tap reached the data stage
-  assert property (@(posedge clock) disable iff (reset) $past(data_valid) | (operand_bits == $past(operand_bits)));
+  // operand isolation: multiplier inputs move only on the cycle after a tap reached the data stage, or
+  // at the last edge of a core reset, which opens every gate (as the engines' check allows)
+  assert property (@(posedge clock) disable iff (reset) $past(data_valid) | $past(reset) | (operand_bits == $past(operand_bits)));
 
   // output queue toward the engine copies
   for (genvar n = 0; n < 2; n++) begin : g_entry

@@ -8,6 +8,7 @@ module chq_reset_sync (
   logic stage1;
   logic stage2;
 
+  // ungated: a synchronizer sees every edge of its clock (clk_core's is on the always-on branch)
   always_ff @(posedge clock) begin
     stage1 <= reset_pin_n;
     stage2 <= stage1;

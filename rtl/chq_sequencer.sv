@@ -41,7 +41,8 @@ module chq_sequencer #(
   input  logic                   prefilter_busy,
   input  logic [ENGINES-1:0]     engine_busy,
   input  logic                   list_busy,
-  output logic [3:0]             status
+  output logic [3:0]             status,
+  output logic                   busy
 );
 
   // window plan
@@ -151,6 +152,7 @@ module chq_sequencer #(
   logic [ENGINES-1:0] set_release [2];
 
   // the sequencer only moves while a burst is somewhere between the input buffer and the engines
+  // ungated below the idle gate: active is the sequencer gate's enable
   always_ff @(posedge clock) begin
     if (reset) begin
       active <= 1'b0;
@@ -158,6 +160,8 @@ module chq_sequencer #(
       active <= (input_full != 2'b00) | (set_pending[0] != '0) | (set_pending[1] != '0) | loading;
     end
   end
+
+  assign busy = active;
 
   chq_clock_gate u_gate (
     .clock       (clock),
@@ -318,6 +322,8 @@ module chq_sequencer #(
   end
 
   // status
+  // ungated below the idle gate: four bits that follow the units' busy flags in every cycle, so a gate
+  // would be open whenever they can change; the idle gate stops them only once every flag is low
   always_ff @(posedge clock) begin
     if (reset) begin
       status <= '0;

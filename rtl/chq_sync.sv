@@ -7,6 +7,7 @@ module chq_sync (
   logic stage1;
   logic stage2;
 
+  // ungated: a synchronizer sees every edge of its clock (the core's is on the always-on branch)
   always_ff @(posedge clock) begin
     stage1 <= data_in;
     stage2 <= stage1;

@@ -13,6 +13,7 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW = os.path.join(REPOSITORY, "flow", "scripts")
 
 UTILIZATION = 0.54
+DIE_AREA_UM2 = 24087.0
 # port buffers and repair may add up to six points before the clock tree
 UTILIZATION_GROWTH = 0.06
 ASPECT = 1.5
@@ -157,16 +158,16 @@ insts = list(block.getInsts())
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
 
 # flow settings
-(utilization,) = setting("floorplan.tcl", r"^set utilization ([0-9.]+)$")
 (halo,) = setting("floorplan.tcl", r"^set halo ([0-9.]+)$")
 signal_layers = setting("floorplan.tcl", r"set_routing_layers -signal (M\d)-(M\d)")
 (pin_layer,) = setting("grid.tcl", r"define_pdn_grid -name core -pins (M\d)")
 halo = float(halo)
-report("setting/utilization", float(utilization) == UTILIZATION, f"{utilization} (target {UTILIZATION})")
 report("setting/routing_layers", signal_layers[1] == TOP_LAYER, f"signals on {'-'.join(signal_layers)} (top {TOP_LAYER})")
 report("setting/supply_pins", pin_layer == TOP_LAYER, f"supply pins on {pin_layer} (top {TOP_LAYER})")
 
 # outline
+die_area = (die[2] - die[0]) * (die[3] - die[1])
+report("die_area", die_area <= DIE_AREA_UM2, f"{die_area:.1f} um2 (at most {DIE_AREA_UM2:.0f} um2)")
 aspect = core_width / core_height
 report("outline", abs(aspect - ASPECT) < 0.01 and core_width > core_height,
        f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f} (3:2, long side east-west)")

@@ -6,6 +6,16 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# idle gate
+set idle_gate [$block findInst u_idle_gate.u_gate]
+if {$idle_gate eq "NULL"} {
+  error "cts: the idle gate u_idle_gate.u_gate is not in the netlist"
+}
+set port_net [[$block findBTerm clk_core] getNet]
+if {[[$idle_gate findITerm CLK] getNet] ne $port_net} {
+  error "cts: the idle gate u_idle_gate.u_gate is not clocked from the clk_core port"
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -66,6 +76,7 @@ set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {list [[$inst
 set gate_names [dict create]
 foreach entry $gates {
   set inst [lindex $entry 1]
+  if {$inst eq $idle_gate} continue
   set gated_net [[$inst findITerm GCLK] getNet]
   set points {}
   foreach iterm [$gated_net getITerms] {
@@ -104,13 +115,17 @@ foreach entry $gates {
 }
 puts "clock gates: [llength $gates] in the netlist, [llength [lsearch -all -inline -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] ICG*]] after copying"
 
-# clk_core trunk: a buffer at the southwest pin drives one at the core centre, which drives two in each half, one for the north and one for the south tap sites; one buffer for all 16 taps of a half gave them a 68 ps slew and made the tap the slowest stage
+# clk_core trunk: the idle gate at the southwest pin drives a buffer at the core centre, which drives two in each half, one for the north and one for the south tap sites; one buffer for all 16 taps of a half gave them a 68 ps slew and made the tap the slowest stage
 set core [$block getCoreArea]
 set core_width [expr {[$core xMax] - [$core xMin]}]
 set core_height [expr {[$core yMax] - [$core yMin]}]
-set port_net [[$block findBTerm clk_core] getNet]
-lassign [[$block findBTerm clk_core] getFirstPinLocation] pin_x pin_y
-set loads [$port_net getITerms]
+lassign [[$block findBTerm clk_core] getFirstPinLocation] placed pin_x pin_y
+set idle_net [[$idle_gate findITerm GCLK] getNet]
+set loads [lmap iterm [$idle_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set always_on_loads [lmap iterm [$port_net getITerms] {expr {[$iterm getInst] ne $idle_gate ? $iterm : [continue]}}]
+if {[llength $always_on_loads] == 0} {
+  error "cts: the clk_core port clocks nothing besides the idle gate, so there is no always-on branch"
+}
 set trunk_nets {}
 
 proc trunk_buffer {name master x y input_net} {
@@ -126,9 +141,14 @@ proc trunk_buffer {name master x y input_net} {
   return $net
 }
 
-set corner_net [trunk_buffer trunk_corner BUFx12f_ASAP7_75t_L $pin_x [expr {$pin_y + 1000}] $port_net]
+# the idle gate takes the place of the trunk's first buffer as an ICGx8DC, the largest gate cell: 35 ps into 22 fF at SS, near a BUFx12f's 34.5 ps, where an ICGx4 takes 56 ps
+$idle_gate swapMaster [$db findMaster ICGx8DC_ASAP7_75t_L]
+$idle_gate setLocation $pin_x [expr {$pin_y + 1000}]
+$idle_gate setPlacementStatus PLACED
+$idle_net setSigType CLOCK
+lappend trunk_nets $idle_net
 set centre_net [trunk_buffer trunk_centre BUFx24_ASAP7_75t_L \
-  [expr {[$core xMin] + $core_width / 2}] [expr {[$core yMin] + $core_height / 2}] $corner_net]
+  [expr {[$core xMin] + $core_width / 2}] [expr {[$core yMin] + $core_height / 2}] $idle_net]
 set tap_sites {}
 foreach half {west east} half_column {0 1} {
   foreach row {0 1} {
@@ -213,6 +233,30 @@ foreach site $tap_sites members $site_loads {
   }
 }
 puts "clock taps: [llength $taps] at [llength $tap_sites] sites"
+
+# always-on branch: a buffer beside the idle gate drives the port net's other loads, its gates where they stand among their registers and its free registers through one buffer at their centre
+# the branch enters through a BUFx2, since the port's modelled driver is a BUFx2_R: a BUFx12f input there slowed the idle gate by 7 ps until balancing put its chain in front, and the target, taken before that, came out 7 ps late
+set always_on_input [trunk_buffer always_on_input BUFx2_ASAP7_75t_L [expr {$pin_x + 2000}] [expr {$pin_y + 1000}] $port_net]
+set always_on_net [trunk_buffer always_on BUFx12f_ASAP7_75t_L [expr {$pin_x + 2000}] [expr {$pin_y + 1000}] $always_on_input]
+set free_points {}
+foreach iterm $always_on_loads {
+  set inst [$iterm getInst]
+  $iterm disconnect
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect $always_on_net
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
+  } else {
+    lappend free_points [list {*}[centre $inst] $iterm]
+  }
+}
+if {[llength $free_points]} {
+  lassign [lindex [split_by_location $free_points 1] 0 0] x y
+  set free_net [trunk_buffer free_always_on BUFx6f_ASAP7_75t_L $x $y $always_on_net]
+  foreach point $free_points {
+    [lindex $point 2] connect $free_net
+  }
+}
+puts "always-on branch: [llength $always_on_loads] loads, [llength $free_points] of them free registers"
 global_connect
 detailed_placement
 
@@ -239,7 +283,7 @@ foreach net $trunk_nets {
 # trees below every clock gate and on clk_fabric; the trunk is left as drawn, and a gated net that is not listed would get no tree
 set tree_nets [list clk_fabric]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $idle_gate} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -278,20 +322,24 @@ puts "root buffers bypassed behind $bypassed clock gates"
 detailed_placement
 global_connect
 
-# the register clock pins that a clock net reaches through the tree's buffers, stopping at clock gates
-proc clock_sinks {net} {
+# the register clock pins that a clock net reaches through the tree's buffers, stopping at clock gates other than those named in through
+proc clock_sinks {net {through {}}} {
   set sinks {}
   set gates {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[string match ICG* [$master getName]]} {
+    if {[string match ICG* [$master getName]] && [$inst getName] in $through} {
+      lassign [clock_sinks [[$inst findITerm GCLK] getNet] $through] more_sinks more_gates
+      lappend sinks {*}$more_sinks
+      lappend gates {*}$more_gates
+    } elseif {[string match ICG* [$master getName]]} {
       lappend gates $inst
     } elseif {[$master isSequential] || [$master isBlock]} {
       lappend sinks $iterm
     } elseif {[[$inst findITerm Y] getNet] ne "NULL"} {
-      lassign [clock_sinks [[$inst findITerm Y] getNet]] more_sinks more_gates
+      lassign [clock_sinks [[$inst findITerm Y] getNet] $through] more_sinks more_gates
       lappend sinks {*}$more_sinks
       lappend gates {*}$more_gates
     }
@@ -335,8 +383,8 @@ dict for {name root} $sram_roots {
 }
 detailed_placement
 
-# branch groups: each clock gate with its registers, and the free registers of each leaf net of the trunk's tree
-lassign [clock_sinks $port_net] free_sinks gates
+# branch groups: each clock gate with its registers, and the free registers of each leaf net, with the idle gate passed through
+lassign [clock_sinks $port_net [list [$idle_gate getName]]] free_sinks gates
 set groups [dict create]
 foreach gate $gates {
   set clock_pin [$gate findITerm CLK]
@@ -350,6 +398,19 @@ dict for {net iterms} $free {
   dict set groups $net [list $iterms $iterms]
 }
 
+# always-on groups: those that the port net reaches without passing the idle gate
+lassign [clock_sinks $port_net] always_on_free always_on_gates
+set always_on_groups {}
+foreach gate $always_on_gates {
+  if {$gate ne $idle_gate} {
+    lappend always_on_groups [$gate getName]
+  }
+}
+foreach iterm $always_on_free {
+  lappend always_on_groups [[$iterm getNet] getName]
+}
+set always_on_groups [lsort -unique $always_on_groups]
+
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -362,8 +423,56 @@ proc mean_arrival {iterms} {
   return [expr {$total / [llength $iterms]}]
 }
 
+# a group is balanced by its registers' mean, or by its sram pin where that is later, since the sram buffer puts the pin a stage below the gate's registers
+proc group_arrival {iterms} {
+  set arrival [mean_arrival $iterms]
+  foreach iterm $iterms {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set arrival [expr {max($arrival, [get_property [get_pins [pin_name $iterm]] arrival_max_rise])}]
+    }
+  }
+  return $arrival
+}
+
 set_propagated_clock [all_clocks]
+
+# a gate with a slow first level takes the largest gate cell; the latest groups before balancing were ICGx4 gates with an 80 ps output slew
+estimate_parasitics -placement
+set resized {}
+foreach inst [$block getInsts] {
+  if {$inst eq $idle_gate || [[$inst getMaster] getName] ne "ICGx4_ASAP7_75t_L"} continue
+  if {[get_property [get_pins [pin_name [$inst findITerm GCLK]]] slew_max_rise] < 60} continue
+  $inst swapMaster [$db findMaster ICGx8DC_ASAP7_75t_L]
+  $inst setPlacementStatus PLACED
+  lappend resized $inst
+}
+detailed_placement
+foreach inst $resized {
+  $inst setPlacementStatus FIRM
+}
+puts "clock gates resized for a slow first level: [llength $resized]"
 write_db $build/cts_tree.odb
+
+estimate_parasitics -placement
+set means [dict create]
+dict for {name group} $groups {
+  dict set means $name [group_arrival [lindex $group 1]]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+foreach name [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 15] {
+  if {[dict exists $groups $name]} {
+    puts [format "latest groups before balancing: %.1f ps, %d registers, %s" [dict get $means $name] [llength [lindex [dict get $groups $name] 1]] $name]
+  }
+}
+
+# the always-on branch misses the trunk, so it is first delayed as a whole by the lack of its latest group, with a chain at the pin in front of its buffer; that chain toggles at idle in place of one in front of each of its groups
+set always_on_latest [tcl::mathfunc::max {*}[lmap name $always_on_groups {dict get $means $name}]]
+set always_on_buffers [expr {int(($target - $always_on_latest) / 20.0)}]
+for {set buffer 0} {$buffer < $always_on_buffers} {incr buffer} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins clock_always_on_buffer/A] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y + 1000) / $dbu}]] -buffer_name clock_always_on_delay_buffer -net_name clock_always_on_delay_net
+}
+puts [format "always-on branch: latest of %d groups at %.1f ps, %d buffers at the pin" [llength $always_on_groups] $always_on_latest $always_on_buffers]
 
 # gated and free branches balanced to the latest group's mean arrival: an early group gets a chain of delay buffers in front, counted from below so that no group overshoots the target; the first buffer of a chain adds about 35 ps, since it also drives the wire to the gate, and each further one about 18 ps
 set added [dict create]
@@ -371,16 +480,7 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set means [dict create]
   dict for {name group} $groups {
-    dict set means $name [mean_arrival [lindex $group 1]]
-  }
-  if {$round == 0} {
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-    set start $means
-    foreach name [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 15] {
-      if {[dict exists $groups $name]} {
-        puts [format "latest groups before balancing: %.1f ps, %d registers, %s" [dict get $means $name] [llength [lindex [dict get $groups $name] 1]] $name]
-      }
-    }
+    dict set means $name [group_arrival [lindex $group 1]]
   }
   set early 0
   dict for {name group} $groups {
@@ -414,7 +514,7 @@ estimate_parasitics -placement
 # insertion and skew at the slow corner
 report_clock_latency -scenes slow -clocks {clk_core clk_fabric}
 foreach clock {clk_core clk_fabric} {
-  lassign [clock_sinks [[$block findBTerm $clock] getNet]] registers gates
+  lassign [clock_sinks [[$block findBTerm $clock] getNet] [list [$idle_gate getName]]] registers gates
   foreach gate $gates {
     lappend registers {*}[lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
   }
@@ -423,6 +523,18 @@ foreach clock {clk_core clk_fabric} {
   set skew [expr {$insertion - [tcl::mathfunc::min {*}$arrivals]}]
   puts [format "%s at slow: insertion %.0f ps, skew %.0f ps over %d registers" $clock $insertion $skew [llength $arrivals]]
 }
+lassign [clock_sinks $port_net] always_on_registers always_on_gates
+foreach gate $always_on_gates {
+  if {$gate ne $idle_gate} {
+    lappend always_on_registers {*}[lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
+  }
+}
+lassign [clock_sinks [[$idle_gate findITerm GCLK] getNet]] gated_registers gated_gates
+foreach gate $gated_gates {
+  lappend gated_registers {*}[lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
+}
+puts [format "clk_core at slow: always-on mean %.1f ps over %d registers, gated mean %.1f ps over %d registers" \
+  [mean_arrival $always_on_registers] [llength $always_on_registers] [mean_arrival $gated_registers] [llength $gated_registers]]
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -33,17 +33,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# 3:2 outline at 54% starting utilization; sram pins meet the m4 tracks and the rows at once only on a 2.16 um grid, which the core edges follow too
-set utilization 0.54
+# 3:2 outline; sram pins meet the m4 tracks and the rows at once only on a 2.16 um grid, which the core edges follow too
+# the outline is held at the one that 54% starting utilization gave at the RTL freeze, 57 grid steps high, because the specification caps the die at 24,087 um2; the idle gate's input fifo has since added about 180 um2 of cells
 set site 0.054
 set grid 2.16
 set margin $grid
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / 1.5) / $grid) * $grid}]
+set core_height [expr {57 * $grid}]
 set core_width [expr {round(1.5 * $core_height / $site) * $site}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, starting utilization %.2f%%" $cell_area $macro_area \
+  $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

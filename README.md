@@ -19,26 +19,37 @@ each engine.
 
 ## Status
 
-Release 1.0 is signed off. `make signoff THREADS=12` in a clean clone of
-commit 1453ea5 built every stage from an empty build folder to the hand-off
-views ([runs/eighth_make_signoff.rst](runs/eighth_make_signoff.rst)). Its
-signoff call failed only `rebuilt`, because the Liberty models committed from
-the seventh run differ from this run's by more than 1% in port capacitance
-and arcs. Those models went into commit 9f2c24b, and `make signoff
-THREADS=12` in a clean clone of 9f2c24b with that build folder, whose every
-stage has the same inputs by content, ran the signoff call and the own checks
-again. It ended SIGNOFF PASS with 29 checks passed and frozen, antenna,
-levels, faults and record not applicable, and every own check passed.
-`signoff run --release` on the same checkout and build gave SIGNOFF PASS.
-Nothing stands in `signoff/pending`.
+Release 1.0 passes signoff but does not meet the idle-power target at the
+specification's corner. The specification states every target at SS
+(0.63 V, 100 C), and at SS release 1.0 draws 27.0% of full-load
+standard-cell power at idle against the limit of 15% (3.311 of 12.258 mW,
+estimate). Quarter load is 35.5%, within its 40%. Release 1.0 had budgeted
+power at TT, where the same netlist gives 12.9% and 25.9%. At 100 C leakage
+is 2.177 mW at idle, 1.676 mW of it in the SLVT cells, and most of the
+1.134 mW of idle dynamic power is the free-running clock trunk and taps
+([runs/ss_power.rst](runs/ss_power.rst)). The item stands in
+`signoff/pending` until a whole run closes it with an idle gate ahead of the
+trunk and a threshold voltage plan.
 
-One weakness is known and not yet mended. Two clean runs do not route
-exactly alike, because the global placement stage removes the tie cells of
-`scan_out` in the order of their object addresses, which address-space
-randomization changes from run to run. The routed results then differ by a
-few tenths of a picosecond of slack and a few percent of port capacitance,
-so the committed Liberty models match only the build that wrote them. The
-record gives the cause and the change, which needs a whole run of its own.
+`make signoff THREADS=12` in a clean clone of commit 1453ea5 built every
+stage from an empty build folder to the hand-off views
+([runs/eighth_make_signoff.rst](runs/eighth_make_signoff.rst)). Its signoff
+call failed only `rebuilt`, because the Liberty models committed from the
+seventh run differ from this run's by more than 1% in port capacitance and
+arcs. Those models went into commit 9f2c24b, and `make signoff THREADS=12` in
+a clean clone of 9f2c24b with that build folder, whose every stage has the
+same inputs by content, ran the signoff call and the own checks again. It
+ended SIGNOFF PASS with 29 checks passed and frozen, antenna, levels, faults
+and record not applicable, and every own check passed as the power check then
+stood, judging at TT. `signoff run --release` on the same checkout and build
+gave SIGNOFF PASS.
+
+Two clean runs of release 1.0 did not route exactly alike, because the global
+placement stage removed the tie cells of `scan_out` in the order of their
+object addresses, which address-space randomization changes from run to run.
+The stage now removes them in name order, and the layout stages run at a
+pinned thread count whatever `THREADS` is given. The committed views still
+come from release 1.0's own build.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -57,8 +68,8 @@ record gives the cause and the change, which needs a whole run of its own.
 | slew, capacitance | Liberty limits | no pin over at SS, TT or FF | signoff |
 | SLVT share | at most 35% of cells | 21.2% | own check |
 | clock-gated flops | at least 90% | 98.8% (9,177 of 9,287) from the workload's activity | own check |
-| idle power | at most 15% of full load | 12.9% (1.707 of 13.228 mW at TT, estimate) | own check |
-| quarter-load power | at most 40% of full load | 25.9% (3.424 mW at TT, estimate) | own check |
+| idle power | at most 15% of full load at SS | **27.0%** (3.311 of 12.258 mW, estimate), open; 12.9% at TT | own check |
+| quarter-load power | at most 40% of full load at SS | 35.5% (4.356 mW, estimate); 25.9% at TT | own check |
 | operand isolation | no operand toggle while idle | 0 toggles over 322 operand bits, RTL and netlist | own check |
 | static IR drop | at most 3% per rail | 0.89% (6.25 mV, estimate) | signoff |
 | routing and DRC | no marker | 0 router markers; 0 DRC markers outside the stock classes | signoff |
@@ -68,7 +79,8 @@ record gives the cause and the change, which needs a whole run of its own.
 
 Every figure comes from the eighth `make signoff` (commits 1453ea5 and 9f2c24b)
 except the throughput at one and three engines, which `make regression` measures on the
-RTL. Power and IR figures rest on the SRAMs' typical-only views and the
+RTL, and the power at SS, which the power check of this commit measured on
+that run's final netlist, parasitics and activity. Power and IR figures rest on the SRAMs' typical-only views and the
 specification's assumed SRAM power, and are estimates, as are the timing
 figures of paths through the SRAMs. The records of each run are in
 [runs/](runs/README.rst).
