@@ -54,9 +54,9 @@ $(BUILD)/scan.sum: $(BUILD)/grid.odb flow/scripts/scan.tcl flow/scripts/librarie
 $(BUILD)/global.sum: $(BUILD)/scan.odb flow/scripts/global.tcl $(COMMON)
 $(BUILD)/place.sum: $(BUILD)/global.odb flow/scripts/place.tcl $(COMMON)
 $(BUILD)/cts.sum: $(BUILD)/place.odb flow/scripts/cts.tcl flow/scripts/restitch.tcl $(COMMON)
-$(BUILD)/repair.sum: $(BUILD)/cts.odb flow/scripts/repair.tcl $(COMMON)
-$(BUILD)/route.sum: $(BUILD)/repair.odb flow/scripts/route.tcl $(COMMON)
-ECO_SCRIPTS := flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/eco_route.tcl
+$(BUILD)/repair.sum: $(BUILD)/cts.odb flow/scripts/repair.tcl flow/scripts/threshold.tcl $(COMMON)
+$(BUILD)/route.sum: $(BUILD)/repair.odb flow/scripts/route.tcl flow/scripts/threshold.tcl $(COMMON)
+ECO_SCRIPTS := flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/threshold.tcl
 $(BUILD)/eco.sum: $(BUILD)/route.odb $(ECO_SCRIPTS) $(COMMON)
 $(BUILD)/eco2.sum: $(BUILD)/eco.odb $(ECO_SCRIPTS) $(COMMON)
 # the finish normally takes the second eco round's database; FINISH_FROM=route finishes the routed database as it stands

@@ -9,6 +9,9 @@ found while the specification was written, by working the same kind of
 cases through it. R17 to R22 came from a second reading of the plan, with the
 cases worked through the reference model. R20 and R22 showed no fault, and
 their rows record the directed tests for rules that were already specified.
+R23 came from measuring release 1.0 at the specification's corner, and R24 to
+R28 from a reading of the idle-gate revision of the clocking and power plan
+against the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +215,63 @@ their rows record the directed tests for rules that were already specified.
      - No change. The LLR is +127 or -127 for a missing value, and 0 at
        every output of an empty window.
      - Bench run ``test=review``, burst 4. Model test ``test_case_6_*``.
+   * - R23
+     - Release 1.0 budgeted idle power at TT (12.9%), while the specification
+       states every target at SS. At SS the same netlist draws 27.0% of full
+       load at idle (3.311 of 12.258 mW), since leakage at 100 C is 2.177 mW
+       at idle, 1.676 mW of it SLVT.
+     - high
+     - Every power figure is judged at SS, with TT beside it. An idle gate
+       ahead of the trunk and a threshold voltage plan in the flow.
+     - The own power check at SS (``scripts/power_ratio.sh``), with its
+       breakdown in ``runs/ss_power.rst``.
+   * - R24
+     - A burst arrives at idle: beat 0 is seen at edge 0, the idle enable sets
+       at edge 1, the trunk's first edge is edge 2 and the writer first takes
+       a beat at edge 3, so a two-entry skid fills and ``s_axis_tready``
+       falls at the start of every burst from idle, and a skid that pops on
+       the writer's held ready level loses a beat when the enable falls.
+     - high
+     - A four-entry input FIFO on the always-on branch, popped only on edges
+       that the idle gate passes.
+     - ``scripts/directed_tests.sh idle_burst``: bursts from idle with
+       ``tvalid`` held and with gaps, bit-exact, with ``s_axis_tready`` never
+       low in a burst's first beats. The FIFO's assertion that it never holds
+       ``s_axis_tready`` low, in every bench run.
+   * - R25
+     - A core register write at idle: the fabric's request falls 8 to 11 core
+       cycles after the acknowledge rose. If the idle count expires first, the
+       acknowledge logic gets no edge and every later core access hangs.
+     - high
+     - The idle gate stays on while the synchronized request differs from the
+       acknowledge.
+     - ``scripts/directed_tests.sh idle_register_access``: core register
+       writes and reads at idle, spaced past the idle count, and
+       ``rst_fabric_n`` alone during such an access. The bench at an idle
+       count of 1.
+   * - R26
+     - An idle gate forced open by ``test_mode`` hides its own enable from
+       scan: a stuck-at-0 enable stops the trunk in function and the part
+       still passes scan.
+     - medium
+     - The idle gate takes ``scan_en`` on its test pin, like the group gates.
+     - The scan shift simulation through every chain, and
+       ``scripts/directed_tests.sh idle_gate_capture`` on the final netlist,
+       a capture cycle that loads ``u_idle.gate_enable``.
+   * - R27
+     - With one gate level release 1.0 measured 302 ps of insertion, and an
+       LVT clock gate adds about 45 ps at SS, so a plain added gate gives
+       about 348 ps against 350.
+     - high
+     - The idle gate, as an ICGx8DC, takes the place of the trunk's first
+       buffer, so it adds about 11 to 17 ps, and the target stays 335 ps.
+     - The clock tree stage's report and the own insertion and skew check at
+       SS on the final database.
+   * - R28
+     - An idle budget of 10% needs leakage at most 0.28 of release 1.0's at
+       D = 0.5 mW of idle dynamic power, which the plan itself called
+       unreachable.
+     - medium
+     - Idle is budgeted at 13% of full load at SS, which needs leakage at
+       most about 0.55 of release 1.0's with the trunk stopped.
+     - The own power check at SS.

@@ -4,6 +4,7 @@ set stage $::env(ECO_STAGE)
 read_db $build/$from.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/constraints.tcl
+source $::env(FLOW_DIR)/scripts/threshold.tcl
 
 # global route estimates come first, so that the nets that repair changes are estimated from their global routes; the extracted parasitics then replace them on every routed net
 estimate_parasitics -global_routing
@@ -73,8 +74,8 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -slack
 puts "eco: $buffered hold misses on the extraction given a buffer before their pin"
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 8
+repair_setup -setup_margin 10 -repair_tns 100
+repair_hold -hold_margin 8
 
 # only new and resized cells are legalized, and every other cell is locked meanwhile
 set changed_cells {}

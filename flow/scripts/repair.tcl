@@ -4,6 +4,7 @@ read_db $build/cts.odb
 # port budgets count from the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/constraints.tcl
+source $::env(FLOW_DIR)/scripts/threshold.tcl
 estimate_parasitics -placement
 
 proc report_corners {step} {
@@ -16,10 +17,10 @@ proc report_corners {step} {
 report_corners "after the tree"
 
 # setup, then hold at both corners
-repair_timing -setup -repair_tns 100
+repair_setup -repair_tns 100
 
 # hold is repaired 10 ps beyond the uncertainty, because routing and the flat view at the top each take a few ps of it
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 
 # legal placement
 detailed_placement
