@@ -372,8 +372,14 @@ Floorplan
 ---------
 
 The block is a 3:2 rectangle, long side east-west, with signals on M1 to M7.
-Its core area is (synthesized cell area with scan flops + macro area) / 0.54,
-so the starting utilization is 54%. The seven macros take 3,033 um2:
+Its core area was set at the RTL freeze to (synthesized cell area with scan
+flops + macro area) / 0.54, so the starting utilization was 54%, and the core
+edges follow a 2.16 um grid: the core is 184.68 x 123.12 um and the die
+189.0 x 127.44 um, within the specification's 24,087 um2. The outline is held
+since then. The idle gate's four-entry input FIFO and wake logic added about
+180 um2 of cells, which takes the starting utilization to 55.0%, and the next
+step of the grid would give a die of 24,914 um2, over the cap. The seven
+macros take 3,033 um2:
 
 ==================  =====  ================  ========  =========
 macro               count  size (um)         um2 each  um2
@@ -445,7 +451,11 @@ registers' leaves. Finally every early group gets a chain of delay buffers in
 front of its gate, to the mean arrival of the latest group. ``clk_fabric`` has
 a small tree of its own in the south-west.
 
-The insertion budget at SS is 320 ps against the limit of 350 ps:
+The insertion target at SS is 335 ps against the limit of 350 ps. The idle
+gate takes the place of the trunk's first buffer as an ICGx8DC, which the
+Liberty gives 35 ps into 22 fF at SS, against 34.5 ps for the BUFx12f that it
+replaces, so the second gate level costs little. Release 1.0, with one gate
+level, was budgeted by segment:
 
 =======================  =======
 segment                  ps
@@ -532,15 +542,32 @@ one more ``clk_fabric`` cycle (see :doc:`interface`).
 Power
 -----
 
-Every register bank loads only with its stage's valid or its unit's busy
-flag, and almost every bank sits behind a clock gate. At idle the idle gate
-stops the trunk, the taps and everything below them, so only the always-on
-branch toggles (see Idle gate). The idle
-budget is 10% of full-load standard-cell power at TT, against the limit of
-15%. At quarter load (one burst per 10,800 cycles) the engines are busy about
-a quarter of the time, which gives about 10 + 0.25 x 90 = 33% against the
-limit of 40%. Multiplier and squarer operands come from registers that load
-only with work, so they hold still while their unit is idle.
+Every target of the requirements, the power ratios included, stands at SS
+(0.63 V, 100 C). TT figures are given beside the SS ones, never in their
+place. Release 1.0 budgeted idle power at 10% of full load at TT and measured
+12.9% there, but 27.0% at SS (3.311 of 12.258 mW of standard-cell power,
+estimate), against the limit of 15%. At 100 C its leakage is 2.18 mW at idle
+and 1.50 mW at full load, 1.68 mW of the idle figure in the SLVT cells, and
+1.13 mW of idle dynamic power is mostly the free-running trunk, taps and the
+buffers below them (``runs/ss_power.rst``).
+
+With D the idle dynamic power and k the factor on release 1.0's leakage, the
+idle ratio is (D + 2.18 k) / (10.76 + 1.50 k). With D left at 1.13 mW, 15%
+needs k at most 0.25, which no threshold voltage plan reaches at 850 MHz, so
+idle power is cut in two ways. The idle gate stops the trunk and everything
+below it whenever the block has no work, which leaves D near 0.3 mW, and the
+flow keeps SLVT to the paths that need it. Idle is budgeted at 13% of
+full-load standard-cell power at SS, against the limit of 15%, which needs k
+at most about 0.55. At quarter load (one burst per 10,800 cycles) the engines
+are busy about a quarter of the time, which gives about 13 + 0.25 x 87 = 35%
+against the limit of 40%. Full-load power comes from the testbench's workload
+as it stands and is never raised to improve a ratio.
+
+Logic is mapped in all three threshold voltage flavours, and the flops and
+clock cells are LVT. Setup repair first runs with SLVT kept out, so that its
+flavour swaps go to LVT, and only the paths it leaves take SLVT. Hold buffers
+are RVT. Multiplier and squarer operands come from registers that load only
+with work, so they hold still while their unit is idle.
 
 For static IR drop the SRAMs are taken to draw 1.5 mW for each 256x64 and
 0.5 mW for each smaller one, with a limit of 3% for each rail. Figures that
