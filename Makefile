@@ -24,7 +24,7 @@ ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/chinquapin/base
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/scripts/libraries.tcl flow/scripts/constraints.tcl flow/sdc/func.sdc
 
-.PHONY: all synth floorplan global place cts repair route eco finish gds views own own-damaged signoff early check ci bench mutants coverage model-tests regression picture picture-routed clean FORCE
+.PHONY: all synth floorplan global place cts repair route eco finish gds views own own-damaged signoff early check ci bench mutants coverage model-tests regression directed directed-netlist clock-timing picture picture-routed clean FORCE
 .SECONDARY:
 
 all: gds
@@ -113,7 +113,7 @@ check: $(BUILD)/place.odb
 # what CI runs, best with make -k so that one failure does not hide the others
 # the simulations run at low priority beside the flow, which is the longest path and mostly uses one thread
 # synthesis gets a serial make, because it names two orfs steps that must not run at once
-CI_SIMULATIONS := bench mutants coverage model-tests
+CI_SIMULATIONS := bench mutants coverage model-tests directed
 ci:
 	nice -n 10 $(MAKE) --no-print-directory -j 4 --output-sync=target $(CI_SIMULATIONS) & simulations=$$!; \
 	$(MAKE) --no-print-directory -j 1 synth && $(MAKE) --no-print-directory -j 2 --output-sync=target early check; flow=$$?; \
@@ -133,6 +133,13 @@ coverage:
 regression:
 	scripts/rtl_regression.sh 1 3
 
+# directed tests of the idle gate: bursts and register accesses at idle on the rtl, and a scan capture of the gate's enable on the final netlist
+directed:
+	scripts/directed_tests.sh idle_burst idle_register_access
+
+directed-netlist: $(BUILD)/final.odb
+	scripts/directed_tests.sh --netlist $(BUILD)/final.v --flop u_idle.gate_enable idle_gate_capture
+
 # routed picture for runs/ and the readme, signal layers in colour
 picture-routed: $(BUILD)/final.odb
 	klayout -zz -r scripts/layout_picture.py -rd layout=$(BUILD)/final.def -rd png=runs/layout.png -rd style=routed
@@ -147,13 +154,13 @@ model-tests:
 
 # the project's own checks of the targets that signoff does not measure, on the final database and signoff's parasitics
 SIGNOFF_OUT := build/signoff/chinquapin
-own: $(BUILD)/final.gds
+own: $(BUILD)/final.gds views
 	THREADS=$(THREADS) scripts/own_checks.sh $(BUILD) $(SIGNOFF_OUT)
 
 # each own check on a damaged input, which must fail with the lines in its expected.txt
 DAMAGED := $(BUILD)/own/damaged
 EXPECT = scripts/expect_failure.sh tests/cases/$(1)/expected.txt $(DAMAGED)/$(1).txt
-own-damaged: $(BUILD)/final.gds
+own-damaged: $(BUILD)/final.gds views
 	mkdir -p $(DAMAGED)
 	$(OPENROAD) -log $(DAMAGED)/start_utilization.log tests/cases/start_utilization/damage.tcl
 	$(call EXPECT,start_utilization) $(PYTHON) scripts/start_utilization.py $(BUILD)/start_utilization_damaged.odb $(BUILD)/synth.v
@@ -172,6 +179,12 @@ own-damaged: $(BUILD)/final.gds
 	$(call EXPECT,gated_flops) scripts/gated_flops.sh $(BUILD)/final.v $(DAMAGED)/gated/workload.vcd
 	tests/cases/operand_isolation/damage.sh $(BUILD)/own/activity $(DAMAGED)/operands
 	$(call EXPECT,operand_isolation) scripts/operand_isolation.sh $(DAMAGED)/operands $(DAMAGED)/operands/idle.vcd
+	tests/cases/view_sdc/damage.sh $(VIEWS) $(DAMAGED)/view_sdc
+	$(call EXPECT,view_sdc) scripts/view_sdc.sh $(BUILD) $(DAMAGED)/view_sdc $(SIGNOFF_OUT) $(DAMAGED)/view_sdc/work
+
+# worst setup and hold of each clock in each mode and corner, from the view constraints and signoff's parasitics
+clock-timing: views
+	scripts/clock_timing.sh $(BUILD) $(VIEWS) $(SIGNOFF_OUT) $(BUILD)/own/clock_timing
 
 # every result from the checkout: the flow to gds with its eco, the hand-off views, a whole signoff run recorded in runs/signoff.csv, and the own checks on its parasitics
 signoff: $(BUILD)/final.gds views

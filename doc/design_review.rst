@@ -245,10 +245,11 @@ against the requirements.
      - high
      - The idle gate stays on while the synchronized request differs from the
        acknowledge.
-     - ``scripts/directed_tests.sh idle_register_access``: core register
-       writes and reads at idle, spaced past the idle count, and
-       ``rst_fabric_n`` alone during such an access. The bench at an idle
-       count of 1.
+     - ``scripts/directed_tests.sh idle_register_access``, with
+       ``clk_fabric`` at 2.5 and at 10 ns: core register reset values,
+       writes and reads at idle, back to back and spaced past the idle count,
+       and ``rst_fabric_n`` alone for 1 and 3 cycles at 10 phases of a core
+       access at idle, then an access at the third edge after the pin rises.
    * - R26
      - An idle gate forced open by ``test_mode`` hides its own enable from
        scan: a stuck-at-0 enable stops the trunk in function and the part

@@ -241,9 +241,21 @@ file                           contents                                         
 Each Liberty model is written in a session of its own corner, from the
 functional constraints without the port driving cells, on the extracted
 parasitics. Shift mode is not modelled, so shift timing at chip level uses
-the netlist, its parasitics and ``chinquapin_shift.sdc``. The SDC files
-source ``/opt/signoff/sdc.tcl`` for the mean clock arrival that the port
-budgets count from. A simulation of the netlist needs models of the SRAMs
+the netlist, its parasitics and ``chinquapin_shift.sdc``. The SDC files are
+plain SDC, with nothing sourced: clocks, uncertainty, derates, case analysis,
+driving cells and loads, and the exceptions with their reasons. The port
+budgets count from the mean arrival of the built tree, so each port delay
+names a reference register with ``-reference_pin``, the one nearest the mean
+latency of its clock at SS, FF and TT. The project's ``view_sdc`` check reads
+each view SDC in a fresh OpenSTA session with the final netlist, signoff's
+parasitics and the kit's Liberty, and gets signoff's worst setup and hold of
+that mode within 1 ps. At TT alone a port path can sit up to 1.5 ps from
+signoff's figure, since signoff picks the reference register at each corner.
+OpenSTA passes no rising clock edge through the kit's clock gates while their
+scan enable is high, because of a condition on the gates' falling arc, so a
+timer that reads the kit's Liberty as it is leaves the gated registers
+unclocked in shift mode. The project's sessions read copies of the
+sequential libraries without that condition. A simulation of the netlist needs models of the SRAMs
 and of the clock gates, as the testbench has them in ``tb/models``.
 
 Sign-off

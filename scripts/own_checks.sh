@@ -52,8 +52,9 @@ check slvt_share python3 scripts/vt_share.py "$build/final.odb"
 check xcheck_rtl env XCHECK_OUT="$own/xcheck" scripts/xcheck.sh rtl
 check xcheck env XCHECK_OUT="$own/xcheck" scripts/xcheck.sh "$build/synth.v" "$build/final.v"
 
-# scan chains in shift mode
+# scan chains in shift mode, and a capture that loads the idle gate's enable
 check scan_shift scripts/scan_shift.sh "$build/final.v" "$own/scan"
+check idle_gate_capture env DIRECTED_OUT="$own/directed" scripts/directed_tests.sh --netlist "$build/final.v" --flop u_idle.gate_enable idle_gate_capture
 
 # the testbench's activity on the final netlist
 activity=$own/activity
@@ -69,6 +70,9 @@ check clock_insertion env CLOCK_DB="$build/final.odb" CLOCK_SPEF="$signoff_out/p
 check power_ratio scripts/power_ratio.sh "$build/final.v" "$signoff_out/parasitics/SS.spef" "$signoff_out/parasitics/TT.spef" \
   "$activity/idle.vcd" "$activity/quarter.vcd" "$activity/workload.vcd"
 check gated_flops scripts/gated_flops.sh "$build/final.v" "$activity/workload.vcd"
+
+# hand-off constraints against signoff's timing of each mode
+check view_sdc scripts/view_sdc.sh "$build" "$build/views" "$signoff_out" "$own/view_sdc"
 
 # operand isolation on the rtl's runs and on the netlist's activity
 check operand_isolation scripts/operand_isolation.sh "$own/operands" rtl \
