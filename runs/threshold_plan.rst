@@ -116,11 +116,56 @@ dummy loads, which the trial stage made RVT. The flops,
 clock gates and ties (9,692 LVT cells, 0.255 mW after repair) and the clock
 buffers take no part, so they set a floor under every row.
 
+Recovery in the ECO round
+-------------------------
+
+Without the cells tried one at a time, the recovery is fast enough for the
+flow. On release 1.0's final routed database (``eco2.odb`` with its
+extraction), at four threads, it ran 228 s::
+
+  recovery SL to L above 320 ps: 7957 swapped, 0 back
+  recovery SL to L above 80 ps: 4280 swapped, 972 back
+  recovery SL to L above 10 ps: 3704 swapped, 3704 back
+  leakage recovery: 12366 cells from SL to L
+  leakage recovery: 12201 cells from L to R
+  VT   SLVT    3952 cells   5.1%  0.229 mW
+  VT   std cells 76890, leakage 0.633 mW
+  VT   setup slow WNS -8.1 ps TNS -8.1 ps | hold fast WNS 8.4 ps
+
+=====================  ======  ======  ======  =======  ======  =====
+database               LVT     RVT     SLVT    leakage  setup   hold
+                       cells   cells   cells   (mW)     (ps)    (ps)
+=====================  ======  ======  ======  =======  ======  =====
+1.0 final, routed      14,129  46,443  16,318  1.340    30.2    8.4
+after the recovery     14,294  58,644  3,952   0.633    -8.1    8.4
+=====================  ======  ======  ======  =======  ======  =====
+
+Leakage falls by a factor of 0.47, and the SLVT share from 21.2% to 5.1%.
+The recovery leaves eight slew misses of under 6 ps at 320 ps, on nets whose
+driver went to RVT, and one endpoint at -8.1 ps, since each cell is judged by
+its own output slack while several swapped cells can share a path.
+
+The first ECO round with the recovery ahead of its repair stopped in
+``repair_design`` with ``EST-0104 inconsistent parasitics state``. A test on
+release 1.0's ``route.odb`` showed the same stop after 1,215 swaps made with
+``replace_cell`` as with ``swapMaster``, before or after
+``global_route -start_incremental``, and after reading the extraction again.
+A repair after flavour swaps in the same session is therefore avoided: the
+first ECO round runs the recovery after its repair, and the second round,
+in a fresh session on a fresh extraction, repairs what the recovery leaves.
+The first round's placed database from release 1.0's ``route.odb``, timed on
+the routed extraction, showed one endpoint at -8.4 ps and the same eight slew
+misses, with hold at FF unchanged at 8.4 ps. The timing that the round
+itself prints after the recovery (-400 ps) is not valid, since the swapped
+nets then carry estimates of the session's incremental state, so the round
+prints none.
+
 Unchecked
 ---------
 
-- Leakage and timing after the recovery pass, in the stage and on the
-  routed database, are not known yet.
+- The recovery in the repair stage, with the cells tried one at a time, was
+  not finished; only the faster recovery in the first ECO round is in the
+  flow.
 - No stage after ``repair`` ran with the assignment or the recovery. One ECO
   round with the recovery on the release's routed database was stopped in
   it, so the ECO router's handling of the swapped cells rests on the LEF

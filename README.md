@@ -28,33 +28,47 @@ power at TT, where the same netlist gives 12.9% and 25.9%. At 100 C leakage
 is 2.177 mW at idle, 1.676 mW of it in the SLVT cells, and most of the
 1.134 mW of idle dynamic power is the free-running clock trunk and taps
 ([runs/ss_power.rst](runs/ss_power.rst)). The item stands in
-`signoff/pending` until a whole run closes it with an idle gate ahead of the
-trunk and a threshold voltage plan.
+`signoff/pending`.
 
-`make signoff THREADS=12` in a clean clone of commit 1453ea5 built every
-stage from an empty build folder to the hand-off views
-([runs/eighth_make_signoff.rst](runs/eighth_make_signoff.rst)). Its signoff
-call failed only `rebuilt`, because the Liberty models committed from the
-seventh run differ from this run's by more than 1% in port capacitance and
-arcs. Those models went into commit 9f2c24b, and `make signoff THREADS=12` in
-a clean clone of 9f2c24b with that build folder, whose every stage has the
-same inputs by content, ran the signoff call and the own checks again. It
-ended SIGNOFF PASS with 29 checks passed and frozen, antenna, levels, faults
-and record not applicable, and every own check passed as the power check then
-stood, judging at TT. `signoff run --release` on the same checkout and build
-gave SIGNOFF PASS.
+Release 1.1, which this commit carries but no whole run has yet built and
+signed off, adds the fix and the hand-off corrections:
 
-Two clean runs of release 1.0 did not route exactly alike, because the global
-placement stage removed the tie cells of `scan_out` in the order of their
-object addresses, which address-space randomization changes from run to run.
-The stage now removes them in name order, and the layout stages run at a
-pinned thread count whatever `THREADS` is given. The committed views still
-come from release 1.0's own build.
+- an idle gate at the root of `clk_core` with a small always-on branch
+  (input port, four-entry input FIFO, request and reset synchronizers, wake
+  logic), which stops the trunk 16 cycles after the last work; the locked
+  testbench passes unchanged (16 of 16, 1,389 cycles a burst), and directed
+  tests cover bursts and register accesses at idle and a scan capture of the
+  gate's enable ([doc/design_review.rst](doc/design_review.rst), R23 to R28);
+- the idle gate in place of the trunk's first buffer, which a trial on
+  release 1.0's placement put at 367 ps of insertion and 46 ps of skew at the
+  clock tree stage, against 356 and 42 for release 1.0's own tree there
+  ([runs/idle_gate_tree.rst](runs/idle_gate_tree.rst));
+- a threshold voltage plan: setup repair in LVT before SLVT, RVT hold
+  buffers, and a leakage recovery in the first ECO round that took release
+  1.0's routed leakage at SS from 1.340 to 0.633 mW, with SLVT from 21.2% to
+  5.1% of cells ([runs/threshold_plan.rst](runs/threshold_plan.rst));
+- plain hand-off SDCs and an own check that times each mode from them within
+  1 ps of signoff, a power check that judges SS with TT beside it, the
+  `scan_out` tie cells removed in name order (two runs of the global stage
+  gave equal databases) and the layout stages pinned at 12 threads.
+
+The input FIFO and the wake logic add about 180 um2 of cells. The outline is
+held at release 1.0's 189.0 x 127.44 um, since the specification caps the die
+at 24,087 um2, so the starting utilization is 55.02% against 54%, which
+stands in `signoff/pending`. The committed views still come from release
+1.0's build, and their SDCs predate the plain-SDC writer, so `rebuilt` fails
+on any new build until the views of a whole run are committed.
+
+`make signoff THREADS=12` in a clean clone of commit 1453ea5 built release
+1.0 from an empty build folder ([runs/eighth_make_signoff.rst](runs/eighth_make_signoff.rst)),
+and with its Liberty models committed (9f2c24b) gave SIGNOFF PASS with 29
+checks passed, every own check as they then stood, and SIGNOFF PASS with
+`--release`. The figures below are release 1.0's.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup +0.0305 ns at SS, +0.316 ns at TT, +0.377 ns at FF | signoff |
-| fabric clock | 400 MHz (2.5 ns) | within the setup figure above, which signoff does not split by clock | signoff |
+| fabric clock | 400 MHz (2.5 ns) | setup +0.738 ns at SS (per-clock table below) | own script |
 | hold | no violation at SS, TT and FF | +0.0084 ns at FF, +0.0199 ns at SS | signoff |
 | shift mode | 100 MHz, hold at every corner | setup +0.841 ns, hold +0.0084 ns at FF, +0.0156 ns at SS | signoff |
 | throughput, two engines | at most 2,700 cycles a burst | 1,389 | bench `test=workload` |
@@ -85,15 +99,34 @@ specification's assumed SRAM power, and are estimates, as are the timing
 figures of paths through the SRAMs. The records of each run are in
 [runs/](runs/README.rst).
 
+Worst slack of each clock, by capturing clock, from release 1.0's final
+netlist, signoff's parasitics and the plain view SDCs (`make clock-timing`),
+in ns:
+
+| mode | corner | `clk_core` setup | `clk_core` hold | `clk_fabric` setup | `clk_fabric` hold |
+|---|---|---|---|---|---|
+| func | SS | +0.0305 | +0.0233 | +0.738 | +0.0199 |
+| func | FF | +0.377 | +0.0084 | +0.913 | +0.0115 |
+| func | TT | +0.318 | +0.0178 | +0.858 | +0.0198 |
+| shift | SS | +0.996 | +0.0221 | +0.841 | +0.0156 |
+| shift | FF | +1.090 | +0.0084 | +1.005 | +0.0115 |
+| shift | TT | +1.056 | +0.0166 | +0.946 | +0.0198 |
+
+The reset pins' max-delay paths have no capturing clock; their worst setup
+slack in `func` is +0.768 ns at SS. At TT a port path can read up to 1.5 ps
+away from signoff's own figure, since one view SDC names one reference
+register for the mean clock arrival where signoff picks one at each corner.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest.
-It runs signoff's lock, design, bench, mutant and coverage checks and the
-model's tests at low priority beside the flow, which goes through synthesis
-and placement with `signoff run --early` on the globally placed database and
-the floorplan and scan check on the detailed placement, together with that
-check's run on a damaged copy. A clean clone took 18 minutes on three cores
-at commit 1453ea5, beside a flow run on the other cores.
+It runs signoff's lock, design, bench, mutant and coverage checks, the
+model's tests and the directed tests of the idle gate at low priority beside
+the flow, which goes through synthesis and placement with `signoff run
+--early` on the globally placed database and the floorplan and scan check on
+the detailed placement, together with that check's run on a damaged copy. A
+clean clone took 17 minutes on three cores at commit 426882c, beside a flow
+run on the other cores.
 
 | target | what it does |
 |---|---|
@@ -109,6 +142,8 @@ at commit 1453ea5, beside a flow run on the other cores.
 | `make check` | floorplan, pin, macro, chain and layer targets on the placed database |
 | `make bench`, `make mutants`, `make coverage` | signoff's bench, mutant and coverage checks |
 | `make regression` | the bench at one and three engines |
+| `make directed`, `make directed-netlist` | directed tests of the idle gate on the RTL, and its scan capture on the final netlist |
+| `make clock-timing` | worst setup and hold of each clock in each mode and corner |
 | `make picture`, `make picture-routed` | `runs/placement.png` and `runs/layout.png` |
 
 Stages keep their databases under `build/flow` and rerun only when the content
