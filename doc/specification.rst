@@ -566,7 +566,11 @@ as it stands and is never raised to improve a ratio.
 Logic is mapped in all three threshold voltage flavours, and the flops and
 clock cells are LVT. Setup repair first runs with SLVT kept out, so that its
 flavour swaps go to LVT, and only the paths it leaves take SLVT. Hold buffers
-are RVT. Multiplier and squarer operands come from registers that load only
+are RVT. After routing, the first ECO round moves each SLVT logic cell to
+LVT, and then each LVT logic cell to RVT, wherever the setup slack at its
+output stays above 10 ps on the routed extraction, and the second round
+repairs what that leaves. The flavours of a cell differ only in their implant
+layers, so a swap keeps every pin and wire. Multiplier and squarer operands come from registers that load only
 with work, so they hold still while their unit is idle.
 
 For static IR drop the SRAMs are taken to draw 1.5 mW for each 256x64 and
