@@ -240,3 +240,33 @@ without macros.
      - 0
      - 13,490
      - :doc:`eighth_make_signoff`
+   * - idle gate in the trunk, trial on release 1.0's placement edited to carry the gate
+     - 2d73509
+     - clock tree, no repair
+     - -0.039
+     - -4.620
+     - -0.070
+     -
+     -
+     -
+     - :doc:`idle_gate_tree`
+   * - threshold voltages by slack and repair with SLVT kept out first, on release 1.0's tree
+     - 61be467
+     - repair
+     - 0.001
+     - 0.000
+     - 0.010
+     -
+     -
+     -
+     - :doc:`threshold_plan`
+   * - leakage recovery on release 1.0's final routed database
+     - d1b1083
+     - routed, recovery only
+     - -0.008
+     - -0.008
+     - 0.008
+     -
+     -
+     -
+     - :doc:`threshold_plan`
