@@ -12,8 +12,11 @@ Measured figures come from the eighth ``make signoff`` run
 the views committed in ``views/`` from a clean clone of commit 1453ea5, and ran
 the whole signoff call on its final database in a clean clone of commit
 9f2c24b, which adds those views.
-Figures that rest on the SRAMs' typical-only views or on the assumed SRAM
-power are estimates.
+The views committed in ``views/`` now come from the ninth ``make signoff``
+(``runs/ninth_make_signoff.rst``), which built the idle-gate design of
+release 1.1 and is not yet signed off; the figures on this page are release
+1.0's. Figures that rest on the SRAMs' typical-only views or on the assumed
+SRAM power are estimates.
 
 Outline and layers
 ------------------

@@ -270,3 +270,13 @@ without macros.
      -
      -
      - :doc:`threshold_plan`
+   * - ninth make signoff: idle gate, LVT-first repair and leakage recovery; clean clone brought forward from 2d73509 to 8ca4966 by content; signoff FAIL on gatesim (one power-up seed), one clock-pin slew at TT and rebuilt (then passed)
+     - 8ca4966
+     - signoff
+     - 0.011
+     - 0.000
+     - 0.014
+     - 0
+     - 0
+     - 10,623
+     - :doc:`ninth_make_signoff`

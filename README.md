@@ -11,8 +11,8 @@ core clock of 850 MHz and a fabric clock of 400 MHz.
 
 <img src="runs/layout.png" width="450" alt="routed chinquapin: SRAMs in dark grey, M2 blue, M3 green, M4 orange">
 
-The picture is the routed layout of release 1.0 (the eighth `make signoff`,
-commit 1453ea5 built from an empty build folder, die 189.0 x 127.44 um). The
+The picture is the routed layout of the ninth `make signoff` (the idle-gate
+design, commit 8ca4966 by content, die 189.0 x 127.44 um). The
 input SRAMs stand at the west edge, the engine copies in the second column
 with the coefficient SRAM between them, and the leaf SRAMs at the east end of
 each engine.
@@ -30,8 +30,8 @@ is 2.177 mW at idle, 1.676 mW of it in the SLVT cells, and most of the
 ([runs/ss_power.rst](runs/ss_power.rst)). The item stands in
 `signoff/pending`.
 
-Release 1.1, which this commit carries but no whole run has yet built and
-signed off, adds the fix and the hand-off corrections:
+Release 1.1, which this commit carries but which is not yet signed off, adds
+the fix and the hand-off corrections:
 
 - an idle gate at the root of `clk_core` with a small always-on branch
   (input port, four-entry input FIFO, request and reset synchronizers, wake
@@ -55,9 +55,34 @@ signed off, adds the fix and the hand-off corrections:
 The input FIFO and the wake logic add about 180 um2 of cells. The outline is
 held at release 1.0's 189.0 x 127.44 um, since the specification caps the die
 at 24,087 um2, so the starting utilization is 55.02% against 54%, which
-stands in `signoff/pending`. The committed views still come from release
-1.0's build, and their SDCs predate the plain-SDC writer, so `rebuilt` fails
-on any new build until the views of a whole run are committed.
+stands in `signoff/pending`. The committed views come from the ninth run.
+
+The ninth `make signoff` built this design in a clean clone from an empty
+build folder, with the clone brought forward by content to commit 8ca4966,
+which carries its views ([runs/ninth_make_signoff.rst](runs/ninth_make_signoff.rst)).
+Its signoff call ended SIGNOFF FAIL with 25 checks passed: one clock pin of
+9,533 has 62.0 ps of slew at TT against 60, the final netlist fails the bench
+from one random power-up state (seed 1, an ERROR response shown during the
+fabric reset), and `rebuilt` failed on release 1.0's views, then passed once
+this run's views were committed. All three stand in `signoff/pending`. Its
+own checks had not finished when this commit was made; the power check on
+the run's first ECO round gave 11.8% at idle and 24.5% at quarter load at SS
+(estimate), against release 1.0's 27.0% and 35.5%.
+
+| target at SS | limit | ninth run | release 1.0 |
+|---|---|---|---|
+| setup slack, 850 and 400 MHz | 0 or more | +0.0111 ns | +0.0305 ns |
+| hold slack, worst corner | 0 or more | +0.0139 ns | +0.0084 ns |
+| clock insertion (signoff) | 350 ps (target 335) | 275.3 ps | 255.7 ps |
+| clock skew (signoff) | 80 ps (target 60) | 61.1 ps | 50.7 ps |
+| port register skew | 59 ps | 34.2 ps | 32.8 ps |
+| clock-pin slew at TT | 60 ps | **62.0 ps**, open | 37.1 ps |
+| idle power | 15% of full load (budget 13%) | 11.8% (first ECO round, estimate) | **27.0%** |
+| quarter-load power | 40% of full load | 24.5% (first ECO round, estimate) | 35.5% |
+| SLVT share | 35% of cells | 5.9% | 21.2% |
+| starting utilization | 54% | **55.02%**, open | 54.22% |
+| static IR drop | 3% per rail | 0.89% (estimate) | 0.89% (estimate) |
+| signoff | SIGNOFF PASS | FAIL (gatesim, clocks, rebuilt) | PASS |
 
 `make signoff THREADS=12` in a clean clone of commit 1453ea5 built release
 1.0 from an empty build folder ([runs/eighth_make_signoff.rst](runs/eighth_make_signoff.rst)),
@@ -152,7 +177,7 @@ of their inputs changes. `build/` may be a link to a cache folder.
 `make views` writes the hand-off views into `build/flow/views/`, one
 OpenROAD session a corner. The LEF, the Liberty models and the SDCs are also
 committed in `views/`, and signoff's `rebuilt` check compares them with the
-ones just built. The committed copies come from the eighth run's final
+ones just built. The committed copies come from the ninth run's final
 database.
 
 | view | file | committed |
