@@ -90,7 +90,7 @@ the positive amplitude.
 
 The amplitude word holds ``amp0`` in bits 7:0 and ``amp1`` in bits 15:8,
 unsigned, with 128 standing for 1.0. For each antenna ``a`` and channel tap
-``l`` (0 to 4), with ``h = h_a[l]``, the tap tables hold four 16-bit values:
+``l`` (0 to 4), with ``h = h_a[l]``, the tap tables hold four 15-bit values:
 
 .. code-block:: text
 
@@ -377,9 +377,13 @@ flops + macro area) / 0.54, so the starting utilization was 54%, and the core
 edges follow a 2.16 um grid: the core is 184.68 x 123.12 um and the die
 189.0 x 127.44 um, within the specification's 24,087 um2. The outline is held
 since then. The idle gate's four-entry input FIFO and wake logic added about
-180 um2 of cells, which takes the starting utilization to 55.0%, and the next
-step of the grid would give a die of 24,914 um2, over the cap. The seven
-macros take 3,033 um2:
+180 um2 of cells, which took the starting utilization to 55.0%, and the next
+step of the grid would give a die of 24,914 um2, over the cap. Redundant
+storage was then removed: the tap table values are kept in 15 bits, the FIFO
+entries no longer carry the beat address, each engine stack has no entry for
+depth 15, and the engine copies register only their 56 data bits. Synthesis
+now gives 9,269 um2 of cells with scan flops, a starting utilization of
+54.1%. The seven macros take 3,033 um2:
 
 ==================  =====  ================  ========  =========
 macro               count  size (um)         um2 each  um2
@@ -525,7 +529,11 @@ The input FIFO replaces the two-entry skid. Framing and ``s_axis_tready`` are
 computed on the always-on branch exactly as in release 1.0, and
 ``s_axis_tready`` stays registered. The writer pops the FIFO only on an edge
 that the idle gate passes (its registered enable, the core reset or
-``scan_en``) and that the beat's input SRAM gate passes. A burst that arrives
+``scan_en``) and that the beat's input SRAM gate passes. An entry holds the
+beat and its framing flags, and the writer counts the SRAM address itself. The
+count steps after a stored beat without ``tlast`` and restarts after any other
+beat. Because the FIFO pops in the order it was pushed, the count equals the
+port's beat count of the beat being written. A burst that arrives
 at idle with ``tvalid`` held has beat 0 taken at edge 0, the enable set at
 edge 1, the trunk's first edge at edge 2 (which opens the SRAM gate) and its
 first write at edge 3, so at most three beats wait. With four entries the FIFO

@@ -109,7 +109,7 @@ module chinquapin #(
   logic [ENGINES*5-1:0]   retire_count;
   logic [ENGINES-1:0]     window_active;
   logic [ENGINES-1:0]     set_select;
-  logic [ENGINES*640-1:0] taps;
+  logic [ENGINES*600-1:0] taps;
   logic [ENGINES-1:0]     start_valid;
   logic [ENGINES-1:0]     start_ready;
   logic [ENGINES*8-1:0]   start_address;
@@ -338,7 +338,7 @@ module chinquapin #(
       .start_symbols  (start_symbols[e*8 +: 8]),
       .start_shift    (start_shift[e*5 +: 5]),
       .start_radius   (start_radius[e*14 +: 14]),
-      .taps           (taps[e*640 +: 640]),
+      .taps           (taps[e*600 +: 600]),
       .sample_read    (sample_read[e]),
       .sample_address (sample_address[e*8 +: 8]),
       .sample_data    (sample_data[e*56 +: 56]),

@@ -10,7 +10,7 @@ module chq_engine (
   input  logic [7:0]   start_symbols,
   input  logic [4:0]   start_shift,
   input  logic [13:0]  start_radius,
-  input  logic [639:0] taps,
+  input  logic [599:0] taps,
 
   output logic         sample_read,
   output logic [7:0]   sample_address,
@@ -55,10 +55,12 @@ module chq_engine (
   logic [2:0]       top_next;
 
   // stack below the top, without the first child, which is never needed again
-  logic [15:0][3:1][1:0]  entry_child;
-  logic [15:0][3:1][13:0] entry_metric;
-  logic [15:0][2:0]       entry_next;
-  logic [15:0]            entry_write;
+  // a node at depth 15 has only leaves below it and is never returned to, so its children stay in the
+  // top and the stack holds depths 0 to 14
+  logic [14:0][3:1][1:0]  entry_child;
+  logic [14:0][3:1][13:0] entry_metric;
+  logic [14:0][2:0]       entry_next;
+  logic [14:0]            entry_write;
 
   // expansion pipeline
   logic                 root;
@@ -92,7 +94,7 @@ module chq_engine (
   logic        operand_clock;
   logic        first_clock;
   logic        second_clock;
-  logic [15:0] entry_clock;
+  logic [14:0] entry_clock;
 
   chq_clock_gate u_window_gate (
     .clock       (clock),
@@ -142,7 +144,7 @@ module chq_engine (
     .gated_clock (second_clock)
   );
 
-  for (genvar i = 0; i < 16; i++) begin : g_entry_gate
+  for (genvar i = 0; i < 15; i++) begin : g_entry_gate
     chq_clock_gate u_entry_gate (
       .clock       (clock),
       .enable      (entry_write[i]),
@@ -294,7 +296,7 @@ module chq_engine (
       // read the next sample ahead of every select that may descend, so that it is in sample_data by the error stage
       sample_read <= accept | (sort_valid & ~leaf_depth) | (backtrack & depth != 4'd0 & ~last_visit);
 
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 15; i++) begin
         entry_write[i] <= second_valid & (depth == 4'(i));
       end
 
@@ -399,7 +401,7 @@ module chq_engine (
   endfunction
 
   function automatic logic signed [15:0] tap(input int antenna, input int index, input int value);
-    return taps[((antenna * 5 + index) * 4 + value) * 16 +: 16];
+    return 16'($signed(taps[((antenna * 5 + index) * 4 + value) * 15 +: 15]));
   endfunction
 
   always_ff @(posedge feedback_clock) begin
@@ -498,7 +500,7 @@ module chq_engine (
   end
 
   // stack write
-  for (genvar i = 0; i < 16; i++) begin : g_entry
+  for (genvar i = 0; i < 15; i++) begin : g_entry
     logic [3:1][1:0]  child;
     logic [3:1][13:0] metric;
 

@@ -28,7 +28,6 @@ module chq_engine_copy (
   logic [8:0]  reserved;
   logic [7:0]  write_pointer;
   logic        write_now;
-  logic [63:0] ring_data;
 
   // reads come only inside a window, writes only while the prefilter runs
   // ungated below the idle gate: active is the copy gate's enable
@@ -53,16 +52,16 @@ module chq_engine_copy (
   assign write_now     = write_valid & ~sample_read;
   assign chunk_written = write_now & write_last;
 
-  chq_sram_256x64 u_ring (
+  chq_sram_256x64 #(
+    .READ_BITS (56)
+  ) u_ring (
     .clock      (copy_clock),
     .enable     (sample_read | write_valid),
     .write      (write_now),
     .address    (sample_read ? sample_address : write_pointer),
     .write_data ({8'h00, write_data}),
-    .read_data  (ring_data)
+    .read_data  (sample_data)
   );
-
-  assign sample_data = ring_data[55:0];
 
   // ring bookkeeping: a sample is reserved when the prefilter starts it, freed when its window ends
   always_ff @(posedge copy_clock) begin

@@ -34,7 +34,7 @@ module chq_input_buffer (
   // trunk's first edge is edge 2, where the SRAM gate enable is set, and the writer takes its first beat
   // at edge 3, so three beats wait and the fourth entry is margin.
   localparam int DEPTH = 4;
-  localparam int WIDTH = 76;
+  localparam int WIDTH = 68;
 
   logic port_clock;
   logic input_clock [2];
@@ -72,8 +72,8 @@ module chq_input_buffer (
   logic                   head_malformed;
   logic                   head_store;
   logic                   head_slot;
-  logic [7:0]             head_address;
   logic [63:0]            head_data;
+  logic [7:0]             write_address;
   logic                   gate_pass;
   logic                   writer_ready;
   logic                   push;
@@ -115,11 +115,11 @@ module chq_input_buffer (
   assign gate_pass    = gate_open | reset | scan_enable;
   assign head         = entry[read_pointer];
   assign head_valid   = entry_valid[read_pointer];
-  assign {head_good_end, head_malformed, head_store, head_slot, head_address, head_data} = head;
+  assign {head_good_end, head_malformed, head_store, head_slot, head_data} = head;
   assign writer_ready = ~head_store | sram_enable[head_slot];
   assign pop          = head_valid & writer_ready & gate_pass;
   assign push         = take;
-  assign in_word      = {good_end, early_end | missing_last, store, slot, beat, s_axis_tdata};
+  assign in_word      = {good_end, early_end | missing_last, store, slot, s_axis_tdata};
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -135,8 +135,8 @@ module chq_input_buffer (
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      entry_store[i] = entry[i][73];
-      entry_slot[i]  = entry[i][72];
+      entry_store[i] = entry[i][65];
+      entry_slot[i]  = entry[i][64];
     end
   end
 
@@ -242,6 +242,17 @@ module chq_input_buffer (
     end
   end
 
+  // the writer counts the address itself, which matches the port's beat count because the fifo pops
+  // in push order. It steps after a stored beat without tlast and restarts after any other.
+  // ungated below the idle gate: a beat that is not stored pops while its SRAM gate may be shut
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      write_address <= '0;
+    end else if (pop) begin
+      write_address <= (head_store & ~head_good_end & ~head_malformed) ? write_address + 8'd1 : 8'd0;
+    end
+  end
+
   chq_clock_gate u_input_a_gate (
     .clock       (gated_clock),
     .enable      (sram_enable[0]),
@@ -262,7 +273,7 @@ module chq_input_buffer (
     .clock      (input_clock[0]),
     .enable     (write[0] | input_read[0]),
     .write      (write[0]),
-    .address    (write[0] ? head_address : input_address),
+    .address    (write[0] ? write_address : input_address),
     .write_data (head_data),
     .read_data  (input_data_a)
   );
@@ -271,7 +282,7 @@ module chq_input_buffer (
     .clock      (input_clock[1]),
     .enable     (write[1] | input_read[1]),
     .write      (write[1]),
-    .address    (write[1] ? head_address : input_address),
+    .address    (write[1] ? write_address : input_address),
     .write_data (head_data),
     .read_data  (input_data_b)
   );

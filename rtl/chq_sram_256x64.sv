@@ -1,10 +1,12 @@
-module chq_sram_256x64 (
-  input  logic        clock,
-  input  logic        enable,
-  input  logic        write,
-  input  logic [7:0]  address,
-  input  logic [63:0] write_data,
-  output logic [63:0] read_data
+module chq_sram_256x64 #(
+  parameter int READ_BITS = 64
+) (
+  input  logic                 clock,
+  input  logic                 enable,
+  input  logic                 write,
+  input  logic [7:0]           address,
+  input  logic [63:0]          write_data,
+  output logic [READ_BITS-1:0] read_data
 );
 
   logic [63:0] macro_data;
@@ -20,13 +22,14 @@ module chq_sram_256x64 (
   );
 
   // output register, loaded only on the cycle after a read
+  // READ_BITS trims it for narrower words, because hierarchical synthesis keeps the flops of unread outputs
   always_ff @(posedge clock) begin
     read_pending <= enable & ~write;
   end
 
   always_ff @(posedge clock) begin
     if (read_pending) begin
-      read_data <= macro_data;
+      read_data <= macro_data[READ_BITS-1:0];
     end
   end
 

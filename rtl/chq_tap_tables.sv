@@ -13,7 +13,7 @@ module chq_tap_tables #(
 
   input  logic [ENGINES-1:0]     set_select,
   input  logic [ENGINES-1:0]     engine_start,
-  output logic [ENGINES*640-1:0] taps
+  output logic [ENGINES*600-1:0] taps
 );
 
   logic build_clock;
@@ -30,8 +30,8 @@ module chq_tap_tables #(
   logic signed [22:0] product;
   logic signed [22:0] biased;
   logic [1:0]         shift;
-  logic [15:0]        rounded;
-  logic [639:0]       set_values [2];
+  logic [14:0]        rounded;
+  logic [599:0]       set_values [2];
 
   chq_clock_gate u_build_gate (
     .clock       (clock),
@@ -100,22 +100,24 @@ module chq_tap_tables #(
   end
 
   // round half away from zero
+  // a 14-bit tap times an amplitude of at most 255 stays within 16,320 after rounding, so values are
+  // stored in 15 bits and the engines sign-extend them
   assign biased  = product + 23'sd64 - 23'(product[22]);
-  assign rounded = 16'(biased >>> 7);
+  assign rounded = 15'(biased >>> 7);
 
-  // values shift in from the top, so the first one ends at bits 15:0
+  // values shift in from the top, so the first one ends at bits 14:0
   for (genvar s = 0; s < 2; s++) begin : g_set
-    logic [639:0] values;
+    logic [599:0] values;
 
     always_ff @(posedge set_clock[s]) begin
-      values <= {rounded, values[639:16]};
+      values <= {rounded, values[599:15]};
     end
 
     assign set_values[s] = values;
   end
 
   // each engine's set is registered while its window command waits, which keeps the
-  // 640-bit select fanout out of the engine's feedback stage
+  // 600-bit select fanout out of the engine's feedback stage
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     logic engine_clock;
 
@@ -128,7 +130,7 @@ module chq_tap_tables #(
     );
 
     always_ff @(posedge engine_clock) begin
-      taps[e*640 +: 640] <= set_select[e] ? set_values[1] : set_values[0];
+      taps[e*600 +: 600] <= set_select[e] ? set_values[1] : set_values[0];
     end
   end
 
@@ -137,5 +139,6 @@ module chq_tap_tables #(
   assert property (@(posedge clock) disable iff (reset) ~(tap_valid & value_valid & (value != 2'd3)));
   assert property (@(posedge clock) disable iff (reset)
     $past(value_valid) | ((operand_tap == $past(operand_tap)) & (operand_amplitude == $past(operand_amplitude))));
+  assert property (@(posedge clock) disable iff (reset) ~|shift | (biased[22] == biased[21]));
 
 endmodule
