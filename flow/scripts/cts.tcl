@@ -256,7 +256,23 @@ if {[llength $free_points]} {
     [lindex $point 2] connect $free_net
   }
 }
-puts "always-on branch: [llength $always_on_loads] loads, [llength $free_points] of them free registers"
+
+# the always-on loads lie together by the sample pins, about 110 um north of the pin, so a buffer among them takes the long wire; driven straight from the buffer at the pin, their gates saw about 200 ps of clock slew at SS
+set tap_points {}
+foreach iterm [$always_on_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tap_points [list {*}[centre [$iterm getInst]] $iterm]
+  }
+}
+lassign [lindex [split_by_location $tap_points 1] 0 0] x y
+set always_on_tap_net [trunk_buffer always_on_tap BUFx12f_ASAP7_75t_L $x $y $always_on_net]
+foreach point $tap_points {
+  set iterm [lindex $point 2]
+  $iterm disconnect
+  $iterm connect $always_on_tap_net
+}
+puts [format "always-on branch: %d loads, %d of them free registers, tap buffer at (%.1f, %.1f) um" \
+  [llength $always_on_loads] [llength $free_points] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 global_connect
 detailed_placement
 
@@ -451,6 +467,106 @@ foreach inst $resized {
   $inst setPlacementStatus FIRM
 }
 puts "clock gates resized for a slow first level: [llength $resized]"
+
+# a register hung far from its leaf buffer moves to the nearest leaf buffer under its gate or one of the gate's copies, which share its enable, or failing that gets a leaf buffer of its own beside it, fed from the net above its old one so that it keeps its level; the one clock pin over signoff's 60 ps at TT in the ninth run lay 55 um below its leaf buffer and read 64 ps here at SS, where the next was 49 ps
+proc tree_gate {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+estimate_parasitics -placement
+set slow_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {[get_property [get_pins [pin_name $iterm]] slew_max_rise] > 52} {
+      lappend slow_sinks $iterm
+    }
+  }
+}
+set leaf_nets [dict create]
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && (![$master isSequential] || [string match ICG* [$master getName]])} {
+      set leaf 0
+    }
+  }
+  set gate [tree_gate $net]
+  if {$leaf && $gate ne ""} {
+    dict lappend leaf_nets [regsub {_copy[0-9]+$} [$gate getName] {}] $net
+  }
+}
+# free registers are balanced by their own clock pins, so only gated ones are handled here
+set moved_sinks 0
+set slew_buffers 0
+set left_sinks 0
+foreach iterm $slow_sinks {
+  lassign [centre [$iterm getInst]] x y
+  set net [$iterm getNet]
+  set gate [tree_gate $net]
+  if {$gate eq "" || $gate eq $idle_gate} {
+    puts "clock slew: [pin_name $iterm] is a free register, left as it is"
+    incr left_sinks
+    continue
+  }
+  set best $net
+  lassign [centre [net_driver $net]] driver_x driver_y
+  set best_distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  set gate_name [regsub {_copy[0-9]+$} [$gate getName] {}]
+  if {[dict exists $leaf_nets $gate_name]} {
+    foreach other [dict get $leaf_nets $gate_name] {
+      lassign [centre [net_driver $other]] driver_x driver_y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best ne $net} {
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_sinks
+  } else {
+    set parent_net [[[net_driver $net] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] clock_slew_buffer_$slew_buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent_net
+    set slew_net [odb::dbNet_create $block clock_slew_$slew_buffers]
+    $slew_net setSigType CLOCK
+    [$buffer findITerm Y] connect $slew_net
+    $iterm disconnect
+    $iterm connect $slew_net
+    incr slew_buffers
+  }
+}
+detailed_placement
+puts "clock slew: [llength $slow_sinks] register clock pins over 52 ps at SS, $moved_sinks moved to a nearer leaf buffer of their gate, $slew_buffers given a buffer, $left_sinks left"
 write_db $build/cts_tree.odb
 
 estimate_parasitics -placement
