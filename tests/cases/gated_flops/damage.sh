@@ -7,7 +7,7 @@ if [ $# -ne 2 ]; then
 fi
 mkdir -p "$2"
 
-# the workload dump with each clock gate's output on the signal of its clock input, as if no gate had ever closed
+# the workload dump with each clock gate's output on the signal of its clock input, as if no gate had ever closed; a gate below another gate (every group gate sits below the idle gate) follows the chain up to the free clock
 awk '
   FNR == NR {
     if ($1 == "$scope" || $1 == "$upscope") {
@@ -24,6 +24,13 @@ awk '
       gated = $4
     }
     if ($1 == "$enddefinitions") {
+      for (gated in opened) {
+        clock = opened[gated]
+        while (clock in opened) {
+          clock = opened[clock]
+        }
+        opened[gated] = clock
+      }
       nextfile
     }
     next
