@@ -24,7 +24,7 @@ ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/chinquapin/base
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/scripts/libraries.tcl flow/scripts/constraints.tcl flow/sdc/func.sdc
 
-.PHONY: all synth floorplan global place cts repair route eco finish gds views own own-damaged signoff early check ci bench mutants coverage model-tests regression directed directed-netlist clock-timing picture picture-routed clean FORCE
+.PHONY: all synth floorplan global place cts repair route eco finish gds views own own-damaged signoff early check ci bench mutants coverage model-tests regression directed directed-netlist power-up clock-timing picture picture-routed clean FORCE
 .SECONDARY:
 
 all: gds
@@ -136,6 +136,10 @@ regression:
 # directed tests of the idle gate: bursts and register accesses at idle on the rtl, and a scan capture of the gate's enable on the final netlist
 directed:
 	scripts/directed_tests.sh idle_burst idle_register_access
+
+# the bench on the rtl from random power-up states, outside CI: it fails on the locked testbench, see runs/power_up_state.rst
+power-up:
+	scripts/power_up_sweep.sh random 1 300 build/power_up
 
 directed-netlist: $(BUILD)/final.odb
 	scripts/directed_tests.sh --netlist $(BUILD)/final.v --flop u_idle.gate_enable idle_gate_capture

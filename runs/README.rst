@@ -280,3 +280,23 @@ without macros.
      - 0
      - 10,623
      - :doc:`ninth_make_signoff`
+   * - clock tree trial of the always-on tap buffer and the far-register leaf buffer, on the ninth run's placement
+     - e2dcd15
+     - clock tree, no repair
+     - -0.067
+     - -3.812
+     - -0.050
+     -
+     -
+     -
+     - :doc:`ninth_make_signoff`
+   * - testbench from random power-up states, RTL seeds 1 to 3,000 and the ninth run's final netlist, seeds 1 to 300
+     - 44fb675
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`power_up_state`
