@@ -104,10 +104,38 @@ The second ECO round changed five cells' flavours and four nets, so the final
 figures should lie close, but they come only from the own check on the final
 database, which is still to be recorded.
 
+Own checks on the final database
+--------------------------------
+
+The own checks (``scripts/own_checks.sh``) were run afterwards on the run's
+final database and signoff's parasitics, in the same clone. Every check
+passed except the starting utilization, which was listed::
+
+  OPEN  start_utilization (listed in signoff/pending)
+  PASS  slvt_share, xcheck_rtl, xcheck, scan_shift, idle_gate_capture
+  PASS  activity_idle, activity_quarter, activity_workload, clock_insertion
+  PASS  gated_flops, view_sdc, operand_isolation
+  PASS  power_ratio/idle: 11.8% of full load at SS (at most 15%), estimate
+  PASS  power_ratio/quarter: 24.5% of full load at SS (at most 40%), estimate
+  PASS  clock_insertion: insertion 333.3 ps (at most 350 ps)
+  PASS  clock_insertion: skew 69.4 ps (at most 80 ps)
+  PASS  gated_flops: 9467 of 9533 flops (99.3%) are clock-gated (at least 90%)
+
+The power figures equal those of the first ECO round above to the last digit
+printed. The power check listed itself as still pending, so its row was
+removed from ``signoff/pending``.
+
+The damaged-input runs (``make own-damaged``) stopped at the gated-flop
+check, which passed its damaged input with 94.8% of flops gated. The damage
+opened each clock gate onto its own clock input, and every group gate now
+sits below the idle gate, which still stopped. The damage now follows each
+gate up to the free clock, and the check then fails with 0 of 9,533 flops
+gated (commit bc9edeb).
+
 Open
 ----
 
 - the clock-pin slew miss at TT, one pin;
-- the gate-level failure from one power-up state;
-- the starting utilization, 55.02% against 54%;
-- the own checks on the final database, the power ratio among them.
+- the gate-level failure from one power-up state (see
+  :doc:`power_up_state`);
+- the starting utilization, 55.02% against 54%.
