@@ -622,3 +622,14 @@ stuck at 1, which changes only how many quiet cycles pass before the trunk
 stops. Every port behaves the same for any idle count of one or more (the
 bench passes with the count set to 1), so only power sees it. That run caught
 27 of 30 mutants over all modules and 19 of 20 in control logic.
+
+The smaller engine copy wrappers of commit 3480774 changed the draw, and one
+more survivor came with it: ``chq_sram_256x64.sv`` line 27, in
+``g_engine[0].u_engine_copy.u_ring``, ``enable`` stuck at 1 in ``enable &
+~write``, so the read register also reloads the macro's output after an idle
+cycle. The macro's output then still holds the word of the last enabled
+cycle, which is the engine's last read unless a prefilter write came after
+it, and an engine uses its sample only in the two cycles after the read,
+before any such reload. The argument is reasoned from the RTL and not proved.
+That run caught 26 of 30 mutants over all modules (the bar is 85%) and 19 of
+20 in control logic.
