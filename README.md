@@ -183,6 +183,7 @@ run on the other cores.
 | `make bench`, `make mutants`, `make coverage` | signoff's bench, mutant and coverage checks |
 | `make regression` | the bench at one and three engines |
 | `make directed`, `make directed-netlist` | directed tests of the idle gate on the RTL, and its scan capture on the final netlist |
+| `make power-up` | the bench on the RTL from 300 random power-up states (fails, see `signoff/pending`) |
 | `make clock-timing` | worst setup and hold of each clock in each mode and corner |
 | `make picture`, `make picture-routed` | `runs/placement.png` and `runs/layout.png` |
 
