@@ -130,7 +130,9 @@ check, which passed its damaged input with 94.8% of flops gated. The damage
 opened each clock gate onto its own clock input, and every group gate now
 sits below the idle gate, which still stopped. The damage now follows each
 gate up to the free clock, and the check then fails with 0 of 9,533 flops
-gated (commit bc9edeb).
+gated (commit bc9edeb). With that change ``make own-damaged`` ran through on
+the run's database, and each of its nine checks failed its damaged input with
+every expected line.
 
 Open
 ----
