@@ -80,9 +80,15 @@ passed except the starting utilization. The three signoff fails:
 - `rebuilt` failed on release 1.0's views, then passed once this run's views
   were committed.
 
-The clock slew and the power-up items stand in `signoff/pending`. The design
-of this commit (smaller RTL, always-on tap buffer, far-register leaf buffer)
-has not yet been through a whole run.
+The design of this commit (smaller RTL, always-on tap buffer, far-register
+leaf buffer) is in its tenth `make signoff`
+([runs/tenth_make_signoff.rst](runs/tenth_make_signoff.rst)). On that run's
+routed database, before the ECO rounds, signoff's `clocks` check gives a
+worst clock-pin slew of 31.9 ps at TT, so the slew item has left
+`signoff/pending`, and `electrical` passes. An earlier attempt at the same
+design reached signoff on a machine that was then replaced; it failed two
+items of `electrical` that were not read, and they do not appear before the
+ECO rounds. The power-up item stands in `signoff/pending`.
 
 | target at SS | limit | ninth run | release 1.0 |
 |---|---|---|---|
