@@ -64,3 +64,32 @@ so the far-register leaf buffer closed that item, and its row left
 was most likely this same row, which the first attempt still carried. Its two
 ``electrical`` misses do not appear on the routed database, so they come from
 the ECO rounds or the finish stage.
+
+ECO rounds
+----------
+
+The first ECO round moved 13,045 cells from SLVT to LVT and 13,486 from LVT
+to RVT, and routed again in 60 minutes (its first detailed route stopped on a
+pin without an access point and was started again). Signoff's
+``electrical`` check on its database (``signoff run --only electrical`` in
+the scratch copy) found the two misses of the first attempt::
+
+  FAIL  electrical   11 of 13 items passed, 391 s
+        fail slew/func/SS: 1 pins over; worst _6393_/Y 0.3387 ns (at most 0.32)
+        fail slew/shift/SS: 1 pins over; worst _6393_/Y 0.3387 ns (at most 0.32)
+
+``_6393_`` is the port buffer of ``ahb_hrdata[17]``, a read-data bit that is
+always 0, whose input is a tie cell. It lies on no timed path, so its output
+slack is unbounded and the leakage recovery moved it to RVT, which cannot
+drive the wire to the pin within 320 ps. The second round's
+``repair_design`` reported the pin at the start and found six slew misses,
+and the first attempt shows that the pin stayed over. The flow was read on
+the same database in a separate session (flow's extraction, both corners):
+four cells lie over 288 ps, 90% of the limit, all of them RVT after the
+recovery (``_6393_`` at 338.7 ps, three others from 305 to 310 ps).
+
+The recovery now also sends back every cell whose output slew rises over
+288 ps, the margin that ``repair_design`` keeps (commit after 2e7f929). This
+run keeps the ECO scripts it started with, so the fix is first seen in the
+next run, and this run's signoff is expected to fail ``electrical`` on the
+one pin.

@@ -110,7 +110,22 @@ proc output_slack {inst} {
   return $slack
 }
 
-# each slvt cell, then each lvt cell, takes the next slower flavour where the setup slack at its output stays above the margin; a slower cell only adds hold slack
+# Liberty's max_transition is 320 ps at every output of the kit's cells, and a slower flavour must keep 10% of it, as repair_design does
+# a cell on no timed path has no slack to lose, so without this bound the constant-driven buffer of a tied output port went to RVT at 339 ps
+proc output_slew {inst} {
+  set slew 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin_slew [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {[string is double -strict $pin_slew] && $pin_slew > $slew} {
+      set slew $pin_slew
+    }
+  }
+  return $slew
+}
+set ::recovery_slew_ceiling [expr {0.9 * 320}]
+
+# each slvt cell, then each lvt cell, takes the next slower flavour where the setup slack at its output stays above the margin and its output slew under the ceiling; a slower cell only adds hold slack
 # cells go in batches from the largest slack down, because the timer then updates once a batch rather than once a cell, and a batch's cells that fall below the margin go back
 proc recover_leakage {margin} {
   set cells [logic_cells]
@@ -128,7 +143,7 @@ proc recover_leakage {margin} {
       }
       set missed {}
       foreach inst $batch {
-        if {[output_slack $inst] < $margin} {
+        if {[output_slack $inst] < $margin || [output_slew $inst] > $::recovery_slew_ceiling} {
           lappend missed $inst
         }
       }
