@@ -89,7 +89,7 @@ four cells lie over 288 ps, 90% of the limit, all of them RVT after the
 recovery (``_6393_`` at 338.7 ps, three others from 305 to 310 ps).
 
 The recovery now also sends back every cell whose output slew rises over
-288 ps, the margin that ``repair_design`` keeps (commit after 2e7f929). This
+288 ps, the margin that ``repair_design`` keeps (commit a4f7c60). This
 run keeps the ECO scripts it started with, so the fix is first seen in the
 next run, and this run's signoff is expected to fail ``electrical`` on the
 one pin.

@@ -85,10 +85,11 @@ leaf buffer) is in its tenth `make signoff`
 ([runs/tenth_make_signoff.rst](runs/tenth_make_signoff.rst)). On that run's
 routed database, before the ECO rounds, signoff's `clocks` check gives a
 worst clock-pin slew of 31.9 ps at TT, so the slew item has left
-`signoff/pending`, and `electrical` passes. An earlier attempt at the same
-design reached signoff on a machine that was then replaced; it failed two
-items of `electrical` that were not read, and they do not appear before the
-ECO rounds. The power-up item stands in `signoff/pending`.
+`signoff/pending`, and `electrical` passes. After the first ECO round,
+`electrical` fails one pin at SS in both modes: the leakage recovery moved the
+tie-driven port buffer of `ahb_hrdata[17]`, which lies on no timed path, to
+RVT at 338.7 ps against 320. The recovery now keeps every output slew within
+288 ps (commit a4f7c60), which takes effect from the next run. The power-up item stands in `signoff/pending`.
 
 | target at SS | limit | ninth run | release 1.0 |
 |---|---|---|---|
