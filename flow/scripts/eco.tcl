@@ -111,7 +111,6 @@ proc output_slack {inst} {
 }
 
 # Liberty's max_transition is 320 ps at every output of the kit's cells, and a slower flavour must keep 10% of it, as repair_design does
-# a cell on no timed path has no slack to lose, so without this bound the constant-driven buffer of a tied output port went to RVT at 339 ps
 proc output_slew {inst} {
   set slew 0
   foreach iterm [$inst getITerms] {
@@ -126,6 +125,7 @@ proc output_slew {inst} {
 set ::recovery_slew_ceiling [expr {0.9 * 320}]
 
 # each slvt cell, then each lvt cell, takes the next slower flavour where the setup slack at its output stays above the margin and its output slew under the ceiling; a slower cell only adds hold slack
+# a cell on no timed path keeps its flavour, since its slew is judged only on the swap's estimate: the tie-driven buffer of a constant output port read under the ceiling there and 338 ps on the extraction
 # cells go in batches from the largest slack down, because the timer then updates once a batch rather than once a cell, and a batch's cells that fall below the margin go back
 proc recover_leakage {margin} {
   set cells [logic_cells]
@@ -134,7 +134,8 @@ proc recover_leakage {margin} {
     foreach floor [list 320 160 80 40 $margin] {
       set batch {}
       foreach inst $cells {
-        if {[string match *_ASAP7_75t_$from [[$inst getMaster] getName]] && [output_slack $inst] >= $floor} {
+        set slack [output_slack $inst]
+        if {[string match *_ASAP7_75t_$from [[$inst getMaster] getName]] && $slack >= $floor && $slack < 1e29} {
           lappend batch $inst
         }
       }
