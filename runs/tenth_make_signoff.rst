@@ -93,3 +93,81 @@ The recovery now also sends back every cell whose output slew rises over
 run keeps the ECO scripts it started with, so the fix is first seen in the
 next run, and this run's signoff is expected to fail ``electrical`` on the
 one pin.
+
+Signoff
+-------
+
+The second ECO round repaired six slew misses and two setup endpoints, and
+left ``_6393_/Y`` over the limit. The views followed, and the signoff call
+ended ``SIGNOFF FAIL`` with 25 checks passed::
+
+  FAIL  rebuilt      1 of 5 items passed
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst _6393_/Y 0.3386 ns (at most 0.32)
+        fail slew/shift/SS: 1 pins over; worst _6393_/Y 0.3386 ns (at most 0.32)
+  FAIL  gatesim      24 of 25 items passed
+        fail pending/final/*: nothing fails under the pending row chinquapin:gatesim:final/*: remove the row
+  PASS  clocks       16 of 16 items passed
+  figures: ... setup_slack_ns=0.010217 hold_slack_ns=0.004765 wire_length_um=3.8458e+05 power_mw=31.831
+
+``rebuilt`` compared the ninth run's views. With this run's views committed
+(aeb9bd3), ``signoff run --only rebuilt`` passed 5 of 5 on the same build.
+The final netlist passed the bench from every power-up state that signoff
+draws, so the gate-level row left ``signoff/pending``. The cause recorded in
+:doc:`power_up_state` still stands on the RTL and is listed in the README.
+``signoff/pending`` is now empty, and the one remaining miss is the port
+buffer's slew, which the changed recovery removes from the next run.
+
+Own checks
+----------
+
+``make own`` ran after the signoff call in the same clone, on signoff's
+parasitics. Every check that had reported when this record was written passed::
+
+  PASS start_utilization: 54.10% (53.5 to 54.5%)
+  PASS vt_share: SLVT 5.1% of cells (at most 35%)
+  PASS xcheck rtl, xcheck final, scan_shift/balance, scan_shift/chains, idle_gate_capture
+  PASS clock_insertion: insertion 328.3 ps (at most 350 ps)
+  PASS clock_insertion: skew 66.1 ps (at most 80 ps)
+  PASS power_ratio/idle: 10.9% of full load at SS (at most 15%), estimate
+  PASS power_ratio/quarter: 23.9% of full load at SS (at most 40%), estimate
+  PASS gated_flops: 9163 of 9229 flops (99.3%) are clock-gated (at least 90%)
+  PASS view_sdc/func/hold, view_sdc/shift/setup, view_sdc/shift/hold: view and signoff 0.000 ps apart
+
+  SS idle leakage by flavour: RVT 0.121 mW (58933 cells)  LVT 0.404 mW (13949 cells)  SLVT 0.394 mW (3930 cells)  total 0.919 mW
+  SS idle dynamic power by clock stage: trunk 0.000  taps 0.000  free_tree 0.054  ungated_flops 0.018  gate_pins 0.014  below_gates 0.137  fabric 0.058  logic 0.000  total 0.280 mW
+  standard-cell power at SS: idle 1.199 mW (10.9%), quarter load 2.628 mW (23.9%), full load 10.984 mW (estimate)
+
+The operand isolation check and ``make own-damaged`` had not reported when
+this record was written, and the per-clock timing of the README was not
+taken from this run.
+
+==========================  =================  =================
+figure                      ninth run          tenth run
+==========================  =================  =================
+setup slack, SS             +11.1 ps           +10.2 ps
+hold slack, worst corner    +13.9 ps           +4.8 ps (FF)
+clock latency (signoff)     275.3 ps           265.6 ps
+clock skew (signoff)        61.1 ps            61.0 ps
+port register skew          34.2 ps            34.9 ps
+clock-pin slew, TT          62.0 ps (over 60)  31.7 ps
+insertion (own, SS)         333.3 ps           328.3 ps
+static IR drop              0.89%              0.89%
+block power, workload       31.85 mW           31.83 mW
+idle, SS                    11.8%              10.9%
+quarter load, SS            24.5%              23.9%
+SLVT share                  5.9%               5.1%
+starting utilization        55.02%             54.10%
+wire length                 397,920 um         384,579 um
+==========================  =================  =================
+
+Power and IR figures rest on the SRAMs' typical-only views and assumed power,
+and are estimates.
+
+Open
+----
+
+- the slew of the ``ahb_hrdata[17]`` port buffer after the leakage recovery
+  (fixed in the flow at 665cdcc, not yet through a whole run);
+- the power-up state that the locked testbench cannot take, seen on the RTL
+  sweep (see :doc:`power_up_state`).
