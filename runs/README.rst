@@ -300,3 +300,33 @@ without macros.
      -
      -
      - :doc:`power_up_state`
+   * - tenth make signoff, first attempt on e2dcd15; machine replaced after the signoff call, build and logs lost
+     - e2dcd15
+     - signoff
+     - 0.046
+     -
+     - 0.011
+     - 0
+     - 0
+     -
+     - :doc:`tenth_make_signoff`
+   * - tenth make signoff: smaller cells, always-on tap buffer, far-register leaf buffer; clean clone of 0d10425; signoff FAIL on one port buffer's slew, the gate-level pending row (then removed) and rebuilt (then passed)
+     - 0d10425
+     - signoff
+     - 0.010
+     - 0.000
+     - 0.005
+     - 0
+     - 0
+     - 10,358
+     - :doc:`tenth_make_signoff`
+   * - leakage recovery with the slew bound and untimed cells kept, on the tenth run's routed database, before the ECO route
+     - 665cdcc
+     - ECO placement
+     - 0.006
+     -
+     - 0.011
+     -
+     -
+     -
+     - :doc:`tenth_make_signoff`

@@ -11,8 +11,8 @@ core clock of 850 MHz and a fabric clock of 400 MHz.
 
 <img src="runs/layout.png" width="450" alt="routed chinquapin: SRAMs in dark grey, M2 blue, M3 green, M4 orange">
 
-The picture is the routed layout of the ninth `make signoff` (the idle-gate
-design, commit 8ca4966 by content, die 189.0 x 127.44 um). The
+The picture is the routed layout of the tenth `make signoff` (commit
+0d10425, die 189.0 x 127.44 um). The
 input SRAMs stand at the west edge, the engine copies in the second column
 with the coefficient SRAM between them, and the leaf SRAMs at the east end of
 each engine.
@@ -58,53 +58,53 @@ the starting utilization to 55.02% in the outline held at release 1.0's
 storage has since been removed (commit 3480774: 15-bit tap table values, no
 beat address in the FIFO entries, no stack entry for depth 15, 56-bit engine
 copy read registers), and synthesis now gives 54.10%. The committed views
-come from the ninth run.
+come from the tenth run.
 
-The ninth `make signoff` built the idle-gate design in a clean clone from an
-empty build folder, with the clone brought forward by content to commit
-8ca4966, which carries its views ([runs/ninth_make_signoff.rst](runs/ninth_make_signoff.rst)).
-Its signoff call ended SIGNOFF FAIL with 25 checks passed, and its own checks
-passed except the starting utilization. The three signoff fails:
+The tenth `make signoff` built commit 0d10425 (smaller RTL, always-on tap
+buffer, far-register leaf buffer) in a clean clone from an empty build folder
+([runs/tenth_make_signoff.rst](runs/tenth_make_signoff.rst)). Its signoff call
+ended SIGNOFF FAIL with 25 checks passed, and every own check that reported
+passed. The three signoff fails:
 
-- one clock pin of 9,533 has 62.0 ps of slew at TT against 60, a register
-  that the tree builder hung 55 um below its leaf buffer; the clock tree stage
-  now gives such a register a leaf buffer of its own (commit e2dcd15, which
-  on that run's placement took the pin from 64 to 50 ps at SS, estimate);
-- the final netlist fails the bench from random power-up seed 1. The locked
-  testbench judges the AHB port idle from the fourth `clk_fabric` edge of the
-  reset, while a core access that the power-up state leaves waiting must end
-  with a two-cycle ERROR at the first edge at which the logic sees the reset,
-  whose second cycle comes at the fourth edge. No RTL change can tell such a
-  state from a real access, so the item stays open while the testbench is
-  held fixed ([runs/power_up_state.rst](runs/power_up_state.rst));
-- `rebuilt` failed on release 1.0's views, then passed once this run's views
-  were committed.
+- `electrical`: the port buffer of `ahb_hrdata[17]`, a constant read-data
+  bit, has 338.6 ps of slew at SS against 320 in both modes. The leakage
+  recovery had moved it to RVT, since it lies on no timed path. The recovery
+  now leaves such cells alone and bounds every swapped cell's slew at 288 ps
+  (commit 665cdcc; a trial on this run's routed database left no cell over
+  288 ps), which takes effect from the next run;
+- `gatesim` failed only on its pending row, since the final netlist passed
+  from every power-up state that signoff draws; the row has left
+  `signoff/pending`. The cause seen on the RTL stays listed below;
+- `rebuilt` failed on the ninth run's views, then passed once this run's
+  views were committed (aeb9bd3).
 
-The design of this commit (smaller RTL, always-on tap buffer, far-register
-leaf buffer) is in its tenth `make signoff`
-([runs/tenth_make_signoff.rst](runs/tenth_make_signoff.rst)). On that run's
-routed database, before the ECO rounds, signoff's `clocks` check gives a
-worst clock-pin slew of 31.9 ps at TT, so the slew item has left
-`signoff/pending`, and `electrical` passes. After the first ECO round,
-`electrical` fails one pin at SS in both modes: the leakage recovery moved the
-tie-driven port buffer of `ahb_hrdata[17]`, which lies on no timed path, to
-RVT at 338.7 ps against 320. The recovery now keeps every output slew within
-288 ps (commit a4f7c60), which takes effect from the next run. The power-up item stands in `signoff/pending`.
+`signoff/pending` is empty. Release 1.1 is not signed off until a whole run
+with commit 665cdcc or later gives SIGNOFF PASS.
 
-| target at SS | limit | ninth run | release 1.0 |
+A weakness stays listed: the locked testbench judges the AHB port idle from
+the fourth `clk_fabric` edge of the reset, while a core access that a random
+power-up state leaves waiting must end with a two-cycle ERROR whose second
+cycle comes at the fourth edge. No RTL change can tell such a state from a
+real access. Test random fails this way from 49 of 3,000 RTL seeds
+(`make power-up`, [runs/power_up_state.rst](runs/power_up_state.rst)).
+
+| target at SS | limit | tenth run | release 1.0 |
 |---|---|---|---|
-| setup slack, 850 and 400 MHz | 0 or more | +0.0111 ns | +0.0305 ns |
-| hold slack, worst corner | 0 or more | +0.0139 ns | +0.0084 ns |
-| clock insertion (signoff) | 350 ps (target 335) | 275.3 ps | 255.7 ps |
-| clock skew (signoff) | 80 ps (target 60) | 61.1 ps | 50.7 ps |
-| port register skew | 59 ps | 34.2 ps | 32.8 ps |
-| clock-pin slew at TT | 60 ps | **62.0 ps**, open | 37.1 ps |
-| idle power | 15% of full load (budget 13%) | 11.8% (1.310 of 11.062 mW, estimate) | **27.0%** |
-| quarter-load power | 40% of full load | 24.5% (2.714 mW, estimate) | 35.5% |
-| SLVT share | 35% of cells | 5.9% | 21.2% |
-| starting utilization | 54% | **55.02%** (54.10% from synthesis at 3480774) | 54.22% |
+| setup slack, 850 and 400 MHz | 0 or more | +0.0102 ns | +0.0305 ns |
+| hold slack, worst corner | 0 or more | +0.0048 ns (FF) | +0.0084 ns |
+| clock insertion (own check) | 350 ps (target 335) | 328.3 ps | 302.1 ps |
+| clock skew (own check) | 80 ps (target 60) | 66.1 ps | 48.0 ps |
+| clock latency and skew (signoff) | | 265.6 ps, 61.0 ps | 255.7 ps, 50.7 ps |
+| port register skew | 59 ps | 34.9 ps | 32.8 ps |
+| clock-pin slew at TT | 60 ps | 31.7 ps | 37.1 ps |
+| slew, capacitance | Liberty limits | **one pin at 338.6 ps** at SS, open | none over |
+| idle power | 15% of full load (budget 13%) | 10.9% (1.199 of 10.984 mW, estimate) | **27.0%** |
+| quarter-load power | 40% of full load | 23.9% (2.628 mW, estimate) | 35.5% |
+| SLVT share | 35% of cells | 5.1% | 21.2% |
+| clock-gated flops | 90% | 99.3% | 98.8% |
+| starting utilization | 54% | 54.10% | 54.22% |
 | static IR drop | 3% per rail | 0.89% (estimate) | 0.89% (estimate) |
-| signoff | SIGNOFF PASS | FAIL (gatesim, clocks, rebuilt) | PASS |
+| signoff | SIGNOFF PASS | FAIL (electrical, gatesim row, rebuilt) | PASS |
 
 `make signoff THREADS=12` in a clean clone of commit 1453ea5 built release
 1.0 from an empty build folder ([runs/eighth_make_signoff.rst](runs/eighth_make_signoff.rst)),
@@ -200,7 +200,7 @@ of their inputs changes. `build/` may be a link to a cache folder.
 `make views` writes the hand-off views into `build/flow/views/`, one
 OpenROAD session a corner. The LEF, the Liberty models and the SDCs are also
 committed in `views/`, and signoff's `rebuilt` check compares them with the
-ones just built. The committed copies come from the ninth run's final
+ones just built. The committed copies come from the tenth run's final
 database.
 
 | view | file | committed |
