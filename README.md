@@ -27,8 +27,8 @@ estimate). Quarter load is 35.5%, within its 40%. Release 1.0 had budgeted
 power at TT, where the same netlist gives 12.9% and 25.9%. At 100 C leakage
 is 2.177 mW at idle, 1.676 mW of it in the SLVT cells, and most of the
 1.134 mW of idle dynamic power is the free-running clock trunk and taps
-([runs/ss_power.rst](runs/ss_power.rst)). The item stands in
-`signoff/pending`.
+([runs/ss_power.rst](runs/ss_power.rst)). Release 1.1 below brings idle
+to 10.9% at SS.
 
 Release 1.1, which this commit carries but which is not yet signed off, adds
 the fix and the hand-off corrections:
@@ -190,7 +190,7 @@ run on the other cores.
 | `make bench`, `make mutants`, `make coverage` | signoff's bench, mutant and coverage checks |
 | `make regression` | the bench at one and three engines |
 | `make directed`, `make directed-netlist` | directed tests of the idle gate on the RTL, and its scan capture on the final netlist |
-| `make power-up` | the bench on the RTL from 300 random power-up states (fails, see `signoff/pending`) |
+| `make power-up` | the bench on the RTL from 300 random power-up states (fails from some seeds, see [runs/power_up_state.rst](runs/power_up_state.rst)) |
 | `make clock-timing` | worst setup and hold of each clock in each mode and corner |
 | `make picture`, `make picture-routed` | `runs/placement.png` and `runs/layout.png` |
 
