@@ -146,21 +146,21 @@ specification's assumed SRAM power, and are estimates, as are the timing
 figures of paths through the SRAMs. The records of each run are in
 [runs/](runs/README.rst).
 
-Worst slack of each clock, by capturing clock, from release 1.0's final
-netlist, signoff's parasitics and the plain view SDCs (`make clock-timing`),
-in ns:
+Worst slack of each clock, by capturing clock, from the tenth run's final
+netlist, signoff's parasitics and the plain view SDCs (`make clock-timing`,
+run in that run's clone), in ns:
 
 | mode | corner | `clk_core` setup | `clk_core` hold | `clk_fabric` setup | `clk_fabric` hold |
 |---|---|---|---|---|---|
-| func | SS | +0.0305 | +0.0233 | +0.738 | +0.0199 |
-| func | FF | +0.377 | +0.0084 | +0.913 | +0.0115 |
-| func | TT | +0.318 | +0.0178 | +0.858 | +0.0198 |
-| shift | SS | +0.996 | +0.0221 | +0.841 | +0.0156 |
-| shift | FF | +1.090 | +0.0084 | +1.005 | +0.0115 |
-| shift | TT | +1.056 | +0.0166 | +0.946 | +0.0198 |
+| func | SS | +0.0102 | +0.0301 | +0.556 | +0.0300 |
+| func | FF | +0.321 | +0.0087 | +0.840 | +0.0048 |
+| func | TT | +0.213 | +0.0230 | +0.738 | +0.0154 |
+| shift | SS | +1.030 | +0.0301 | +0.926 | +0.0300 |
+| shift | FF | +1.104 | +0.0087 | +1.051 | +0.0048 |
+| shift | TT | +1.078 | +0.0230 | +1.006 | +0.0154 |
 
 The reset pins' max-delay paths have no capturing clock; their worst setup
-slack in `func` is +0.768 ns at SS. At TT a port path can read up to 1.5 ps
+slack in `func` is +0.708 ns at SS. At TT a port path can read up to 1.5 ps
 away from signoff's own figure, since one view SDC names one reference
 register for the mean clock arrival where signoff picks one at each corner.
 
