@@ -122,7 +122,7 @@ Own checks
 ----------
 
 ``make own`` ran after the signoff call in the same clone, on signoff's
-parasitics. Every check that had reported when this record was written passed::
+parasitics. Every check passed::
 
   PASS start_utilization: 54.10% (53.5 to 54.5%)
   PASS vt_share: SLVT 5.1% of cells (at most 35%)
@@ -138,9 +138,11 @@ parasitics. Every check that had reported when this record was written passed::
   SS idle dynamic power by clock stage: trunk 0.000  taps 0.000  free_tree 0.054  ungated_flops 0.018  gate_pins 0.014  below_gates 0.137  fabric 0.058  logic 0.000  total 0.280 mW
   standard-cell power at SS: idle 1.199 mW (10.9%), quarter load 2.628 mW (23.9%), full load 10.984 mW (estimate)
 
-The operand isolation check and ``make own-damaged`` had not reported when
-this record was written, and the per-clock timing of the README was not
-taken from this run.
+The operand isolation check then passed on the RTL and the final netlist at
+idle, quarter load and the workload (0 toggles over 322 operand bits while
+idle), and ``make own-damaged`` ran through, each of its nine checks failing
+its damaged input with every expected line. The README's per-clock table was
+taken from this run with ``scripts/clock_timing.sh`` in the same clone.
 
 ==========================  =================  =================
 figure                      ninth run          tenth run

@@ -63,8 +63,8 @@ come from the tenth run.
 The tenth `make signoff` built commit 0d10425 (smaller RTL, always-on tap
 buffer, far-register leaf buffer) in a clean clone from an empty build folder
 ([runs/tenth_make_signoff.rst](runs/tenth_make_signoff.rst)). Its signoff call
-ended SIGNOFF FAIL with 25 checks passed, and every own check that reported
-passed. The three signoff fails:
+ended SIGNOFF FAIL with 25 checks passed. Every own check passed, and each
+failed its damaged input (`make own-damaged`). The three signoff fails:
 
 - `electrical`: the port buffer of `ahb_hrdata[17]`, a constant read-data
   bit, has 338.6 ps of slew at SS against 320 in both modes. The leakage
