@@ -330,3 +330,13 @@ without macros.
      -
      -
      - :doc:`tenth_make_signoff`
+   * - eleventh make signoff: leakage recovery with the slew bound; clean clone of cb3ecd5 on a new machine; signoff FAIL on ``rebuilt`` only, which passed once the run's Liberty models were committed (a0e5089)
+     - cb3ecd5
+     - signoff
+     - 0.011
+     - 0.000
+     - 0.005
+     - 0
+     - 0
+     - 10,358
+     - :doc:`eleventh_make_signoff`
