@@ -135,7 +135,7 @@ regression:
 
 # directed tests of the idle gate: bursts and register accesses at idle on the rtl, and a scan capture of the gate's enable on the final netlist
 directed:
-	scripts/directed_tests.sh idle_burst idle_register_access
+	scripts/directed_tests.sh idle_burst idle_register_access idle_count
 
 # the bench on the rtl from random power-up states, outside CI: it fails on the locked testbench, see runs/power_up_state.rst
 power-up:

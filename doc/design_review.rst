@@ -224,7 +224,8 @@ against the requirements.
      - Every power figure is judged at SS, with TT beside it. An idle gate
        ahead of the trunk and a threshold voltage plan in the flow.
      - The own power check at SS (``scripts/power_ratio.sh``), with its
-       breakdown in ``runs/ss_power.rst``.
+       breakdown in ``runs/ss_power.rst``. Directed test ``idle_count``, which
+       holds the trunk's stop to the 16th edge after the last work.
    * - R24
      - A burst arrives at idle: beat 0 is seen at edge 0, the idle enable sets
        at edge 1, the trunk's first edge is edge 2 and the writer first takes

@@ -620,7 +620,10 @@ The idle gate adds one survivor of the same kind as the first: in the run on
 the idle-gate RTL, ``chq_idle_control.sv`` line 34, bit 1 of ``u_idle.idle_count``
 stuck at 1, which changes only how many quiet cycles pass before the trunk
 stops. Every port behaves the same for any idle count of one or more (the
-bench passes with the count set to 1), so only power sees it. That run caught
+bench passes with the count set to 1), so the bench cannot see it. The
+directed test ``idle_count`` times the trunk's stop against the last cycle
+with work and fails on that mutant (applied as a patch), but signoff's
+mutant check runs only the bench, so the mutant is still noted there. That run caught
 27 of 30 mutants over all modules and 19 of 20 in control logic.
 
 The smaller engine copy wrappers of commit 3480774 changed the draw, and one
