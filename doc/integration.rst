@@ -7,16 +7,14 @@ its supply pins as M7 straps. This page gives what a chip integrator needs to
 place, connect, power and time it. Ports and registers are described in
 :doc:`interface`, and the function behind them in :doc:`specification`.
 
-Measured figures come from the eighth ``make signoff`` run
-(``runs/eighth_make_signoff.rst``, release 1.0), which built every stage and
-the views committed in ``views/`` from a clean clone of commit 1453ea5, and ran
-the whole signoff call on its final database in a clean clone of commit
-9f2c24b, which adds those views.
-The views committed in ``views/`` now come from the ninth ``make signoff``
-(``runs/ninth_make_signoff.rst``), which built the idle-gate design of
-release 1.1 and is not yet signed off; the figures on this page are release
-1.0's. Figures that rest on the SRAMs' typical-only views or on the assumed
-SRAM power are estimates.
+Measured figures come from the eleventh ``make signoff`` run
+(``runs/eleventh_make_signoff.rst``), which built release 1.1 and the views
+committed in ``views/`` from a clean clone of commit cb3ecd5. The twelfth
+run (``runs/twelfth_make_signoff.rst``) built commit a0e5089, which adds those
+views, in a clean clone with the same figures at every stage, and gave
+SIGNOFF PASS in its ``make signoff`` call and with ``--release``.
+Figures that rest on the SRAMs' typical-only views or on the assumed SRAM
+power are estimates.
 
 Outline and layers
 ------------------
@@ -49,7 +47,7 @@ Pins
 
 Signal pins are 24 nm wide at the die edge, on M4 on the west edge and on
 M5 on the north and south edges. The positions below are from the LEF
-abstract of the eighth ``make signoff``. The east edge has no signal pin.
+abstract in ``views/``, which every run since the sixth has rebuilt unchanged. The east edge has no signal pin.
 
 ==========  ==========================================  =====  ==========================
 edge        pins                                        layer  position (um)
@@ -77,30 +75,34 @@ Clocks
 
 Both clocks enter at the southwest corner, where the modem's clock spine
 ends, and the spine must not be routed across the block. Inside, ``clk_core``
-runs from the pin on an M5 to M7 trunk to taps in each half of the block,
-through one level of clock gates to every register. ``clk_fabric`` has a
-small tree of its own in the southwest.
+passes the idle gate at the pin, which stops the whole trunk while the block
+has no work, and runs on an M5 to M7 trunk to taps in each half of the block,
+through one level of group clock gates to the registers. A small always-on
+branch near the pins, clocked straight from ``clk_core``, holds the input
+port, a four-entry input FIFO, the synchronizers and the wake logic, so the
+first beats of a burst are taken while the trunk starts again.
+``clk_fabric`` has a small tree of its own in the southwest.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The chip must therefore deliver the clock to the registers that talk to the
 block (the front end on the sample stream and the decoder on the LLR stream)
 with the same insertion, within the skew that the chip allows between them.
 The specification limits ``clk_core`` insertion to 350 ps and skew to 80 ps at
-SS, with a target of 320 ps and 60 ps, and keeps the port registers within
+SS, with a target of 335 ps and 60 ps, and keeps the port registers within
 59 ps (5% of the period) of the mean arrival.
 
 =============================================  ======================  ==========
 figure at SS                                   value                   source
 =============================================  ======================  ==========
-``clk_core`` mean arrival at the registers     255.7 ps                signoff
-``clk_fabric`` mean arrival at the registers   212.2 ps                signoff
-``clk_core`` earliest and latest register      254.1 and 302.1 ps      own check
-``clk_core`` skew, registers and SRAM pins     48.0 ps                 own check
-``clk_core`` skew                              50.7 ps                 signoff
-port registers from the mean arrival           within 32.8 ps          signoff
+``clk_core`` mean arrival at the registers     265.5 ps                signoff
+``clk_fabric`` mean arrival at the registers   242.0 ps                signoff
+``clk_core`` earliest and latest register      262.1 and 328.3 ps      own check
+``clk_core`` skew, registers and SRAM pins     66.2 ps                 own check
+``clk_core`` skew                              61.0 ps                 signoff
+port registers from the mean arrival           within 35.0 ps          signoff
 =============================================  ======================  ==========
 
-Both sources read signoff's parasitics of the eighth run's final database. The
+Both sources read signoff's parasitics of the eleventh run's final database. The
 mean arrivals are the ones the chip must match.
 
 Port timing
@@ -147,8 +149,8 @@ shift    ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 100 MHz
 =======  ==================================================================
 
 There are eight scan chains. Chain 0 holds the ``clk_fabric`` flops (92) and
-chains 1 to 7 the ``clk_core`` flops (1,291 to 1,326 each), as the own scan
-shift check found them in the eighth ``make signoff``. Each chain is ordered by
+chains 1 to 7 the ``clk_core`` flops (1,259 to 1,344 each), as the own scan
+shift check found them in the eleventh ``make signoff``. Each chain is ordered by
 clock branch after the tree, so its length follows the branches. ASAP7's scan flop has
 only an inverted output, so a chain may return its pattern inverted. Clock
 gates open on ``scan_en``.
@@ -201,14 +203,14 @@ figure                                   value                               run
 assumed SRAM power                       1.5 mW for each of the four
                                          256x64, 0.5 mW for each of the
                                          three smaller ones, 7.5 mW in all
-static IR drop, worst rail               0.89% (6.25 mV), estimate           eighth, signoff
-block power, workload                    32.1 mW, estimate                   eighth, signoff
-standard-cell power at SS, full load     12.258 mW, estimate                 eighth, own check
-standard-cell power at SS, idle          3.311 mW (27.0%), estimate          eighth, own check
-standard-cell power at SS, quarter load  4.356 mW (35.5%), estimate          eighth, own check
-standard-cell power at TT, full load     13.228 mW, estimate                 eighth, own check
-standard-cell power at TT, idle          1.707 mW (12.9%), estimate          eighth, own check
-standard-cell power at TT, quarter load  3.424 mW (25.9%), estimate          eighth, own check
+static IR drop, worst rail               0.89% (6.26 mV), estimate           eleventh, signoff
+block power, workload                    31.8 mW, estimate                   eleventh, signoff
+standard-cell power at SS, full load     10.988 mW, estimate                 eleventh, own check
+standard-cell power at SS, idle          1.203 mW (10.9%), estimate          eleventh, own check
+standard-cell power at SS, quarter load  2.632 mW (24.0%), estimate          eleventh, own check
+standard-cell power at TT, full load     12.904 mW, estimate                 eleventh, own check
+standard-cell power at TT, idle          0.461 mW (3.6%), estimate           eleventh, own check
+standard-cell power at TT, quarter load  2.388 mW (18.5%), estimate          eleventh, own check
 =======================================  ==================================  ==================
 
 The IR-drop figure takes every M7 strap as an ideal supply, so the chip's own
@@ -264,22 +266,22 @@ and of the clock gates, as the testbench has them in ``tb/models``.
 Sign-off
 --------
 
-Release 1.0 passes signoff but misses the specification's idle-power limit
-at SS: 27.0% of full-load standard-cell power against 15%. The eighth run gave
-SIGNOFF PASS in its ``make signoff`` call and with ``--release``, and every
-own check passed as the power check then stood, judging the ratios at TT. The
-check now judges them at SS, and the idle ratio stands in
-``signoff/pending``. The RTL comparison proved 9,084 of
-9,536 registers' next states and found no difference on the other 452 (the
-engines' child metrics) in 64 random runs of 20,000 cycles.
+Release 1.1 is signed off. The twelfth run gave SIGNOFF PASS with 29 checks
+passed in its ``make signoff`` call and with 30 passed under ``--release``,
+and every own check passed, with idle at 10.9% and quarter load at 24.0% of
+full-load standard-cell power at SS against the specification's 15% and 40%.
+``signoff/pending`` is empty. The RTL comparison proved 9,044 of 9,413
+registers' next states and found no difference on the others (the engines'
+child metrics) in 64 random runs of 20,000 cycles. Release 1.0 passed
+signoff but drew 27.0% at idle at SS.
 
 Power and IR drop rest on the SRAMs' typical-only views and on the assumed
 SRAM power, and are estimates. The SRAMs' timing is derated by 10% at every
 corner for the same reason.
 
-The views match the build that wrote them, not every rebuild. Two clean runs
-of release 1.0 routed a little differently, because the global placement
-stage removed the tie cells of ``scan_out`` in the order of their object
-addresses. The stage now removes them in name order.
-The eighth run's Liberty models differ from the seventh run's by more than 1%
-in some port capacitances and arcs, with slack within half a picosecond.
+The views match the build that wrote them. Two clean runs of release 1.0
+routed a little differently, because the global placement stage removed the
+tie cells of ``scan_out`` in the order of their object addresses. The stage
+now removes them in name order and the layout stages run at a pinned thread
+count, and the tenth and eleventh runs, on two machines, gave the same
+figures at every stage up to the routed database.
