@@ -340,7 +340,7 @@ without macros.
      - 0
      - 10,358
      - :doc:`eleventh_make_signoff`
-   * - twelfth make signoff, release 1.1: clean clone of a0e5089 beside the lock from an empty build folder; SIGNOFF PASS (29 passed), own checks and their damaged inputs, then SIGNOFF PASS with ``--release`` (30 passed)
+   * - twelfth make signoff, release 1.1: clean clone of a0e5089 from an empty build folder, lock check in force; SIGNOFF PASS (29 passed), own checks and their damaged inputs, then SIGNOFF PASS with ``--release`` (30 passed)
      - a0e5089
      - signoff
      - 0.011

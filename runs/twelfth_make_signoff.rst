@@ -3,7 +3,7 @@ Twelfth make signoff: release 1.1
 
 The twelfth run builds commit a0e5089, which adds the eleventh run's Liberty
 models to that run's design. ``make signoff THREADS=12`` ran in a clean clone
-with an empty build folder, beside the project's lock this time, on the same
+with an empty build folder, this time with signoff's ``lock`` check in force, on the same
 machine as the eleventh run and partly at the same time. It took 2 hours 35
 minutes: detailed routing was done after 1 hour 10 minutes, the signoff call
 after about 2 hours 15, and the own checks and their damaged inputs at the

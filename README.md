@@ -23,7 +23,7 @@ Release 1.1 is signed off. It is the design of commit a0e5089, and the
 commits after it change only a directed test and documents. It meets every
 target of the specification at its corner (SS, 0.63 V, 100 C), and
 `signoff/pending` is empty. The twelfth `make signoff THREADS=12`, in a clean
-clone of a0e5089 beside the project's lock and from an empty build folder,
+clone of a0e5089 from an empty build folder, with signoff's `lock` check in force,
 gave SIGNOFF PASS with 29 checks passed, every own check passed and failed its
 damaged input, and `signoff run --release` then gave SIGNOFF PASS with 30
 passed ([runs/twelfth_make_signoff.rst](runs/twelfth_make_signoff.rst)). The
