@@ -24,7 +24,7 @@ ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/chinquapin/base
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/scripts/libraries.tcl flow/scripts/constraints.tcl flow/sdc/func.sdc
 
-.PHONY: all synth floorplan global place cts repair route eco finish gds views own own-damaged signoff early check ci bench mutants coverage model-tests regression directed directed-netlist power-up clock-timing picture picture-routed clean FORCE
+.PHONY: all synth floorplan global place cts repair route eco finish gds views own own-damaged signoff early check ci bench mutants coverage model-tests regression directed operand-isolation proofs directed-netlist power-up clock-timing picture picture-routed clean FORCE
 .SECONDARY:
 
 all: gds
@@ -113,7 +113,7 @@ check: $(BUILD)/place.odb
 # what CI runs, best with make -k so that one failure does not hide the others
 # the simulations run at low priority beside the flow, which is the longest path and mostly uses one thread
 # synthesis gets a serial make, because it names two orfs steps that must not run at once
-CI_SIMULATIONS := bench mutants coverage model-tests directed
+CI_SIMULATIONS := bench mutants coverage model-tests directed operand-isolation proofs
 ci:
 	nice -n 10 $(MAKE) --no-print-directory -j 4 --output-sync=target $(CI_SIMULATIONS) & simulations=$$!; \
 	$(MAKE) --no-print-directory -j 1 synth && $(MAKE) --no-print-directory -j 2 --output-sync=target early check; flow=$$?; \
@@ -133,9 +133,18 @@ coverage:
 regression:
 	scripts/rtl_regression.sh 1 3
 
-# directed tests of the idle gate: bursts and register accesses at idle on the rtl, and a scan capture of the gate's enable on the final netlist
+# directed tests on the rtl: the idle gate's bursts, register accesses and count, the list unit's sub-channel fifo
+# and the sram wrappers' read register; the scan capture of the idle gate's enable runs on the final netlist
 directed:
-	scripts/directed_tests.sh idle_burst idle_register_access idle_count
+	scripts/directed_tests.sh idle_burst idle_register_access idle_count list_fifo sram_wrapper
+
+# operand isolation on the rtl's runs of the power workloads, with the rtl's assertions in force
+operand-isolation:
+	scripts/operand_isolation.sh build/operands rtl
+
+# the done counter's surviving mutant proved equivalent, and the same proof failing on a damaged mutant
+proofs:
+	scripts/mutant_proof.sh
 
 # the bench on the rtl from random power-up states, outside CI: it fails on the locked testbench, see runs/power_up_state.rst
 power-up:

@@ -590,49 +590,46 @@ Verification
 
 The self-checking testbench (``tb/chinquapin_tb.sv``) is written from this
 specification and :doc:`interface`, and compares every LLR beat with the
-reference model. Signoff's mutant check runs it against mutated RTL. Three
-mutants survive the run of commit 4137768, and each is left as it stands:
+reference model. Signoff's mutant check runs it against mutated RTL. In the
+run of commit a0e5089 it caught 26 of 30 mutants over all modules (the bar is
+85%) and 19 of 20 in control logic, and five mutants survive the testbench.
+Each of them is killed by a directed test or an own check outside the
+testbench, or proved equivalent, as the table gives. Signoff's mutant check
+runs only the testbench, so it still lists all five. Each test in the table
+was seen to fail on the mutant, applied as a patch from ``tests/cases``.
 
-=====================================  ==================================  ==========================================
-mutant                                 change                              reason it survives
-=====================================  ==================================  ==========================================
-``chq_clock_gate.sv`` line 10, in      the gate's SE input stuck at 1, so  the operand registers load in idle cycles,
-``u_prefilter.u_operand_gate``         the prefilter's operand clock       but every value is overwritten at the next
-                                       never stops                         tap before a product register takes it;
-                                                                           nothing changes at the ports, and the
-                                                                           RTL assertion on operand isolation and
-                                                                           the project's operand-isolation check
-                                                                           see it, while signoff's mutant runs have
-                                                                           no assertions
-``chq_control_counter.sv`` line 27,    the reset value of ``active``       equivalent: the gate opens once more in the
-in ``u_done_counter``                  flipped from 0 to 1                 first cycle after reset, when the step is 0;
-                                                                           a k-induction proof of original against
-                                                                           mutant passes, and fails once the reset
-                                                                           value of the step is altered too
-``chq_list_unit.sv`` line 211          bit 0 of the pending sub-channel    timing only: after every fourth burst the
-                                       count stuck at 1 at the adder       list unit can start a window one cycle
-                                                                           later, with the same data and order; this
-                                                                           specification fixes data, order and
-                                                                           throughput but no cycle-level LLR latency
-=====================================  ==================================  ==========================================
+======  =======================================  ======================================  ==========================================
+mutant  change                                   effect                                  test
+======  =======================================  ======================================  ==========================================
+19      ``chq_idle_control.sv`` line 34, bit 1   the trunk stops after 8 quiet cycles    directed test ``idle_count``, which
+        of ``u_idle.idle_count``'s next value    instead of 16; every port behaves the   times each trunk stop against the last
+        stuck at 1                               same for any idle count of one or more  cycle with work
+21      ``chq_clock_gate.sv`` line 10, SE of     the operand registers load in cycles    ``make operand-isolation``: the RTL
+        ``u_prefilter.u_operand_gate`` stuck     without a tap; every value is           assertion on operand isolation stops
+        at 1, so that gate never stops          overwritten at the next tap before a    the workload run, which the check then
+                                                 product register takes it, so no port   fails
+                                                 sees it
+22      ``chq_sram_256x64.sv`` line 27, in       the read register also reloads from     directed test ``sram_wrapper``, which
+        ``g_engine[0].u_engine_copy.u_ring``,    the macro after an idle cycle; an       holds each wrapper's read data to the
+        ``enable`` stuck at 1 in ``enable &      engine uses its sample only in the two  word of the last read
+        ~write``                                 cycles after the read, before any such
+                                                 reload
+26      ``chq_list_unit.sv`` line 213, bit 0 of  the count rises with no push, so after  directed test ``list_fifo``, which
+        the unlaunched sub-channel count stuck   every fourth burst a window can launch  checks both counts of the sub-channel
+        at 1 at its adder                        one cycle later, with the same data     fifo at every trunk edge
+                                                 and order
+94      ``chq_control_counter.sv`` line 29, in   the count gate opens once more in the   ``make proofs``: equivalent, see below
+        ``u_done_counter``, the reset value of   first cycle after a reset
+        ``active`` flipped from 0 to 1
+======  =======================================  ======================================  ==========================================
 
-The idle gate adds one survivor of the same kind as the first: in the run on
-the idle-gate RTL, ``chq_idle_control.sv`` line 34, bit 1 of ``u_idle.idle_count``
-stuck at 1, which changes only how many quiet cycles pass before the trunk
-stops. Every port behaves the same for any idle count of one or more (the
-bench passes with the count set to 1), so the bench cannot see it. The
-directed test ``idle_count`` times the trunk's stop against the last cycle
-with work and fails on that mutant (applied as a patch), but signoff's
-mutant check runs only the bench, so the mutant is still noted there. That run caught
-27 of 30 mutants over all modules and 19 of 20 in control logic.
-
-The smaller engine copy wrappers of commit 3480774 changed the draw, and one
-more survivor came with it: ``chq_sram_256x64.sv`` line 27, in
-``g_engine[0].u_engine_copy.u_ring``, ``enable`` stuck at 1 in ``enable &
-~write``, so the read register also reloads the macro's output after an idle
-cycle. The macro's output then still holds the word of the last enabled
-cycle, which is the engine's last read unless a prefilter write came after
-it, and an engine uses its sample only in the two cycles after the read,
-before any such reload. The argument is reasoned from the RTL and not proved.
-That run caught 26 of 30 mutants over all modules (the bar is 85%) and 19 of
-20 in control logic.
+Mutant 94 is proved equivalent in two steps. ``scripts/mutant_proof.sh`` runs
+a miter of the counter against the mutant (``tests/proofs``) by
+property-directed reachability with both clock gates modelled, and proves that
+from the first reset on the count never differs and ``busy`` differs only in
+the first cycle after a reset. The same proof fails when the reset value of
+the step is altered too. In that first cycle the core's ready level is still
+low, because it rises only after sixteen quiet cycles (``chq_core_registers.sv``
+line 78), so the idle gate sees work in both designs and nothing else reads
+the done counter's ``busy``. This second step is reasoned from the RTL and not
+proved.

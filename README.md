@@ -74,9 +74,12 @@ cycle comes at the fourth edge. No RTL change can tell such a state from a
 real access. Test random fails this way from 49 of 3,000 RTL seeds
 (`make power-up`, [runs/power_up_state.rst](runs/power_up_state.rst)).
 Signoff's mutant check passes and notes five surviving mutants (19, 21, 22,
-26 and 94) that the bench does not kill. The specification gives the reason
-for each, and the directed test `idle_count` kills 19, the idle count, which
-no port shows. The hold margin at FF (+4.8 ps) is
+26 and 94) that the bench does not kill, since it runs only the bench. Each
+is killed outside the bench: the directed tests `idle_count`, `list_fifo`
+and `sram_wrapper` fail on 19, 26 and 22, the RTL operand isolation check on
+21, and 94 is proved equivalent up to one cycle of the done counter's busy
+flag after a reset, which the core's ready level hides (reasoned from the RTL; the specification's
+Verification section gives each case). The hold margin at FF (+4.8 ps) is
 thinner than release 1.0's (+8.4 ps).
 
 | target at SS | limit | release 1.1 (eleventh run) | release 1.0 (eighth run) | source |
@@ -136,7 +139,9 @@ register for the mean clock arrival where signoff picks one at each corner.
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest.
 It runs signoff's lock, design, bench, mutant and coverage checks, the
-model's tests and the directed tests of the idle gate at low priority beside
+model's tests, the directed tests on the RTL, the operand isolation check on
+the RTL's power workloads and the proof of the done counter's mutant at low
+priority beside
 the flow, which goes through synthesis and placement with `signoff run
 --early` on the globally placed database and the floorplan and scan check on
 the detailed placement, together with that check's run on a damaged copy. A
@@ -157,7 +162,9 @@ run on the other cores.
 | `make check` | floorplan, pin, macro, chain and layer targets on the placed database |
 | `make bench`, `make mutants`, `make coverage` | signoff's bench, mutant and coverage checks |
 | `make regression` | the bench at one and three engines |
-| `make directed`, `make directed-netlist` | directed tests of the idle gate on the RTL, and its scan capture on the final netlist |
+| `make directed`, `make directed-netlist` | directed tests on the RTL (idle gate, sub-channel fifo, SRAM wrappers), and the idle gate's scan capture on the final netlist |
+| `make operand-isolation` | no multiplier or squarer input moves while its unit is idle, in the RTL's workload, quarter-load and idle runs |
+| `make proofs` | the done counter's mutant proved equivalent, and the same proof failing on a damaged mutant |
 | `make power-up` | the bench on the RTL from 300 random power-up states (fails from some seeds, see [runs/power_up_state.rst](runs/power_up_state.rst)) |
 | `make clock-timing` | worst setup and hold of each clock in each mode and corner |
 | `make picture`, `make picture-routed` | `runs/placement.png` and `runs/layout.png` |
@@ -183,7 +190,8 @@ database.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 with the ASAP7 platform, OpenROAD and OpenSTA, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog 13, KLayout, and Python 3 with pytest.
+Verilator 5, Icarus Verilog 13, SymbiYosys with ABC's PDR engine, KLayout,
+and Python 3 with pytest.
 
 ## Layout of the repository
 
