@@ -275,6 +275,14 @@ registers' next states and found no difference on the others (the engines'
 child metrics) in 64 random runs of 20,000 cycles. Release 1.0 passed
 signoff but drew 27.0% at idle at SS.
 
+The margins inside the block are small. The worst internal hold slack is
++4.8 ps at FF and the worst setup slack +11.3 ps at SS, both measured with
+the block's own clock ports as the source. A chip-level run that times the
+block flat, with its netlist and parasitics under the chip's clock tree and
+extraction, can read these paths a few picoseconds worse than the block's own
+run, and has little margin to absorb it. The Liberty models carry the block's
+own figures.
+
 Power and IR drop rest on the SRAMs' typical-only views and on the assumed
 SRAM power, and are estimates. The SRAMs' timing is derated by 10% at every
 corner for the same reason.

@@ -141,12 +141,12 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 It runs signoff's lock, design, bench, mutant and coverage checks, the
 model's tests, the directed tests on the RTL, the operand isolation check on
 the RTL's power workloads and the proof of the done counter's mutant at low
-priority beside
-the flow, which goes through synthesis and placement with `signoff run
---early` on the globally placed database and the floorplan and scan check on
-the detailed placement, together with that check's run on a damaged copy. A
-clean clone took 17 minutes on three cores at commit 426882c, beside a flow
-run on the other cores.
+priority beside the flow, which goes through synthesis and placement with
+`signoff run --early` on the globally placed database and the floorplan and
+scan check on the detailed placement, together with that check's run on a
+damaged copy. A
+clean clone with an empty home folder took 10 minutes on three cores at
+commit 4f73169.
 
 | target | what it does |
 |---|---|
