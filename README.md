@@ -20,7 +20,7 @@ each engine.
 ## Status
 
 Release 1.1 is signed off. It is the design of commit a0e5089, and the
-commits after it change only a directed test and documents. It meets every
+commits after it change only tests, a proof, the CI targets and documents. It meets every
 target of the specification at its corner (SS, 0.63 V, 100 C), and
 `signoff/pending` is empty. The twelfth `make signoff THREADS=12`, in a clean
 clone of a0e5089 from an empty build folder, with signoff's `lock` check in force,
