@@ -606,7 +606,7 @@ mutant  change                                   effect                         
         stuck at 1                               same for any idle count of one or more  cycle with work
 21      ``chq_clock_gate.sv`` line 10, SE of     the operand registers load in cycles    ``make operand-isolation``: the RTL
         ``u_prefilter.u_operand_gate`` stuck     without a tap; every value is           assertion on operand isolation stops
-        at 1, so that gate never stops          overwritten at the next tap before a    the workload run, which the check then
+        at 1, so that gate never stops           overwritten at the next tap before a    the workload run, which the check then
                                                  product register takes it, so no port   fails
                                                  sees it
 22      ``chq_sram_256x64.sv`` line 27, in       the read register also reloads from     directed test ``sram_wrapper``, which
