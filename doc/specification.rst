@@ -595,8 +595,9 @@ run of commit a0e5089 it caught 26 of 30 mutants over all modules (the bar is
 85%) and 19 of 20 in control logic, and five mutants survive the testbench.
 Each of them is killed by a directed test or an own check outside the
 testbench, or proved equivalent, as the table gives. Signoff's mutant check
-runs only the testbench, so it still lists all five. Each test in the table
-was seen to fail on the mutant, applied as a patch from ``tests/cases``.
+runs only the testbench, so it still lists all five. The tests of mutants 19,
+21, 22 and 26 were each seen to fail on their mutant, applied as a patch from
+``tests/cases``.
 
 ======  =======================================  ======================================  ==========================================
 mutant  change                                   effect                                  test
