@@ -24,7 +24,7 @@ ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/chinquapin/base
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/scripts/libraries.tcl flow/scripts/constraints.tcl flow/sdc/func.sdc
 
-.PHONY: all synth floorplan global place cts repair route eco finish gds views own own-damaged signoff early check ci bench mutants coverage model-tests regression directed operand-isolation proofs directed-netlist power-up clock-timing picture picture-routed clean FORCE
+.PHONY: eco-views eco-signoff drill eco-damaged all synth floorplan global place cts repair route eco finish gds views own own-damaged signoff early check ci bench mutants coverage model-tests regression directed operand-isolation proofs directed-netlist power-up clock-timing picture picture-routed clean FORCE
 .SECONDARY:
 
 all: gds
@@ -51,7 +51,7 @@ $(BUILD)/synth.sum: $(RTL) flow/config.mk flow/sdc/func.sdc
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/scripts/floorplan.tcl $(COMMON)
 $(BUILD)/grid.sum: $(BUILD)/floorplan.odb flow/scripts/grid.tcl flow/scripts/libraries.tcl
 $(BUILD)/scan.sum: $(BUILD)/grid.odb flow/scripts/scan.tcl flow/scripts/libraries.tcl
-$(BUILD)/global.sum: $(BUILD)/scan.odb flow/scripts/global.tcl $(COMMON)
+$(BUILD)/global.sum: $(BUILD)/scan.odb flow/scripts/global.tcl flow/scripts/spares.tcl $(COMMON)
 $(BUILD)/place.sum: $(BUILD)/global.odb flow/scripts/place.tcl $(COMMON)
 $(BUILD)/cts.sum: $(BUILD)/place.odb flow/scripts/cts.tcl flow/scripts/restitch.tcl $(COMMON)
 $(BUILD)/repair.sum: $(BUILD)/cts.odb flow/scripts/repair.tcl flow/scripts/threshold.tcl $(COMMON)
@@ -176,7 +176,11 @@ EXPECT = scripts/expect_failure.sh tests/cases/$(1)/expected.txt $(DAMAGED)/$(1)
 own-damaged: $(BUILD)/final.gds views
 	mkdir -p $(DAMAGED)
 	$(OPENROAD) -log $(DAMAGED)/start_utilization.log tests/cases/start_utilization/damage.tcl
-	$(call EXPECT,start_utilization) $(PYTHON) scripts/start_utilization.py $(BUILD)/start_utilization_damaged.odb $(BUILD)/synth.v
+	$(call EXPECT,start_utilization) $(PYTHON) scripts/start_utilization.py $(BUILD)/start_utilization_damaged.odb $(BUILD)/synth.v $(BUILD)/global.odb
+	$(OPENROAD) -log $(DAMAGED)/start_utilization_spares.log tests/cases/start_utilization_spares/damage.tcl
+	$(call EXPECT,start_utilization_spares) $(PYTHON) scripts/start_utilization.py $(BUILD)/floorplan.odb $(BUILD)/synth.v $(BUILD)/start_utilization_spares_damaged.odb
+	$(OPENROAD) -log $(DAMAGED)/spare_cells.log tests/cases/spare_cells/damage.tcl
+	$(call EXPECT,spare_cells) $(PYTHON) scripts/spare_cells.py $(BUILD)/spare_cells_damaged.odb $(BUILD)/global.odb
 	$(OPENROAD) -log $(DAMAGED)/vt_share.log tests/cases/vt_share/damage.tcl
 	$(call EXPECT,vt_share) $(PYTHON) scripts/vt_share.py $(BUILD)/vt_share_damaged.odb
 	$(OPENROAD) -log $(DAMAGED)/clock_insertion.log tests/cases/clock_insertion/damage.tcl
@@ -215,6 +219,74 @@ $(VIEWS)/chinquapin_slow.lib: $(BUILD)/views.sum
 $(VIEWS)/chinquapin_fast.lib: $(VIEWS)/chinquapin_slow.lib
 	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/views_fast.log flow/scripts/views.tcl
 views: $(VIEWS)/chinquapin_fast.lib
+
+# metal-only ECO on the released routed database: the eco's patches applied to a copy of the project, the copy's rtl synthesized,
+# the edits routed with the clock wiring held, and the gds and views written from the eco's own database, all in build/eco/NAME
+ECO ?= drill
+ECO_BUILD := build/eco/$(ECO)
+ECO_PROJECT := $(ECO_BUILD)/project
+ECO_SCRIPTS_STAGE := flow/scripts/eco_stage.sh flow/scripts/eco_edit.tcl flow/scripts/eco_route.py flow/scripts/eco_finish.tcl flow/scripts/libraries.tcl $(COMMON)
+
+$(ECO_BUILD)/project.sum: $(sort $(shell git ls-files)) $(wildcard eco/$(ECO)/*.patch)
+$(ECO_BUILD)/project.stamp: $(ECO_BUILD)/project.sum
+	rm -rf $(ECO_PROJECT)
+	mkdir -p $(ECO_PROJECT)
+	git ls-files | rsync -a --files-from=- ./ $(ECO_PROJECT)/
+	for patch in $(sort $(wildcard eco/$(ECO)/*.patch)); do patch -d $(ECO_PROJECT) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	ln -s ../../.. $(ECO_PROJECT)/build
+	touch $@
+
+$(ECO_BUILD)/synth.sum: STAMP = $(DONT_USE_CELLS)
+$(ECO_BUILD)/synth.sum: $(ECO_BUILD)/project.stamp $(RTL) $(wildcard eco/$(ECO)/*.patch) flow/config.mk flow/sdc/func.sdc
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(ECO_PROJECT))/flow/config.mk \
+	  WORK_HOME=$(abspath $(ECO_BUILD))/orfs NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(DONT_USE_CELLS)" do-yosys-canonicalize do-yosys
+	cp $(abspath $(ECO_BUILD))/orfs/results/asap7/chinquapin/base/1_2_yosys.v $@
+
+$(ECO_BUILD)/eco.sum: $(BUILD)/final.odb eco/$(ECO)/edits.tcl $(ECO_SCRIPTS_STAGE)
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.sum
+	BUILD_DIR=$(abspath $(ECO_BUILD)) LAYOUT_THREADS=$(LAYOUT_THREADS) flow/scripts/eco_stage.sh $(BUILD)/final.odb eco/$(ECO)/edits.tcl
+
+$(ECO_BUILD)/gds.sum: $(ECO_BUILD)/final.odb $(KLAYOUT_LEFS) $(CELL_GDS)
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.sum
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_BUILD)/klayout.lyt --reference-dir $(ECO_BUILD) --lef-files $(KLAYOUT_LEFS)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=chinquapin -rd in_def=$(ECO_BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ECO_BUILD)/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py
+
+ECO_VIEWS := $(ECO_BUILD)/views
+$(ECO_BUILD)/views.sum: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds flow/scripts/views.tcl flow/sdc/func.sdc flow/sdc/shift.sdc
+$(ECO_VIEWS)/chinquapin_slow.lib: $(ECO_BUILD)/views.sum
+	BUILD_DIR=$(abspath $(ECO_BUILD)) VIEW_CORNER=slow $(OPENROAD) -log $(ECO_BUILD)/views_slow.log flow/scripts/views.tcl
+$(ECO_VIEWS)/chinquapin_fast.lib: $(ECO_VIEWS)/chinquapin_slow.lib
+	BUILD_DIR=$(abspath $(ECO_BUILD)) VIEW_CORNER=fast $(OPENROAD) -log $(ECO_BUILD)/views_fast.log flow/scripts/views.tcl
+
+# the release's starting databases, which the eco's own checks read beside its final one
+$(ECO_BUILD)/inputs.stamp: $(BUILD)/floorplan.odb $(BUILD)/global.odb
+	ln -sf $(abspath $(BUILD))/floorplan.odb $(abspath $(BUILD))/global.odb $(ECO_BUILD)/
+	touch $@
+
+eco-views: $(ECO_VIEWS)/chinquapin_fast.lib
+
+# a whole signoff run of the eco in its copy under the eco's configuration, then the own checks on its database
+eco-signoff: $(ECO_BUILD)/synth.v $(ECO_VIEWS)/chinquapin_fast.lib $(ECO_BUILD)/inputs.stamp
+	cd $(ECO_PROJECT) && signoff run signoff/chinquapin_eco.toml -D eco=$(ECO) -j $(THREADS) --record; echo "signoff exit status $$?" > $(abspath $(ECO_BUILD))/signoff_status.txt
+	THREADS=$(THREADS) ECO_START=$(abspath $(BUILD))/final.odb $(ECO_PROJECT)/scripts/own_checks.sh $(abspath $(ECO_BUILD)) $(abspath build/signoff/chinquapin_eco)
+	@cat $(ECO_BUILD)/signoff_status.txt
+	@grep -q "status 0" $(ECO_BUILD)/signoff_status.txt
+
+drill:
+	$(MAKE) --no-print-directory eco-signoff ECO=drill
+
+# the eco stage on the drill's edits with a spare flop moved to another clock net, which must fail on the held clock wiring
+ECO_DAMAGED := build/eco/damaged
+eco-damaged: $(BUILD)/final.odb
+	rm -rf $(ECO_DAMAGED)
+	mkdir -p $(ECO_DAMAGED)
+	cat eco/drill/edits.tcl tests/cases/eco_clock/edits.tcl > $(ECO_DAMAGED)/edits.tcl
+	scripts/expect_failure.sh tests/cases/eco_clock/expected.txt $(ECO_DAMAGED)/stage.txt \
+	  env BUILD_DIR=$(abspath $(ECO_DAMAGED)) LAYOUT_THREADS=4 flow/scripts/eco_stage.sh $(BUILD)/final.odb $(ECO_DAMAGED)/edits.tcl
 
 clean:
 	rm -rf $(BUILD)

@@ -62,13 +62,13 @@ foreach net [$block getNets] {
   dict set routed_nets [$net getName] [net_pins $net]
 }
 
-# leakage recovery: logic cells are neither registers, clock gates nor ties, and have no pin on a clock net
+# leakage recovery: logic cells are neither registers, clock gates, ties nor spares, and have no pin on a clock net
 proc logic_cells {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] getType] ne "CORE" || ![regexp {_ASAP7_75t_(L|R|SL)$} $master]} continue
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $master]} continue
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $master] || [$inst isDoNotTouch]} continue
     set clock 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -161,11 +161,16 @@ proc recover_leakage {margin} {
 # repair on the extracted parasitics; only the nets that repair touches are routed again, so the margins stay small
 global_route -start_incremental
 
-# endpoints that miss hold on the extraction get a buffer before their pin first, where setup has room; repair estimates each net that it tries, and an undone try left an sram enable reading as met that the extraction still had at -0.5 ps at FF
+# margins above the hand-off goals of 10 ps of setup and hold, since the last repair at 8 ps of hold margin came out about 3 ps lower on the next extraction
+set hold_goal 10
+set hold_margin 16
+set setup_margin 16
+
+# endpoints under the hold goal on the extraction get a buffer before their pin first, where setup has room; repair estimates each net that it tries, and an undone try left an sram enable reading as met that the extraction still had at -0.5 ps at FF
 # insert_buffer needs the placer's grid, which check_placement reads
 check_placement
 set buffered 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -slack_max $hold_goal] {
   set pin [$path_end pin]
   if {[get_property $pin slack_max] < 100} continue
   incr buffered
@@ -175,13 +180,13 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -slack
 puts "eco: $buffered hold misses on the extraction given a buffer before their pin"
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_setup -setup_margin 10 -repair_tns 100
-repair_hold -hold_margin 8
+repair_setup -setup_margin $setup_margin -repair_tns 100
+repair_hold -hold_margin $hold_margin
 
 # leakage recovery after the first round's repair, so that the second round repairs what it leaves on a fresh extraction; a repair after swaps in the same session stops on an inconsistent parasitics state (EST-0104)
 # on release 1.0's routed database it moved 12,430 cells from SLVT to LVT and 12,204 from LVT to RVT in about 4 minutes, which took leakage at SS from 1.340 to 0.633 mW and left, on the same extraction, one endpoint at -8.4 ps and eight slew misses of under 6 ps
 if {$stage eq "eco"} {
-  recover_leakage 10
+  recover_leakage $setup_margin
 }
 
 # only new and resized cells are legalized, and every other cell is locked meanwhile

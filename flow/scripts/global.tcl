@@ -8,6 +8,9 @@ set dbu [$block getDbUnitsPerMicron]
 # global placement
 global_placement -density 0.62 -pad_left 1 -pad_right 1 -skip_io
 
+# spare clusters join before the chains are stitched, so that their flops take their place in the walk
+source $::env(FLOW_DIR)/scripts/spares.tcl
+
 # scan chains in placement order: flops are walked in serpentine bands, clk_fabric flops make chain 0 and the clk_core walk is cut into chains 1 to 7
 set band [expr {round(5.4 * $dbu)}]
 set flops [dict create clk_fabric {} clk_core {}]

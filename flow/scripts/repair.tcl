@@ -19,8 +19,8 @@ report_corners "after the tree"
 # setup, then hold at both corners
 repair_setup -repair_tns 100
 
-# hold is repaired 10 ps beyond the uncertainty, because routing and the flat view at the top each take a few ps of it
-repair_hold -hold_margin 10
+# hold is repaired 16 ps beyond the uncertainty, because routing and extraction take a few ps of it and the hand-off keeps 10 ps for the flat view at the top and for metal-only changes
+repair_hold -hold_margin 16
 
 # legal placement
 detailed_placement

@@ -273,9 +273,17 @@ foreach chain_members $chains end $ends {
   lappend scan_nets [$end getNet]
 }
 set cells [llength [$block getInsts]]
+# spare flops are held meanwhile, since the repair would otherwise size one up to drive its link
+set spare_flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {list [$inst getName] $inst}] spare_*_flop*]
+foreach entry $spare_flops {
+  [lindex $entry 1] setDoNotTouch 1
+}
 foreach net $scan_nets {
   set box [$net getTermBBox]
   if {[$box dx] + [$box dy] < 20 * $dbu} continue
   rsz::repair_net_cmd [get_nets [$net getName]] 0 20 20
+}
+foreach entry $spare_flops {
+  [lindex $entry 1] setDoNotTouch 0
 }
 puts "restitch: [expr {[llength [$block getInsts]] - $cells}] buffers on the long scan nets"

@@ -27,7 +27,7 @@ report_corners "global route"
 # repair with global route parasitics; in the first make signoff run the detailed route took setup from -22.9 to -56.6 ps and fast-corner hold to -3.7 ps, and legalizing the repair itself cost about 15 ps of setup, so the margins cover that
 repair_design -slew_margin 20 -cap_margin 20
 repair_setup -setup_margin 30 -repair_tns 100
-repair_hold -hold_margin 20
+repair_hold -hold_margin 24
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
