@@ -22,6 +22,7 @@ UNITS = [
     ("coefficients", r"^u_coefficients[./]"),
     ("sequencer", r"^u_sequencer[./]"),
     ("control", r"^u_control[./]"),
+    ("spare cells", r"^spare_"),
 ]
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BUFFERS = re.compile(r"^(BUF|HB\d|TIE)")

@@ -54,7 +54,7 @@ if ! grep -q '^\(PASS\|FAIL\) gated_flops: ' "$log"; then
   echo "FAIL gated_flops: the session stopped: $(grep -m 1 '^Error' "$log" || tail -n 1 "$log")"
   exit 1
 fi
-sed -n '/^domain \|^[0-9]* flops: \|^\(PASS\|FAIL\) gated_flops: /p' "$log"
+sed -n '/^domain \|^[0-9]* flops: \|^spare flops: \|^\(PASS\|FAIL\) gated_flops: /p' "$log"
 if [ $window_status -ne 0 ]; then
   exit 1
 fi

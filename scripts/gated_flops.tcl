@@ -46,6 +46,8 @@ set flops 0
 set gated 0
 set never_stopped 0
 set free 0
+set spares 0
+set spares_gated 0
 set domain_flops [dict create]
 set domain_gated [dict create]
 foreach flop [all_registers -cells -edge_triggered] {
@@ -63,6 +65,8 @@ foreach flop [all_registers -cells -edge_triggered] {
   set root_density [lindex [get_property [get_ports $root] activity] 0]
   incr flops
   dict incr domain_flops $root
+  set spare [string match spare_* [get_full_name $flop]]
+  incr spares $spare
   if {!$behind_gate} {
     if {$density != $root_density} {
       error "[get_full_name $clock_pin] toggles at $density a second with no clock gate before it, and $root at $root_density"
@@ -71,6 +75,7 @@ foreach flop [all_registers -cells -edge_triggered] {
   } elseif {$density < $root_density} {
     incr gated
     dict incr domain_gated $root
+    incr spares_gated $spare
   } else {
     incr never_stopped
   }
@@ -83,6 +88,7 @@ dict for {root count} $domain_flops {
   puts "domain $root: $count flops, [expr {[dict exists $domain_gated $root] ? [dict get $domain_gated $root] : 0}] stopped by a clock gate"
 }
 puts "$flops flops: $gated behind a clock gate that stopped, $never_stopped behind a gate that never stopped, $free on a free clock"
+puts "spare flops: $spares of the $flops, $spares_gated of them behind a clock gate that stopped"
 set share [expr {double($gated) / $flops}]
 set verdict [expr {$share >= 0.90 ? "PASS" : "FAIL"}]
 puts [format "%s gated_flops: %d of %d flops (%.1f%%) are clock-gated (at least 90%%)" $verdict $gated $flops [expr {100 * $share}]]

@@ -44,8 +44,14 @@ check() {
   fi
 }
 
-# floorplan and cells
-check start_utilization python3 scripts/start_utilization.py "$build/floorplan.odb" "$build/synth.v"
+# floorplan, cells and spares
+check start_utilization python3 scripts/start_utilization.py "$build/floorplan.odb" "$build/synth.v" "$build/global.odb"
+# an eco's database may connect spares, but keeps them where the release placed them
+if [ -n "${ECO_START:-}" ]; then
+  check spare_cells python3 scripts/spare_cells.py "$build/final.odb" "$build/global.odb" --eco --placed "$ECO_START"
+else
+  check spare_cells python3 scripts/spare_cells.py "$build/final.odb" "$build/global.odb"
+fi
 check slvt_share python3 scripts/vt_share.py "$build/final.odb"
 
 # four-state reset on the rtl and both netlists
