@@ -7,7 +7,12 @@ source $::env(FLOW_DIR)/scripts/constraints.tcl
 source $::env(FLOW_DIR)/scripts/threshold.tcl
 
 # global route estimates come first, so that the nets that repair changes are estimated from their global routes; the extracted parasitics then replace them on every routed net
-estimate_parasitics -global_routing
+# the second round estimates from placement, because a net that the first round rerouted kept guides that miss one of its pins, which stopped repair_design (RSZ-0074)
+if {$stage eq "eco2"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $build/$from.spef
 }
