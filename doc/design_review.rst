@@ -11,7 +11,9 @@ cases worked through the reference model. R20 and R22 showed no fault, and
 their rows record the directed tests for rules that were already specified.
 R23 came from measuring release 1.0 at the specification's corner, and R24 to
 R28 from a reading of the idle-gate revision of the clocking and power plan
-against the requirements.
+against the requirements. R29 to R33 came from a reading of the spare-cell,
+metal-only ECO and hand-off margin revision against the requirements and
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +279,56 @@ against the requirements.
      - Idle is budgeted at 13% of full load at SS, which needs leakage at
        most about 0.55 of release 1.0's with the trunk stopped.
      - The own power check at SS.
+   * - R29
+     - A spare flop hung on the nearest unit's group gate sees only that
+       unit's edges. Beside the register block that gate opens only when an
+       AHB request is captured, so a sticky bit built on it would keep its
+       power-up value through the core reset.
+     - high
+     - Every spare flop hangs on its tap's free net below the idle gate
+       (``clk_fabric``'s tree for the clusters among the fabric registers),
+       which runs with any work, reset or register access. An ECO builds an
+       enable as a hold multiplexer of spare gates.
+     - The drill's bench in its copy sets and clears the flag on the spare
+       flop, on the ECO's netlist too (gate simulation). The gated-flop
+       check counts the spare flops.
+   * - R30
+     - Release 1.1 signed off at +4.8 ps of hold at FF and +11.3 ps of setup
+       at SS. Signoff's bar is 0 ps, and a metal-only ECO may not resize or
+       re-flavour a cell, so no margin can be added after release.
+     - high
+     - Goals of at least 10 ps on ``hold_slack_ns`` and ``setup_slack_ns``
+       in the release's and the ECO's configuration. The last repair rounds
+       work to 16 ps of hold and setup margin, and leakage recovery keeps
+       16 ps of setup.
+     - Signoff's goals check in the release run and in the drill's run.
+   * - R31
+     - The detailed router moves untouched wires, clock trunks among them,
+       and ``[frozen]`` with base layers, ports, pins and outline passes any
+       change of wiring. A whole signoff run judges neither insertion and
+       skew against 350 and 80 ps nor the power ratios.
+     - high
+     - ``[frozen]`` also keeps the clock tree. The ECO stage routes only the
+       touched nets around the kept wires and fails if any clock net's wires
+       or vias differ from the release's. The own checks run on the ECO's
+       database.
+     - The drill's signoff run and own checks, and the stage failing on an
+       edit list that moves a spare flop to another clock net.
+   * - R32
+     - An ECO stage that wrote only its database, netlist and GDS would leave
+       the views to be read from the release's database, so ``rebuilt``
+       would compare release views with release views.
+     - medium
+     - The ECO stage writes its views from its own database, one session a
+       corner, and the ECO configuration's ``rebuilt`` entries name views
+       committed for the ECO.
+     - The drill's ``rebuilt`` check against ``eco/drill/views``.
+   * - R33
+     - A cluster takes 1.414 um2, so 80 clusters would add 113 um2 and take
+       the starting utilization from 54.10% to 54.60%, over the band, while
+       the own check read only the synthesized netlist.
+     - medium
+     - About 55 clusters on an 18 um grid, outside macro halos and
+       channels, counted in the starting utilization.
+     - The own starting utilization check with the spares counted, seen to
+       fail with their area doubled.

@@ -419,6 +419,44 @@ macros, has tap cells at its ends. The power grid has M1 and M2 rails, M5 and
 M6 straps, and M7 straps as the block's supply pins. Macro grids strap the
 SRAMs' M4 supply pins from M5.
 
+Spare cells
+-----------
+
+A late change of function after release is made in metal and vias only, on
+spare cells that the layout already holds. The global placement stage
+creates the spares at the points of a grid with an 18 um pitch, centred in
+the core, wherever a cluster and one micron around it clear every macro halo
+and placement blockage. That gives 55 of the 70 points. A cluster lies in
+one row and holds twelve cells (1.414 um2):
+
+=================  ===============================  =====
+role               cell                             count
+=================  ===============================  =====
+inverter           ``INVx1_ASAP7_75t_R``            2
+NAND2              ``NAND2x1_ASAP7_75t_R``          2
+NOR2               ``NOR2x1_ASAP7_75t_R``           2
+AOI22, OAI22       ``AOI22x1_ASAP7_75t_R``,         2
+                   ``OAI22x1_ASAP7_75t_R``
+XOR2               ``XOR2x1_ASAP7_75t_R``           1
+buffer             ``BUFx4_ASAP7_75t_R``            1
+scan flop          ``SDFHx1_ASAP7_75t_L``           1
+tie-low            ``TIELOx1_ASAP7_75t_R``          1
+=================  ===============================  =====
+
+Instances are named ``spare_<column>_<row>_<role>``. Every input of a
+cluster, the flop's D included, is held by its own tie-low cell, and the
+combinational outputs are open. The combinational cells and the tie are
+``dont_touch``, so repair and leakage recovery leave them as they are. The
+flop stays free, because a ``dont_touch`` flop stops the tree builder. It
+takes the clock domain of the nearest register. A ``clk_core`` spare flop
+hangs below the idle gate, and the tree stage puts it on the free net of its
+tap, never on a unit's group gate, which may open only for that unit's own
+events. The two clusters among the fabric registers take ``clk_fabric``. The
+spare flops are stitched into their domain's scan chain like every other
+flop, so scan tests them and a timer sees them clocked. The spares count in
+the starting utilization, and the own check ``spare_cells`` compares them on
+the final database with the database in which they were created.
+
 Clocking
 --------
 
@@ -576,14 +614,77 @@ clock cells are LVT. Setup repair first runs with SLVT kept out, so that its
 flavour swaps go to LVT, and only the paths it leaves take SLVT. Hold buffers
 are RVT. After routing, the first ECO round moves each SLVT logic cell to
 LVT, and then each LVT logic cell to RVT, wherever the setup slack at its
-output stays above 10 ps on the routed extraction, and the second round
-repairs what that leaves. The flavours of a cell differ only in their implant
+output stays above 16 ps on the routed extraction, and the second round
+repairs what that leaves. Spare cells take no part in either step. The flavours of a cell differ only in their implant
 layers, so a swap keeps every pin and wire. Multiplier and squarer operands come from registers that load only
 with work, so they hold still while their unit is idle.
 
 For static IR drop the SRAMs are taken to draw 1.5 mW for each 256x64 and
 0.5 mW for each smaller one, with a limit of 3% for each rail. Figures that
 rest on these values are estimates.
+
+Hand-off margins
+----------------
+
+A chip team times the block flat in its own run, with its own clock tree and
+extraction, where hold inside a block reads a few picoseconds worse than in
+the block's own run. A metal-only ECO can only add load to the paths that it
+touches. Every internal path therefore keeps at least 10 ps of setup slack at
+SS and 10 ps of hold slack at every corner, beyond the specification's
+uncertainty. Both stand as goals on ``hold_slack_ns`` and ``setup_slack_ns``
+in ``signoff/chinquapin_common.toml``, which the release's and the ECO's
+configurations include. The last hold repair of release 1.1 worked to 8 ps
+of margin and came out about 3 ps lower on the next extraction, so the flow
+works above the goals: hold repair after the tree to 16 ps, the global-route
+repair to 24 ps of hold and 30 ps of setup, and both ECO rounds to 16 ps of
+setup and hold, with leakage recovery keeping 16 ps of setup. In the ECO
+rounds every endpoint under 10 ps of hold on the extraction first gets a
+buffer in front of its pin.
+
+Metal-only ECO
+--------------
+
+An ECO after release changes metal and vias only. It adds, removes, moves,
+resizes and re-flavours no cell, so repair, leakage recovery and tie removal
+never run in it. The released RTL and scripts stay as they are, so make
+rebuilds the released database. An ECO named ``NAME`` consists of:
+
+=========================  ===============================================
+file                       contents
+=========================  ===============================================
+``eco/NAME/*.patch``       changes to the RTL, testbench and documents,
+                           which make applies to a copy of the project
+``eco/NAME/edits.tcl``     the edits, a Tcl list of ``connect INSTANCE PIN
+                           NET`` and ``disconnect INSTANCE PIN``
+``eco/NAME/views/``        the ECO's LEF, Liberty models and SDCs
+=========================  ===============================================
+
+No tool computes a functional patch. The patched RTL is synthesized, and the
+changed registers' fan-in cones are mapped by hand onto the nearest spares.
+``make eco-views ECO=NAME`` runs the stage in ``build/eco/NAME``. It reads the
+release's final database, applies the edits between ``global_route
+-start_incremental`` and ``-end_incremental``, removes the wires of every
+touched net, and routes them in detail around the kept wires. The router
+can move untouched wires, clock nets among them, so the stage compares every
+clock net's wires and vias with the release's, shape for shape, and fails on
+any difference. Holding the clock nets as special nets while the router ran
+gave it hundreds of false end-of-line markers, since the special wires lose
+the patches and merging of the routed ones (``runs/eco_clock_hold.rst``). A
+route that stops on a pin without an access point (DRT-1231) is started again
+with that pin's net unrouted, unless it is a clock net. The stage then extracts, writes the
+database, netlist, DEF and GDS, and writes the views from its own database,
+one session a corner. Timing that the edits break is mended with spare
+buffers and routing only.
+
+``make eco-signoff ECO=NAME`` runs a whole signoff in the patched copy under
+``signoff/chinquapin_eco.toml``. That configuration includes the
+specification's limits and the release's common settings, and adds a
+``[frozen]`` table (start: the release's final database; kept: base layers,
+ports, pins, outline and clock tree), goals of zero added, removed, resized
+and moved cells, and ``rebuilt`` entries for the ECO's committed views. The
+copy's build folder is the release's, and it has no locked files beside it,
+so its ``lock`` check has nothing to compare. The own checks then run on the
+ECO's database.
 
 Verification
 ------------

@@ -1,0 +1,91 @@
+ECO drill
+=========
+
+The drill is a small late change of function that is meant to be mapped by
+hand onto the spare cells of the routed layout as a metal-only ECO. It adds
+bit 4 to STATUS (0x204), which is set one ``clk_core`` cycle after the event
+at which BADBURST counts a malformed burst and is cleared by the core reset
+only. The flag is one flop in ``chq_core_registers`` on the ungated clock
+below the idle gate, written as a hold multiplexer, and the read select
+places it beside the four busy bits.
+
+The released design does not carry this change. Its RTL, testbench and
+documents stay as they are, and the change exists only as the patches below,
+which a build applies to a copy of the project. The reference model computes
+LLRs and window statistics only and has no register reads, so it needs no
+patch.
+
+=====================  ==================================================
+patch                  change
+=====================  ==================================================
+``rtl.patch``          ``rtl/chq_core_registers.sv``: the flag flop and
+                       STATUS bit 4
+``bench.patch``        ``tb/chinquapin_tb.sv``: STATUS expectations with
+                       the flag, and a core reset that must clear it
+``documents.patch``    ``doc/interface.rst`` and ``doc/specification.rst``:
+                       STATUS bit 4 and what clears it
+=====================  ==================================================
+
+The patches apply at the top of a copy with ``git apply`` or ``patch -p1``,
+in any order.
+
+Testbench
+---------
+
+The patched testbench expects STATUS bit 4 clear after every core reset and
+at the start, set after the malformed bursts of the ``malformed`` run and the
+short burst of the ``core_reset`` run, still set after the good bursts that
+follow and after writes to STATUS, and clear again after a last core reset at
+the end of the ``core_reset`` run. The final STATUS check of every run
+expects the flag exactly when the run dropped a malformed burst since its
+last core reset.
+
+``tests/cases/drill/`` holds two damaged versions of the change, each a patch
+to apply after ``rtl.patch``. ``no_clear.damage.patch`` drops the reset branch
+of the flag and ``no_set.damage.patch`` never sets it. ``expected.txt`` gives,
+for each, the damaged input's name and a message that the patched testbench
+prints when it fails on it.
+
+These results come from ``signoff run signoff/chinquapin.toml --only
+design,bench`` on copies of the project with the patches applied.
+
+=====================================  =========================================
+copy                                   bench result
+=====================================  =========================================
+all drill patches                      12 of 12 runs pass
+``bench.patch`` only                   ``core_reset`` and ``malformed`` fail
+all patches and ``no_clear``           ``core_reset`` fails
+all patches and ``no_set``             ``core_reset`` and ``malformed`` fail
+=====================================  =========================================
+
+Mapping onto spares
+-------------------
+
+``edits.tcl`` maps the change onto two clusters beside the register block.
+Synthesis folds the synchronous core reset into each register's next-state
+logic, so no net carries it, and cluster 3,5 rebuilds it from the reset
+synchronizer's second stage and the test-mode bypass. The malformed-burst
+counter's own next-state net already carries the event without the reset.
+
+=============================  =======================================================
+spare                          function
+=============================  =======================================================
+``spare_3_5_inv_0``            ``test_mode`` inverted
+``spare_3_5_inv_1``            the synchronizer's second stage, from its QN
+``spare_3_5_aoi22``            core reset = not (test_mode and pin, or not test_mode
+                               and second stage)
+``spare_3_5_nor2_0``           flag and not reset (the hold term)
+``spare_3_5_nor2_1``           not (event and not reset, or the hold term)
+``spare_3_5_nand2_0``          its inverse, the flag's next state
+``spare_3_5_flop``             the flag, on its tap's free net below the idle gate
+``spare_3_5_nand2_1``          the flag, from the flop's QN
+``spare_3_6_nand2_0``,         the STATUS select (index 6, 2 and 1 low, from the index
+``spare_3_6_nand2_1``,         registers' QN) with the flag
+``spare_3_6_nor2_0``
+``spare_3_6_inv_0``            index bit 0
+``spare_3_6_aoi22``,           response bit 4 = its old next state, or the select and
+``spare_3_6_inv_1``            the flag
+=============================  =======================================================
+
+The response register's D pin moves from its old next-state net to the new
+one. Every other spare of the two clusters keeps its input on the tie.
