@@ -27,7 +27,12 @@ patch                  change
 =====================  ==================================================
 
 The patches apply at the top of a copy with ``git apply`` or ``patch -p1``,
-in any order.
+in any order. ``make eco-views`` runs the ECO stage on the release's final
+database with ``edits.tcl`` in ``build/eco/drill`` and writes the drill's
+views, which are committed in ``views/`` here. ``make drill`` also applies
+the patches to a copy in ``build/eco/drill/project``, synthesizes its RTL
+for the equivalence check, runs a whole signoff in the copy under
+``signoff/chinquapin_eco.toml`` and the own checks on the drill's database.
 
 Testbench
 ---------
@@ -61,20 +66,20 @@ all patches and ``no_set``             ``core_reset`` and ``malformed`` fail
 Mapping onto spares
 -------------------
 
-``edits.tcl`` maps the change onto two clusters beside the register block.
-Synthesis folds the synchronous core reset into each register's next-state
-logic, so no net carries it, and cluster 3,5 rebuilds it from the reset
-synchronizer's second stage and the test-mode bypass. The malformed-burst
-counter's own next-state net already carries the event without the reset.
+``edits.tcl`` maps the change onto two clusters beside the register block,
+ten gates and one flop. Synthesis folds the synchronous core reset into each
+register's next-state logic, and the malformed-burst counter's own
+next-state net already carries the event without the reset. The core reset
+itself is taken from a leaf of its buffer tree beside cluster 3,5, with
+480 ps of setup slack. The first mapping rebuilt it from the reset
+synchronizer's second stage, and that load took the block's worst setup path,
+from that stage to a list-unit clock gate's enable, from +15.9 to +4.1 ps at
+SS on the drill's extraction.
 
 =============================  =======================================================
 spare                          function
 =============================  =======================================================
-``spare_3_5_inv_0``            ``test_mode`` inverted
-``spare_3_5_inv_1``            the synchronizer's second stage, from its QN
-``spare_3_5_aoi22``            core reset = not (test_mode and pin, or not test_mode
-                               and second stage)
-``spare_3_5_nor2_0``           flag and not reset (the hold term)
+``spare_3_5_nor2_0``           flag and not reset (the hold term), from the flop's QN
 ``spare_3_5_nor2_1``           not (event and not reset, or the hold term)
 ``spare_3_5_nand2_0``          its inverse, the flag's next state
 ``spare_3_5_flop``             the flag, on its tap's free net below the idle gate

@@ -1,17 +1,7 @@
 # STATUS bit 4 on spare cells: the flag in cluster 3,5 beside the malformed-burst counter, the read select in cluster 3,6 beside the response register
-# the core reset is rebuilt from the synchronizer's second stage and the test-mode bypass, because synthesis folded it into every register's next-state logic
+# the core reset comes from a leaf of its buffer tree beside cluster 3,5 with 480 ps of setup slack, since a load on the synchronizer's own output took the block's worst path from +15.9 to +4.1 ps
 set edits {
-  {connect spare_3_5_inv_0 A test_mode_buffered216}
-  {connect spare_3_5_inv_0 Y drill_test_mode_n}
-  {connect spare_3_5_inv_1 A _0725_}
-  {connect spare_3_5_inv_1 Y drill_reset_stage}
-  {connect spare_3_5_aoi22 A1 test_mode_buffered216}
-  {connect spare_3_5_aoi22 A2 net49}
-  {connect spare_3_5_aoi22 B1 drill_test_mode_n}
-  {connect spare_3_5_aoi22 B2 drill_reset_stage}
-  {connect spare_3_5_aoi22 Y drill_core_reset}
-
-  {connect spare_3_5_nor2_0 A drill_core_reset}
+  {connect spare_3_5_nor2_0 A _1708_}
   {connect spare_3_5_nor2_0 B spare_3_5_flop_scan}
   {connect spare_3_5_nor2_0 Y drill_flag_held}
   {connect spare_3_5_nor2_1 A _1365_}
