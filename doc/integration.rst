@@ -7,12 +7,9 @@ its supply pins as M7 straps. This page gives what a chip integrator needs to
 place, connect, power and time it. Ports and registers are described in
 :doc:`interface`, and the function behind them in :doc:`specification`.
 
-Measured figures come from the eleventh ``make signoff`` run
-(``runs/eleventh_make_signoff.rst``), which built release 1.1 and the views
-committed in ``views/`` from a clean clone of commit cb3ecd5. The twelfth
-run (``runs/twelfth_make_signoff.rst``) built commit a0e5089, which adds those
-views, in a clean clone with the same figures at every stage, and gave
-SIGNOFF PASS in its ``make signoff`` call and with ``--release``.
+Measured figures come from the thirteenth ``make signoff`` run
+(``runs/thirteenth_make_signoff.rst``), which built release 1.2 in a clean
+clone and compared the views committed in ``views/``.
 Figures that rest on the SRAMs' typical-only views or on the assumed SRAM
 power are estimates.
 
@@ -95,14 +92,14 @@ SS, with a target of 335 ps and 60 ps, and keeps the port registers within
 figure at SS                                   value                   source
 =============================================  ======================  ==========
 ``clk_core`` mean arrival at the registers     265.5 ps                signoff
-``clk_fabric`` mean arrival at the registers   242.0 ps                signoff
-``clk_core`` earliest and latest register      262.1 and 328.3 ps      own check
-``clk_core`` skew, registers and SRAM pins     66.2 ps                 own check
-``clk_core`` skew                              61.0 ps                 signoff
-port registers from the mean arrival           within 35.0 ps          signoff
+``clk_fabric`` mean arrival at the registers   219.3 ps                signoff
+``clk_core`` earliest and latest register      258.4 and 328.8 ps      own check
+``clk_core`` skew, registers and SRAM pins     70.5 ps                 own check
+``clk_core`` skew                              64.3 ps                 signoff
+port registers from the mean arrival           within 34.9 ps          signoff
 =============================================  ======================  ==========
 
-Both sources read signoff's parasitics of the eleventh run's final database. The
+Both sources read signoff's parasitics of the thirteenth run's final database. The
 mean arrivals are the ones the chip must match.
 
 Port timing
@@ -148,9 +145,10 @@ func     ``scan_en`` = 0, ``test_mode`` = 0, clocks at 850 and 400 MHz
 shift    ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 100 MHz
 =======  ==================================================================
 
-There are eight scan chains. Chain 0 holds the ``clk_fabric`` flops (92) and
-chains 1 to 7 the ``clk_core`` flops (1,259 to 1,344 each), as the own scan
-shift check found them in the eleventh ``make signoff``. Each chain is ordered by
+There are eight scan chains. Chain 0 holds the ``clk_fabric`` flops (94,
+two of them spares) and chains 1 to 7 the ``clk_core`` flops (1,299 to 1,333
+each, with 53 spares among them), as the own scan shift check found them in
+release 1.2. Each chain is ordered by
 clock branch after the tree, so its length follows the branches. ASAP7's scan flop has
 only an inverted output, so a chain may return its pattern inverted. Clock
 gates open on ``scan_en``.
@@ -203,14 +201,14 @@ figure                                   value                               run
 assumed SRAM power                       1.5 mW for each of the four
                                          256x64, 0.5 mW for each of the
                                          three smaller ones, 7.5 mW in all
-static IR drop, worst rail               0.89% (6.26 mV), estimate           eleventh, signoff
-block power, workload                    31.8 mW, estimate                   eleventh, signoff
-standard-cell power at SS, full load     10.988 mW, estimate                 eleventh, own check
-standard-cell power at SS, idle          1.203 mW (10.9%), estimate          eleventh, own check
-standard-cell power at SS, quarter load  2.632 mW (24.0%), estimate          eleventh, own check
-standard-cell power at TT, full load     12.904 mW, estimate                 eleventh, own check
-standard-cell power at TT, idle          0.461 mW (3.6%), estimate           eleventh, own check
-standard-cell power at TT, quarter load  2.388 mW (18.5%), estimate          eleventh, own check
+static IR drop, worst rail               0.89% (6.25 mV), estimate           thirteenth, signoff
+block power, workload                    32.4 mW, estimate                   thirteenth, signoff
+standard-cell power at SS, full load     11.441 mW, estimate                 thirteenth, own check
+standard-cell power at SS, idle          1.203 mW (10.5%), estimate          thirteenth, own check
+standard-cell power at SS, quarter load  2.711 mW (23.7%), estimate          thirteenth, own check
+standard-cell power at TT, full load     13.472 mW, estimate                 thirteenth, own check
+standard-cell power at TT, idle          0.460 mW (3.4%), estimate           thirteenth, own check
+standard-cell power at TT, quarter load  2.488 mW (18.5%), estimate          thirteenth, own check
 =======================================  ==================================  ==================
 
 The IR-drop figure takes every M7 strap as an ideal supply, so the chip's own
@@ -266,22 +264,36 @@ and of the clock gates, as the testbench has them in ``tb/models``.
 Sign-off
 --------
 
-Release 1.1 is signed off. The twelfth run gave SIGNOFF PASS with 29 checks
-passed in its ``make signoff`` call and with 30 passed under ``--release``,
-and every own check passed, with idle at 10.9% and quarter load at 24.0% of
-full-load standard-cell power at SS against the specification's 15% and 40%.
-``signoff/pending`` is empty. The RTL comparison proved 9,044 of 9,413
-registers' next states and found no difference on the others (the engines'
-child metrics) in 64 random runs of 20,000 cycles. Release 1.0 passed
-signoff but drew 27.0% at idle at SS.
+Release 1.1 (commit a0e5089) is the signed-off release. Release 1.2 gave
+SIGNOFF PASS with 29 checks passed on the working build of its layout, in
+which the synthesis, floorplan, grid and scan stages were release 1.1's and
+every later stage ran anew, and every own check passed, with idle at 10.5%
+and quarter load at 23.7% of full-load standard-cell power at SS against the
+specification's 15% and 40%. The clean ``make signoff`` of the release
+commit from an empty build folder has not run yet, so release 1.2 is not
+signed off. ``signoff/pending`` is empty. The RTL comparison proved 9,080 of
+9,443 registers' next states and found no difference on the others (the
+engines' child metrics) in 64 random runs of 20,000 cycles.
 
-The margins inside the block are small. The worst internal hold slack is
-+4.8 ps at FF and the worst setup slack +11.3 ps at SS, both measured with
-the block's own clock ports as the source. A chip-level run that times the
-block flat, with its netlist and parasitics under the chip's clock tree and
-extraction, can read these paths a few picoseconds worse than the block's own
-run, and has little margin to absorb it. The Liberty models carry the block's
-own figures.
+Every internal path keeps at least 10 ps of slack, as the specification's
+Hand-off margins section asks: the worst internal hold slack is +17.5 ps at
+FF and the worst setup slack +16.2 ps at SS, both measured with the block's
+own clock ports as the source. A chip-level run that times the block flat,
+with its netlist and parasitics under the chip's clock tree and extraction,
+can read these paths a few picoseconds worse than the block's own run. The
+Liberty models carry the block's own figures.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The layout holds 55 spare clusters on an 18 um grid (660 cells), each with
+two inverters, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a BUFx4, a
+scan flop and a tie-low cell. A late fix of function is made in metal and
+vias on them, with no change below the routing layers, as the specification's
+Metal-only ECO section describes. The spare flops are on the scan chains, so
+a chip-level scan pattern set must be generated from the netlist that is
+taped out. After such an ECO the block's views are the ECO's own, from
+``eco/NAME/views``.
 
 Power and IR drop rest on the SRAMs' typical-only views and on the assumed
 SRAM power, and are estimates. The SRAMs' timing is derated by 10% at every

@@ -351,6 +351,11 @@ top level, ports and clock tree                    1,772
 total                                    49,000    63,129
 =======================================  ========  =========================
 
+Release 1.2 adds the spare cells, which ``scripts/cells_by_unit.py`` counts
+in a row of their own. On release 1.2's final database it gives 660 spare
+cells (550 without the tie cells and buffers) of 79,914 placed cells, and
+63,940 cells without buffers and ties in all, including the spares.
+
 The prefilter and the engines carry the excess. The prefilter's eight
 16 x 14 multipliers take about 7,000 cells on their own, and each engine's
 metric trees (four child errors squared over two antennas and summed with

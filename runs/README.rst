@@ -350,3 +350,43 @@ without macros.
      - 0
      - 10,358
      - :doc:`twelfth_make_signoff`
+   * - spare clusters on release 1.1's placement inputs: four short runs of the global, placement and clock tree stages, each stopped on one fault
+     - add3e89
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`spare_cells`
+   * - clock nets held as special nets in an ECO route on release 1.1's final database, three trials
+     - 0632602
+     - ECO detailed route
+     -
+     -
+     -
+     -
+     - 224
+     -
+     - :doc:`eco_clock_hold`
+   * - release 1.2 layout in the working build: spares and 16 ps margins, second ECO round from placement estimates; signoff passed but ``record``, every own check passed
+     - 19e37f8
+     - signoff
+     - 0.016
+     - 0.000
+     - 0.017
+     - 0
+     - 0
+     - 10,625
+     - :doc:`spare_layout`
+   * - ECO drill, STATUS bit 4 on ten spare gates and a spare flop, on release 1.2's final database in the working build; first mapping +4.1 ps of setup, second SIGNOFF PASS under ``chinquapin_eco.toml`` (29 passed) with no cell changed
+     - f4007d8
+     - signoff
+     - 0.016
+     - 0.000
+     - 0.017
+     - 0
+     - 0
+     - 10,625
+     - :doc:`drill`

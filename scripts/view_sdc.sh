@@ -26,10 +26,14 @@ for file in "$build/final.v" "$build/final.odb" "$report" "$views/chinquapin_fun
   fi
 done
 
-# signoff's figures must belong to this database
-timed=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"]["build/flow/final.odb"])' "$report" 2> /dev/null || true)
+# signoff's figures must belong to this database, which signoff names by its path from the project's root (an eco's copy has its own)
+timed=$(python3 -c '
+import json, os, sys
+inputs = json.load(open(sys.argv[1]))["inputs"]
+print(" ".join(inputs[key] for key in inputs if os.path.realpath(key) == os.path.realpath(sys.argv[2])))
+' "$report" "$build/final.odb" 2> /dev/null || true)
 if [ -z "$timed" ]; then
-  echo "FAIL view_sdc: $report names no hash of build/flow/final.odb"
+  echo "FAIL view_sdc: $report names no hash of $build/final.odb"
   exit 1
 fi
 if [ "$timed" != "$(sha256sum < "$build/final.odb" | cut -d ' ' -f 1)" ]; then

@@ -90,7 +90,7 @@ foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   if {[$net getSigType] eq "CLOCK"} {
-    puts "eco: the edits touch the clock net $name, whose wiring the stage holds"
+    puts "eco: the edits touch the clock net $name, whose wiring must stay as released"
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

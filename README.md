@@ -11,129 +11,139 @@ core clock of 850 MHz and a fabric clock of 400 MHz.
 
 <img src="runs/layout.png" width="450" alt="routed chinquapin: SRAMs in dark grey, M2 blue, M3 green, M4 orange">
 
-The picture is the routed layout of the eleventh `make signoff` (commit
-cb3ecd5, die 189.0 x 127.44 um). The
+The picture is the routed layout of release 1.2 (die 189.0 x 127.44 um). The
 input SRAMs stand at the west edge, the engine copies in the second column
 with the coefficient SRAM between them, and the leaf SRAMs at the east end of
 each engine.
 
 ## Status
 
-Release 1.1 is signed off. It is the design of commit a0e5089, and the
-commits after it change only tests, a proof, the CI targets and documents. It meets every
-target of the specification at its corner (SS, 0.63 V, 100 C), and
-`signoff/pending` is empty. The twelfth `make signoff THREADS=12`, in a clean
-clone of a0e5089 from an empty build folder, with signoff's `lock` check in force,
-gave SIGNOFF PASS with 29 checks passed, every own check passed and failed its
-damaged input, and `signoff run --release` then gave SIGNOFF PASS with 30
-passed ([runs/twelfth_make_signoff.rst](runs/twelfth_make_signoff.rst)). The
-eleventh `make signoff` built commit cb3ecd5 in a clean clone from an empty
-build folder ([runs/eleventh_make_signoff.rst](runs/eleventh_make_signoff.rst)).
-Its signoff call failed only `rebuilt`, which compared the tenth run's
-Liberty models, and every own check passed and failed its damaged input.
-With that run's Liberty models committed (a0e5089), `rebuilt` passed 5 of 5
-items on the same build. Every figure of the twelfth run equals the
-eleventh's, and the figures below are the eleventh run's.
+Release 1.2 adds spare cells for metal-only changes, a metal-only ECO stage
+with a drill that proves it, and 10 ps of setup and hold margin for flat
+chip timing. The released function is that of release 1.1. It is the design
+of commit f4007d8, whose layout inputs are those of 19e37f8.
 
-Release 1.0 passed signoff but missed the idle-power target at the
-specification's corner, with 27.0% of full-load standard-cell power at idle
-at SS against the limit of 15% (3.311 of 12.258 mW, estimate). It had
-budgeted power at TT, where the same netlist gives 12.9%. At 100 C most of
-its idle draw was SLVT leakage and the free-running clock trunk and taps
-([runs/ss_power.rst](runs/ss_power.rst)). Release 1.1 adds:
+Release 1.2 is not signed off yet, and release 1.1 (commit a0e5089) stays
+the signed-off release. Release 1.2's layout was built in a working build
+that took its synthesis, floorplan, grid and scan stages from release 1.1,
+since their inputs are unchanged, and ran every later stage with the spares.
+On that build signoff passed every check but `record` (the cell area moved
+2.6% from release 1.1's row), with both margin goals met, and every own
+check passed ([runs/spare_layout.rst](runs/spare_layout.rst)). The same
+signoff call with `--record`, which renews that row, then gave SIGNOFF PASS
+with 29 checks passed on the same build. The clean `make signoff`
+of a clone of the release commit from an empty build folder, which the
+release needs, has not run: a clean clone reached the routing stage and was
+stopped there by mistake, with too little time left to start it again.
+It adds:
 
-- an idle gate at the root of `clk_core` with a small always-on branch
-  (input port, four-entry input FIFO, request and reset synchronizers, wake
-  logic), which stops the trunk 16 cycles after the last work; the locked
-  testbench passes unchanged (16 of 16, 1,389 cycles a burst), and directed
-  tests cover bursts and register accesses at idle and a scan capture of the
-  gate's enable ([doc/design_review.rst](doc/design_review.rst), R23 to R28);
-- the idle gate in place of the trunk's first buffer, which a trial on
-  release 1.0's placement put at 367 ps of insertion and 46 ps of skew at the
-  clock tree stage, against 356 and 42 for release 1.0's own tree there
-  ([runs/idle_gate_tree.rst](runs/idle_gate_tree.rst));
-- a threshold voltage plan: setup repair in LVT before SLVT, RVT hold
-  buffers, and a leakage recovery in the first ECO round that leaves untimed
-  cells alone and keeps every swapped cell's slew within 288 ps
-  ([runs/threshold_plan.rst](runs/threshold_plan.rst),
-  [runs/tenth_make_signoff.rst](runs/tenth_make_signoff.rst));
-- plain hand-off SDCs and an own check that times each mode from them within
-  1 ps of signoff, a power check that judges SS with TT beside it, the
-  `scan_out` tie cells removed in name order (two runs of the global stage
-  gave equal databases) and the layout stages pinned at 12 threads, which
-  gave the tenth run's layout again on another machine.
+- 55 spare clusters of twelve cells on an 18 um grid (660 cells, 77.8 um2),
+  created after global placement, with the combinational spares
+  `dont_touch` and RVT, each flop on its tap's free net below the idle gate
+  (two on `clk_fabric`) and on its domain's scan chain. The own check
+  `spare_cells` finds every spare on the final database with its master,
+  `dont_touch`, open outputs and clock as created ([runs/spare_cells.rst](runs/spare_cells.rst)).
+  The starting utilization counts them: 54.45%, where release 1.1 read 54.10%.
+- goals of at least 10 ps on `hold_slack_ns` and `setup_slack_ns`, which
+  signoff judges, and the layout stages' repair and leakage recovery working
+  to 16 ps (`signoff/chinquapin_common.toml`, the specification's Hand-off
+  margins section). The second ECO round of the release flow now estimates
+  from placement, since a net rerouted in the first round kept guides that
+  miss a pin and stopped `repair_design` (RSZ-0074).
+- a metal-only ECO stage (`make eco-views`, `make eco-signoff`): edits by
+  instance, pin and net on the release's final database, only the touched
+  nets routed again, the stage failing if any clock net's wires or vias
+  differ from the release's, and the views written from the ECO's own
+  database ([runs/eco_clock_hold.rst](runs/eco_clock_hold.rst)). The drill
+  below is a drill, and the released RTL, testbench and function do not carry
+  it.
 
-The input FIFO and the wake logic added about 180 um2 of cells. With the
-redundant storage removed since (commit 3480774), synthesis gives a starting
-utilization of 54.10% in the outline held at release 1.0's 189.0 x 127.44 um.
+The drill adds STATUS bit 4, a sticky flag of a dropped malformed burst, on
+ten spare gates in two clusters and one spare flop, with its RTL, testbench
+and documents as patches in `eco/drill/` ([eco/drill/README.rst](eco/drill/README.rst)).
+On release 1.2's final database in the working build, its stage routed 20
+nets with no router marker and every clock net's wiring unchanged, and
+signoff under `signoff/chinquapin_eco.toml` in its patched copy gave SIGNOFF
+PASS with 29 checks passed: no cell added, removed, resized or moved, no
+change of base layers, ports, pins, outline or clock tree, setup +16.2 ps at
+SS and hold +17.5 ps at FF, equivalence with the patched RTL's netlist, the
+patched testbench on the drill's netlist, and `rebuilt` against
+`eco/drill/views` ([runs/drill.rst](runs/drill.rst)). The own checks on
+the drill's database passed, starting utilization, spares in place,
+insertion and skew, power ratios and gated flops among them, once the view
+constraint check looked its database up by path in the ECO's signoff report
+(it had looked for the release's). The stage
+failed as it must on an edit list that moves a spare flop to another clock
+net: it routed them with no marker and then stopped on `2 clock nets differ
+from the release's wiring` (`make eco-damaged`).
 
-A weakness stays listed: the locked testbench judges the AHB port idle from
-the fourth `clk_fabric` edge of the reset, while a core access that a random
+Open: the clean `make signoff` of the release commit, and the drill's
+`make drill` from that same checkout, both still to run. Listed weaknesses:
+the locked testbench judges the AHB port idle from the
+fourth `clk_fabric` edge of the reset, while a core access that a random
 power-up state leaves waiting must end with a two-cycle ERROR whose second
-cycle comes at the fourth edge. No RTL change can tell such a state from a
-real access. Test random fails this way from 49 of 3,000 RTL seeds
-(`make power-up`, [runs/power_up_state.rst](runs/power_up_state.rst)).
+cycle comes at the fourth edge, and test random fails this way from 49 of
+3,000 RTL seeds (`make power-up`, [runs/power_up_state.rst](runs/power_up_state.rst)).
 Signoff's mutant check passes and notes five surviving mutants (19, 21, 22,
-26 and 94) that the bench does not kill, since it runs only the bench. Each
-is killed outside the bench: the directed tests `idle_count`, `list_fifo`
-and `sram_wrapper` fail on 19, 26 and 22, the RTL operand isolation check on
-21, and 94 is proved equivalent up to one cycle of the done counter's busy
-flag after a reset, which the core's ready level hides (reasoned from the RTL; the specification's
-Verification section gives each case). The hold margin at FF (+4.8 ps) is
-thinner than release 1.0's (+8.4 ps).
+26 and 94), since it runs only the bench. Each is killed outside the bench
+(the directed tests `idle_count`, `list_fifo` and `sram_wrapper`, the RTL
+operand isolation check, and a proof for 94, whose last step is reasoned
+from the RTL; the specification's Verification section gives each case).
+The ECO stage compares the clock nets' segments and vias but not the
+router's patches, which odb's path iterator does not give.
 
-| target at SS | limit | release 1.1 (eleventh run) | release 1.0 (eighth run) | source |
+| target at SS | limit | release 1.2 (working build) | release 1.1 (twelfth run) | source |
 |---|---|---|---|---|
-| core clock | 850 MHz (1.176 ns), 5% OCV | setup +0.0113 ns (+0.212 at TT, +0.321 at FF) | +0.0305 ns | signoff |
-| fabric clock | 400 MHz (2.5 ns) | setup +0.557 ns (per-clock table below) | +0.738 ns | own script |
-| hold | no violation at SS, TT and FF | +0.0048 ns at FF, +0.0301 ns at SS | +0.0084 ns at FF | signoff |
-| shift mode | 100 MHz, hold at every corner | setup +0.926 ns, hold +0.0048 ns at FF | +0.841 ns, +0.0084 ns | signoff |
+| core clock | 850 MHz (1.176 ns), 5% OCV | setup +0.0162 ns (+0.247 at TT, +0.339 at FF) | +0.0113 ns | signoff |
+| hand-off margins | setup and hold at least +0.010 ns (goals) | setup +0.0162 ns, hold +0.0175 ns | +0.0113, +0.0048 | signoff goals |
+| fabric clock | 400 MHz (2.5 ns) | setup +0.558 ns (per-clock table below) | +0.557 ns | own script |
+| hold | no violation at SS, TT and FF | +0.0175 ns at FF, +0.0272 at TT, +0.0372 at SS | +0.0048 ns at FF | signoff |
+| shift mode | 100 MHz, hold at every corner | setup +0.926 ns, hold +0.0175 ns at FF | +0.926 ns, +0.0048 ns | signoff |
 | throughput, two engines | at most 2,700 cycles a burst | 1,389 | 1,389 | bench `test=workload` |
-| throughput, one and three engines | 5,200 and 2,000 | 2,770 and 1,406 | 2,770 and 1,406 | `make regression` |
-| size | about 49,000 placed cells | 62,783 cells without buffers and ties, 66,731 synthesized, 76,805 placed | 63,129, 67,090, 76,890 | signoff |
-| starting utilization | 54% | 54.10% | 54.22% | own check |
-| clock insertion, clk_core | at most 350 ps (target 335) | 328.3 ps | 302.1 ps | own check |
-| clock skew, clk_core | at most 80 ps | 66.2 ps (own check), 61.0 ps (signoff) | 48.0 ps, 50.7 ps | own check, signoff |
-| port register skew | within 59 ps of the mean | 35.0 ps | 32.8 ps | signoff |
-| clock-pin slew | at most 60 ps at TT | 31.7 ps | 37.1 ps | signoff |
+| throughput, one and three engines | 5,200 and 2,000 | 2,770 and 1,406 (RTL unchanged) | 2,770 and 1,406 | `make regression` |
+| size | about 49,000 placed cells | 62,783 cells without buffers and ties, 66,731 synthesized, 79,914 placed | 62,783, 66,731, 76,805 | signoff |
+| starting utilization | 54% | 54.45% with the spares | 54.10% | own check |
+| spare cells | about 60 clusters, kept as created | 55 clusters, 660 cells, all as created | none | own check |
+| clock insertion, clk_core | at most 350 ps (target 335) | 328.8 ps | 328.3 ps | own check |
+| clock skew, clk_core | at most 80 ps | 70.5 ps (own check), 64.3 ps (signoff) | 66.2 ps, 61.0 ps | own check, signoff |
+| port register skew | within 59 ps of the mean | 34.9 ps | 35.0 ps | signoff |
+| clock-pin slew | at most 60 ps at TT | 34.1 ps | 31.7 ps | signoff |
 | slew, capacitance | Liberty limits | no pin over at SS, TT or FF | none over | signoff |
-| SLVT share | at most 35% of cells | 5.2% | 21.2% | own check |
-| clock-gated flops | at least 90% | 99.3% (9,163 of 9,229) from the workload's activity | 98.8% | own check |
-| idle power | at most 15% of full load (budget 13%) | 10.9% (1.203 of 10.988 mW, estimate); 3.6% at TT | **27.0%** (12.9% at TT) | own check |
-| quarter-load power | at most 40% of full load | 24.0% (2.632 mW, estimate); 18.5% at TT | 35.5% (25.9% at TT) | own check |
+| SLVT share | at most 35% of cells | 4.7% | 5.2% | own check |
+| clock-gated flops | at least 90% | 99.3% (9,216 of 9,284, with the 55 spare flops, 53 of them gated) from the workload's activity | 99.3% | own check |
+| idle power | at most 15% of full load (budget 13%) | 10.5% (1.203 of 11.441 mW, estimate); 3.4% at TT | 10.9% | own check |
+| quarter-load power | at most 40% of full load | 23.7% (2.711 mW, estimate); 18.5% at TT | 24.0% | own check |
 | operand isolation | no operand toggle while idle | 0 toggles over 322 operand bits, RTL and netlist | 0 | own check |
-| static IR drop | at most 3% per rail | 0.89% (6.26 mV, estimate) | 0.89% | signoff |
+| static IR drop | at most 3% per rail | 0.89% (6.25 mV, estimate) | 0.89% | signoff |
 | routing and DRC | no marker | 0 router markers; 0 DRC markers outside the stock classes | the same | signoff |
 | die area | at most 24,087 um2 | 24,086 um2 (189.0 x 127.44 um) | the same | signoff |
-| RTL comparison | every register matches | 9,044 of 9,413 registers' next states proved, every output, clock and reset, and 0 differences in 64 random runs of 20,000 cycles | 9,084 of 9,536 | signoff |
-| signoff | SIGNOFF PASS | PASS (29 passed, twelfth run), and PASS with `--release` | PASS, and PASS with `--release` | signoff |
+| RTL comparison | every register matches | 9,080 of 9,443 registers' next states proved, every output, clock and reset, and 0 differences in 64 random runs of 20,000 cycles | 9,044 of 9,413 | signoff |
+| signoff | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 passed) on the working build; the clean run is still to come | PASS (29 passed), and PASS with `--release` | signoff |
 
-The release 1.1 figures come from the eleventh `make signoff` (commit
-cb3ecd5) and its own checks, except the throughput at one and three engines,
-which `make regression` measured on the RTL of commit a0e5089. Release 1.0's
-come from the eighth run, its power at SS from the later power check on that
-run's netlist, parasitics and activity. Power and IR figures rest on the
-SRAMs' typical-only views and the specification's assumed SRAM power, and
-are estimates, as are the timing figures of paths through the SRAMs. The
-records of each run are in [runs/](runs/README.rst).
+The release 1.2 figures come from signoff and the own checks on the working
+build of commit 19e37f8's layout ([runs/spare_layout.rst](runs/spare_layout.rst)),
+except the throughput at one and three engines, which `make regression`
+measured on the same RTL for release 1.1. Release 1.1's come from its
+twelfth run. Power and IR figures rest on the SRAMs' typical-only views and
+the specification's assumed SRAM power, and are estimates, as are the timing
+figures of paths through the SRAMs. The records of each run are in
+[runs/](runs/README.rst).
 
-Worst slack of each clock, by capturing clock, from the eleventh run's final
-netlist, signoff's parasitics and the plain view SDCs (`make clock-timing`,
-run in that run's clone), in ns:
+Worst slack of each clock, by capturing clock, from the final netlist of
+release 1.2, signoff's parasitics and the plain view SDCs (`make
+clock-timing`), in ns:
 
 | mode | corner | `clk_core` setup | `clk_core` hold | `clk_fabric` setup | `clk_fabric` hold |
 |---|---|---|---|---|---|
-| func | SS | +0.0113 | +0.0301 | +0.557 | +0.0301 |
-| func | FF | +0.321 | +0.0087 | +0.841 | +0.0048 |
-| func | TT | +0.213 | +0.0230 | +0.738 | +0.0155 |
-| shift | SS | +1.030 | +0.0301 | +0.926 | +0.0301 |
-| shift | FF | +1.104 | +0.0087 | +1.051 | +0.0048 |
-| shift | TT | +1.078 | +0.0230 | +1.006 | +0.0155 |
+| func | SS | +0.0162 | +0.0368 | +0.558 | +0.0536 |
+| func | FF | +0.339 | +0.0175 | +0.839 | +0.0234 |
+| func | TT | +0.248 | +0.0272 | +0.739 | +0.0353 |
+| shift | SS | +1.030 | +0.0362 | +0.926 | +0.0536 |
+| shift | FF | +1.104 | +0.0175 | +1.052 | +0.0234 |
+| shift | TT | +1.078 | +0.0272 | +1.007 | +0.0353 |
 
 The reset pins' max-delay paths have no capturing clock; their worst setup
-slack in `func` is +0.708 ns at SS. At TT a port path can read up to 1.5 ps
-away from signoff's own figure, since one view SDC names one reference
-register for the mean clock arrival where signoff picks one at each corner.
+slack in `func` is +0.716 ns at SS.
 
 ## Building and testing
 
@@ -145,8 +155,9 @@ priority beside the flow, which goes through synthesis and placement with
 `signoff run --early` on the globally placed database and the floorplan and
 scan check on the detailed placement, together with that check's run on a
 damaged copy. A
-clean clone with an empty home folder took 10 minutes on three cores at
-commit 4f73169.
+clean clone with an empty home folder took 16 minutes on three cores shared
+with two layout runs at commit 0632602 (10 minutes on three free cores at
+commit 4f73169).
 
 | target | what it does |
 |---|---|
@@ -168,6 +179,9 @@ commit 4f73169.
 | `make power-up` | the bench on the RTL from 300 random power-up states (fails from some seeds, see [runs/power_up_state.rst](runs/power_up_state.rst)) |
 | `make clock-timing` | worst setup and hold of each clock in each mode and corner |
 | `make picture`, `make picture-routed` | `runs/placement.png` and `runs/layout.png` |
+| `make eco-views ECO=NAME` | the metal-only ECO stage on the release's final database with `eco/NAME/edits.tcl`, then its GDS and views, in `build/eco/NAME` |
+| `make eco-signoff ECO=NAME`, `make drill` | a whole signoff of the ECO in its patched copy under `signoff/chinquapin_eco.toml`, then the own checks on its database; `make drill` is the drill's |
+| `make eco-damaged` | the ECO stage on the drill's edits with a spare flop moved to another clock net, which must fail on the clock wiring |
 
 Stages keep their databases under `build/flow` and rerun only when the content
 of their inputs changes. `build/` may be a link to a cache folder.
@@ -175,8 +189,8 @@ of their inputs changes. `build/` may be a link to a cache folder.
 `make views` writes the hand-off views into `build/flow/views/`, one
 OpenROAD session a corner. The LEF, the Liberty models and the SDCs are also
 committed in `views/`, and signoff's `rebuilt` check compares them with the
-ones just built. The committed copies come from the eleventh run's final
-database.
+ones just built. The committed copies come from release 1.2's final
+database, and the drill's own views are committed in `eco/drill/views/`.
 
 | view | file | committed |
 |---|---|---|
@@ -206,6 +220,7 @@ and Python 3 with pytest.
 | `doc/` | specification, interface, integration notes, design review |
 | `views/` | committed hand-off views (LEF, Liberty, SDC), generated by `make views` |
 | `runs/` | table of runs, run records, pictures |
+| `eco/` | metal-only ECOs on the released layout: each one's patches, edits and views |
 | `scripts/` | own checks and report scripts |
 
 `ENGINES` on the top is 2. One engine would come nearer the planned cell
