@@ -7,9 +7,10 @@ its supply pins as M7 straps. This page gives what a chip integrator needs to
 place, connect, power and time it. Ports and registers are described in
 :doc:`interface`, and the function behind them in :doc:`specification`.
 
-Measured figures come from the thirteenth ``make signoff`` run
-(``runs/thirteenth_make_signoff.rst``), which built release 1.2 in a clean
-clone and compared the views committed in ``views/``.
+Measured figures come from signoff and the own checks on the working build
+of release 1.2's layout (``runs/spare_layout.rst``), whose views are the ones
+committed in ``views/``. The clean ``make signoff`` of release 1.2 has not run
+yet.
 Figures that rest on the SRAMs' typical-only views or on the assumed SRAM
 power are estimates.
 
@@ -99,7 +100,7 @@ figure at SS                                   value                   source
 port registers from the mean arrival           within 34.9 ps          signoff
 =============================================  ======================  ==========
 
-Both sources read signoff's parasitics of the thirteenth run's final database. The
+Both sources read signoff's parasitics of release 1.2's final database in that build. The
 mean arrivals are the ones the chip must match.
 
 Port timing
@@ -201,14 +202,14 @@ figure                                   value                               run
 assumed SRAM power                       1.5 mW for each of the four
                                          256x64, 0.5 mW for each of the
                                          three smaller ones, 7.5 mW in all
-static IR drop, worst rail               0.89% (6.25 mV), estimate           thirteenth, signoff
-block power, workload                    32.4 mW, estimate                   thirteenth, signoff
-standard-cell power at SS, full load     11.441 mW, estimate                 thirteenth, own check
-standard-cell power at SS, idle          1.203 mW (10.5%), estimate          thirteenth, own check
-standard-cell power at SS, quarter load  2.711 mW (23.7%), estimate          thirteenth, own check
-standard-cell power at TT, full load     13.472 mW, estimate                 thirteenth, own check
-standard-cell power at TT, idle          0.460 mW (3.4%), estimate           thirteenth, own check
-standard-cell power at TT, quarter load  2.488 mW (18.5%), estimate          thirteenth, own check
+static IR drop, worst rail               0.89% (6.25 mV), estimate           working build, signoff
+block power, workload                    32.4 mW, estimate                   working build, signoff
+standard-cell power at SS, full load     11.441 mW, estimate                 working build, own check
+standard-cell power at SS, idle          1.203 mW (10.5%), estimate          working build, own check
+standard-cell power at SS, quarter load  2.711 mW (23.7%), estimate          working build, own check
+standard-cell power at TT, full load     13.472 mW, estimate                 working build, own check
+standard-cell power at TT, idle          0.460 mW (3.4%), estimate           working build, own check
+standard-cell power at TT, quarter load  2.488 mW (18.5%), estimate          working build, own check
 =======================================  ==================================  ==================
 
 The IR-drop figure takes every M7 strap as an ideal supply, so the chip's own

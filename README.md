@@ -20,8 +20,10 @@ each engine.
 
 Release 1.2 adds spare cells for metal-only changes, a metal-only ECO stage
 with a drill that proves it, and 10 ps of setup and hold margin for flat
-chip timing. The released function is that of release 1.1. It is the design
-of commit f4007d8, whose layout inputs are those of 19e37f8.
+chip timing. The released function is that of release 1.1. Its layout
+inputs are those of commit 19e37f8, the figures below come from that
+layout's working build, and the drill's from commit f4007d8. The later
+commits change the ECO stage's messages, a check script and documents.
 
 Release 1.2 is not signed off yet, and release 1.1 (commit a0e5089) stays
 the signed-off release. Release 1.2's layout was built in a working build
