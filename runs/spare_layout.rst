@@ -74,6 +74,16 @@ standard-cell power at SS (estimates; 3.4% and 18.5% at TT), 99.3% of flops
 gated (9,216 of 9,284, the 55 spare flops counted and 53 of them gated), the
 view SDCs within 0.000 ps of signoff, and operand isolation.
 
+The two new damaged inputs ran by hand on this build: starting utilization
+with the spares' area doubled read ``FAIL start_utilization: 54.79%``, and
+the damaged copy of the final database failed ``spare_cells`` on the removed,
+resized, re-flavoured and connected spares and on the flop moved below a
+group gate. The damage script first stopped with ``ODB-0372 Attempt to
+disconnect iterm spare_0_3_flop/CLK of dont_touch net``, since the ECO
+rounds leave the routed clock nets ``dont_touch``, and now lifts it. The
+other damaged inputs of ``make own-damaged`` did not run on this build, and
+``view_sdc``'s ran after its script changed (:doc:`drill`).
+
 Not run
 -------
 

@@ -59,9 +59,13 @@ foreach inst [$block getInsts] {
 if {$flop eq "" || $gate eq ""} {
   error "spare_cells damage: no clk_core spare flop or no group gate"
 }
+# the routed clock nets are dont_touch from the eco rounds on
 set clock [$flop findITerm CLK]
+set gated [[$gate findITerm GCLK] getNet]
+[$clock getNet] setDoNotTouch 0
+$gated setDoNotTouch 0
 $clock disconnect
-$clock connect [[$gate findITerm GCLK] getNet]
+$clock connect $gated
 puts "spare_cells damage: removed $removed_name, resized [$nand getName], slvt [$inverter getName], load on [$driver getName], [$flop getName] below [$gate getName]"
 
 write_db $::env(BUILD_DIR)/spare_cells_damaged.odb
