@@ -370,7 +370,7 @@ without macros.
      - 224
      -
      - :doc:`eco_clock_hold`
-   * - release 1.2 layout in the working build: spares and 16 ps margins, second ECO round from placement estimates; signoff passed but ``record``, every own check passed
+   * - release 1.2 layout in the working build: spares and 16 ps margins, second ECO round from placement estimates; signoff passed but ``record``, then SIGNOFF PASS with ``--record`` (29 passed); every own check passed; not the clean run
      - 19e37f8
      - signoff
      - 0.016
