@@ -671,8 +671,9 @@ release's final database, applies the edits between ``global_route
 -start_incremental`` and ``-end_incremental``, removes the wires of every
 touched net, and routes them in detail around the kept wires. The router
 can move untouched wires, clock nets among them, so the stage compares every
-clock net's wires and vias with the release's, shape for shape, and fails on
-any difference. Holding the clock nets as special nets while the router ran
+clock net's wires and vias with the release's, shape for shape, and also the
+net's whole wire encoding word for word, which holds the router's patches,
+and fails on any difference. Holding the clock nets as special nets while the router ran
 gave it hundreds of false end-of-line markers, since the special wires lose
 the patches and merging of the routed ones (``runs/eco_clock_hold.rst``). A
 route that stops on a pin without an access point (DRT-1231) is started again

@@ -31,10 +31,15 @@ The stage therefore routes only the touched nets around the kept wires, as
 the release's ECO rounds do, and then compares every clock net's wires and
 vias with the release's, failing on any difference. A clock net whose pin
 loses its access point (DRT-1231) stops the stage instead of being rerouted.
-The comparison covers segments and vias. The router's patches are not read
-by odb's path iterator and are not compared, so a change to a patch alone
-would pass; signoff's ``frozen`` check of the clock tree still covers the
-tree's cells, places and sinks.
+The comparison first covered segments and vias only, since the path
+iterator skips the router's patches. It now also compares each clock net's
+whole wire encoding, opcode and operand, which holds the patches (``RECT``,
+11,549 of them in the 1,440 clock nets of release 1.2). The clean release
+database of the thirteenth run and the drill's final database from the
+working build gave equal encodings for all 1,440 clock nets, read with the
+stage's own functions, so the drill passes the stricter comparison.
+Signoff's ``frozen`` check of the clock tree covers the tree's cells, places
+and sinks beside it.
 
 The trials ran on copies of the database with OpenROAD's Python interface;
 the first one ran its pin access on one thread, because the command line's

@@ -30,8 +30,16 @@ def wire_shapes(net):
     return sorted(shapes)
 
 
+# the wire's own encoding also holds the router's patches, which the path iterator skips
+def wire_code(net):
+    wire = net.getWire()
+    if wire is None:
+        return []
+    return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
+
+
 def clock_wiring(block):
-    return {net.getName(): wire_shapes(net) for net in block.getNets() if net.getSigType() == "CLOCK"}
+    return {net.getName(): (wire_shapes(net), wire_code(net)) for net in block.getNets() if net.getSigType() == "CLOCK"}
 
 
 tech = Tech()
@@ -93,7 +101,9 @@ released = clock_wiring(start_db.getChip().getBlock())
 now = clock_wiring(block)
 changed = sorted(name for name in set(released) | set(now) if released.get(name) != now.get(name))
 if changed:
-    sys.exit(f"eco route: {len(changed)} clock nets differ from the release's wiring, first {changed[0]}")
-print(f"eco route: {len(now)} clock nets keep the release's wiring, {sum(len(shapes) for shapes in now.values())} shapes")
+    encoding_only = sum(1 for name in changed if name in released and name in now and released[name][0] == now[name][0])
+    sys.exit(f"eco route: {len(changed)} clock nets differ from the release's wiring, first {changed[0]}, {encoding_only} of them in patches or encoding only")
+print(f"eco route: {len(now)} clock nets keep the release's wiring, {sum(len(shapes) for shapes, code in now.values())} shapes"
+      f" and {sum(len(code) for shapes, code in now.values())} words of wire encoding")
 
 design.writeDb(os.path.join(build, "eco_routed.odb"))
