@@ -7,10 +7,9 @@ its supply pins as M7 straps. This page gives what a chip integrator needs to
 place, connect, power and time it. Ports and registers are described in
 :doc:`interface`, and the function behind them in :doc:`specification`.
 
-Measured figures come from signoff and the own checks on the working build
-of release 1.2's layout (``runs/spare_layout.rst``), whose views are the ones
-committed in ``views/``. The clean ``make signoff`` of release 1.2 has not run
-yet.
+Measured figures come from signoff and the own checks of release 1.2's clean
+``make signoff`` (``runs/thirteenth_make_signoff.rst``), whose views equal the
+ones committed in ``views/`` byte for byte.
 Figures that rest on the SRAMs' typical-only views or on the assumed SRAM
 power are estimates.
 
@@ -196,21 +195,21 @@ The specification gives the block 3% static IR drop on each rail as its share
 of the chip's limit, because the drops of the block and the chip add. The
 figure is computed with the SRAMs drawing the specification's assumed power.
 
-=======================================  ==================================  ==================
+=======================================  ==================================  =========================
 figure                                   value                               run
-=======================================  ==================================  ==================
+=======================================  ==================================  =========================
 assumed SRAM power                       1.5 mW for each of the four
                                          256x64, 0.5 mW for each of the
                                          three smaller ones, 7.5 mW in all
-static IR drop, worst rail               0.89% (6.25 mV), estimate           working build, signoff
-block power, workload                    32.4 mW, estimate                   working build, signoff
-standard-cell power at SS, full load     11.441 mW, estimate                 working build, own check
-standard-cell power at SS, idle          1.203 mW (10.5%), estimate          working build, own check
-standard-cell power at SS, quarter load  2.711 mW (23.7%), estimate          working build, own check
-standard-cell power at TT, full load     13.472 mW, estimate                 working build, own check
-standard-cell power at TT, idle          0.460 mW (3.4%), estimate           working build, own check
-standard-cell power at TT, quarter load  2.488 mW (18.5%), estimate          working build, own check
-=======================================  ==================================  ==================
+static IR drop, worst rail               0.89% (6.25 mV), estimate           thirteenth run, signoff
+block power, workload                    32.4 mW, estimate                   thirteenth run, signoff
+standard-cell power at SS, full load     11.441 mW, estimate                 thirteenth run, own check
+standard-cell power at SS, idle          1.203 mW (10.5%), estimate          thirteenth run, own check
+standard-cell power at SS, quarter load  2.711 mW (23.7%), estimate          thirteenth run, own check
+standard-cell power at TT, full load     13.472 mW, estimate                 thirteenth run, own check
+standard-cell power at TT, idle          0.460 mW (3.4%), estimate           thirteenth run, own check
+standard-cell power at TT, quarter load  2.488 mW (18.5%), estimate          thirteenth run, own check
+=======================================  ==================================  =========================
 
 The IR-drop figure takes every M7 strap as an ideal supply, so the chip's own
 drop to the straps comes on top of it. The standard-cell powers come from the
@@ -265,14 +264,11 @@ and of the clock gates, as the testbench has them in ``tb/models``.
 Sign-off
 --------
 
-Release 1.1 (commit a0e5089) is the signed-off release. Release 1.2 gave
-SIGNOFF PASS with 29 checks passed on the working build of its layout, in
-which the synthesis, floorplan, grid and scan stages were release 1.1's and
-every later stage ran anew, and every own check passed, with idle at 10.5%
-and quarter load at 23.7% of full-load standard-cell power at SS against the
-specification's 15% and 40%. The clean ``make signoff`` of the release
-commit from an empty build folder has not run yet, so release 1.2 is not
-signed off. ``signoff/pending`` is empty. The RTL comparison proved 9,080 of
+Release 1.2 is the signed-off release. Its clean ``make signoff`` gave
+SIGNOFF PASS with 29 checks passed and both margin goals met, every own check
+passed with idle at 10.5% and quarter load at 23.7% of full-load
+standard-cell power at SS against the specification's 15% and 40%, and
+``signoff run --release`` passed. ``signoff/pending`` is empty. The RTL comparison proved 9,080 of
 9,443 registers' next states and found no difference on the others (the
 engines' child metrics) in 64 random runs of 20,000 cycles.
 

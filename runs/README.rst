@@ -390,3 +390,23 @@ without macros.
      - 0
      - 10,625
      - :doc:`drill`
+   * - thirteenth make signoff, release 1.2: clean clone of a5154a4 from an empty build folder; SIGNOFF PASS (29 passed) and every own check, stopped on the SLVT share's damaged input; again at 72e4d2e with no stage rebuilt, every damaged input failing as expected; then SIGNOFF PASS with ``--release`` (30 passed)
+     - a5154a4
+     - signoff
+     - 0.016
+     - 0.000
+     - 0.017
+     - 0
+     - 0
+     - 10,625
+     - :doc:`thirteenth_make_signoff`
+   * - ECO drill in the thirteenth run's clone, clock nets also compared by wire encoding; SIGNOFF PASS under ``chinquapin_eco.toml`` (29 passed) with no cell changed, own checks on its database
+     - 72e4d2e
+     - signoff
+     - 0.016
+     - 0.000
+     - 0.017
+     - 0
+     - 0
+     - 10,625
+     - :doc:`drill`

@@ -93,3 +93,12 @@ neighbour's, and runs the stage at four threads. It failed as it must::
     eco_clock failed its damaged input with exit status 1 and every expected line
 
 It ran by hand with the target's commands, like the drill.
+
+Clean run
+---------
+
+``make drill`` ran again in the clean clone of the thirteenth run
+(:doc:`thirteenth_make_signoff`), on that run's final database, with the
+stage's wire encoding comparison added. The stage's lines, the drill's views
+and its signoff figures equal the ones above, and its signoff run and own
+checks passed.

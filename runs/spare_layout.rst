@@ -96,3 +96,6 @@ stages' content stamps (``synth.sum.new``) and rebuilt synthesis and the
 placement stages there; the placed databases came out byte for byte equal to
 the clean clone's, so the layout repeats, but the clean ``make signoff`` of
 release 1.2 has not been run.
+
+The thirteenth run (:doc:`thirteenth_make_signoff`) is that clean run. Its
+stage reports, recorded figures and views equal this build's.

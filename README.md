@@ -18,83 +18,25 @@ each engine.
 
 ## Status
 
-Release 1.2 adds spare cells for metal-only changes, a metal-only ECO stage
-with a drill that proves it, and 10 ps of setup and hold margin for flat
-chip timing. The released function is that of release 1.1. Its layout
-inputs are those of commit 19e37f8, the figures below come from that
-layout's working build, and the drill's from commit f4007d8. The later
-commits change the ECO stage's messages, a check script and documents.
+Release 1.2 is signed off. `make signoff THREADS=12` in a clean clone with an
+empty build folder built commit a5154a4's layout to GDS and views and gave
+SIGNOFF PASS with 29 checks passed and both margin goals met, and every own
+check passed ([runs/thirteenth_make_signoff.rst](runs/thirteenth_make_signoff.rst)).
+That call stopped on the SLVT share's damaged input, whose script refused
+the `dont_touch` spares. With that script mended (commit 72e4d2e), `make
+signoff` again in the same clone rebuilt no stage, passed signoff and every
+own check, and saw each own check fail its damaged input. `signoff run
+--release` then passed there, and so did `make drill` at commit 72e4d2e.
+The figures below come from that clone, and the later commits change only
+documents and the table of runs.
 
-Release 1.2 is not signed off yet, and release 1.1 (commit a0e5089) stays
-the signed-off release. Release 1.2's layout was built in a working build
-that took its synthesis, floorplan, grid and scan stages from release 1.1,
-since their inputs are unchanged, and ran every later stage with the spares.
-On that build signoff passed every check but `record` (the cell area moved
-2.6% from release 1.1's row), with both margin goals met, and every own
-check passed ([runs/spare_layout.rst](runs/spare_layout.rst)). The same
-signoff call with `--record`, which renews that row, then gave SIGNOFF PASS
-with 29 checks passed on the same build. The clean `make signoff`
-of a clone of the release commit from an empty build folder, which the
-release needs, has not run: a clean clone reached the routing stage and was
-stopped there by mistake, with too little time left to start it again.
-It adds:
+Release 1.2 keeps release 1.1's function and adds spare cells for metal-only
+changes, a metal-only ECO stage with a drill that proves it, and 10 ps of
+setup and hold margin for flat chip timing. The drill is a drill, and the
+released RTL, testbench and function do not carry it. Nothing stands in
+`signoff/pending`.
 
-- 55 spare clusters of twelve cells on an 18 um grid (660 cells, 77.8 um2),
-  created after global placement, with the combinational spares
-  `dont_touch` and RVT, each flop on its tap's free net below the idle gate
-  (two on `clk_fabric`) and on its domain's scan chain. The own check
-  `spare_cells` finds every spare on the final database with its master,
-  `dont_touch`, open outputs and clock as created ([runs/spare_cells.rst](runs/spare_cells.rst)).
-  The starting utilization counts them: 54.45%, where release 1.1 read 54.10%.
-- goals of at least 10 ps on `hold_slack_ns` and `setup_slack_ns`, which
-  signoff judges, and the layout stages' repair and leakage recovery working
-  to 16 ps (`signoff/chinquapin_common.toml`, the specification's Hand-off
-  margins section). The second ECO round of the release flow now estimates
-  from placement, since a net rerouted in the first round kept guides that
-  miss a pin and stopped `repair_design` (RSZ-0074).
-- a metal-only ECO stage (`make eco-views`, `make eco-signoff`): edits by
-  instance, pin and net on the release's final database, only the touched
-  nets routed again, the stage failing if any clock net's wires or vias
-  differ from the release's, and the views written from the ECO's own
-  database ([runs/eco_clock_hold.rst](runs/eco_clock_hold.rst)). The drill
-  below is a drill, and the released RTL, testbench and function do not carry
-  it.
-
-The drill adds STATUS bit 4, a sticky flag of a dropped malformed burst, on
-ten spare gates in two clusters and one spare flop, with its RTL, testbench
-and documents as patches in `eco/drill/` ([eco/drill/README.rst](eco/drill/README.rst)).
-On release 1.2's final database in the working build, its stage routed 20
-nets with no router marker and every clock net's wiring unchanged, and
-signoff under `signoff/chinquapin_eco.toml` in its patched copy gave SIGNOFF
-PASS with 29 checks passed: no cell added, removed, resized or moved, no
-change of base layers, ports, pins, outline or clock tree, setup +16.2 ps at
-SS and hold +17.5 ps at FF, equivalence with the patched RTL's netlist, the
-patched testbench on the drill's netlist, and `rebuilt` against
-`eco/drill/views` ([runs/drill.rst](runs/drill.rst)). The own checks on
-the drill's database passed, starting utilization, spares in place,
-insertion and skew, power ratios and gated flops among them, once the view
-constraint check looked its database up by path in the ECO's signoff report
-(it had looked for the release's). The stage
-failed as it must on an edit list that moves a spare flop to another clock
-net: it routed them with no marker and then stopped on `2 clock nets differ
-from the release's wiring` (`make eco-damaged`).
-
-Open: the clean `make signoff` of the release commit, and the drill's
-`make drill` from that same checkout, both still to run. Listed weaknesses:
-the locked testbench judges the AHB port idle from the
-fourth `clk_fabric` edge of the reset, while a core access that a random
-power-up state leaves waiting must end with a two-cycle ERROR whose second
-cycle comes at the fourth edge, and test random fails this way from 49 of
-3,000 RTL seeds (`make power-up`, [runs/power_up_state.rst](runs/power_up_state.rst)).
-Signoff's mutant check passes and notes five surviving mutants (19, 21, 22,
-26 and 94), since it runs only the bench. Each is killed outside the bench
-(the directed tests `idle_count`, `list_fifo` and `sram_wrapper`, the RTL
-operand isolation check, and a proof for 94, whose last step is reasoned
-from the RTL; the specification's Verification section gives each case).
-The ECO stage compares the clock nets' segments and vias but not the
-router's patches, which odb's path iterator does not give.
-
-| target at SS | limit | release 1.2 (working build) | release 1.1 (twelfth run) | source |
+| target at SS | limit | release 1.2 (thirteenth run) | release 1.1 (twelfth run) | source |
 |---|---|---|---|---|
 | core clock | 850 MHz (1.176 ns), 5% OCV | setup +0.0162 ns (+0.247 at TT, +0.339 at FF) | +0.0113 ns | signoff |
 | hand-off margins | setup and hold at least +0.010 ns (goals) | setup +0.0162 ns, hold +0.0175 ns | +0.0113, +0.0048 | signoff goals |
@@ -120,19 +62,18 @@ router's patches, which odb's path iterator does not give.
 | routing and DRC | no marker | 0 router markers; 0 DRC markers outside the stock classes | the same | signoff |
 | die area | at most 24,087 um2 | 24,086 um2 (189.0 x 127.44 um) | the same | signoff |
 | RTL comparison | every register matches | 9,080 of 9,443 registers' next states proved, every output, clock and reset, and 0 differences in 64 random runs of 20,000 cycles | 9,044 of 9,413 | signoff |
-| signoff | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 passed) on the working build; the clean run is still to come | PASS (29 passed), and PASS with `--release` | signoff |
+| signoff | SIGNOFF PASS | SIGNOFF PASS (29 passed), and PASS with `--release` (30 passed) | PASS (29 passed), and PASS with `--release` | signoff |
 
-The release 1.2 figures come from signoff and the own checks on the working
-build of commit 19e37f8's layout ([runs/spare_layout.rst](runs/spare_layout.rst)),
-except the throughput at one and three engines, which `make regression`
-measured on the same RTL for release 1.1. Release 1.1's come from its
-twelfth run. Power and IR figures rest on the SRAMs' typical-only views and
-the specification's assumed SRAM power, and are estimates, as are the timing
-figures of paths through the SRAMs. The records of each run are in
-[runs/](runs/README.rst).
+The release 1.2 figures come from signoff and the own checks of the
+thirteenth run, except the throughput at one and three engines, which `make
+regression` measured on the same RTL for release 1.1. Release 1.1's come
+from its twelfth run. Power and IR figures rest on the SRAMs' typical-only
+views and the specification's assumed SRAM power, and are estimates, as are
+the timing figures of paths through the SRAMs. The records of each run are
+in [runs/](runs/README.rst).
 
 Worst slack of each clock, by capturing clock, from the final netlist of
-release 1.2, signoff's parasitics and the plain view SDCs (`make
+release 1.2 in the thirteenth run's clone, signoff's parasitics and the plain view SDCs (`make
 clock-timing`), in ns:
 
 | mode | corner | `clk_core` setup | `clk_core` hold | `clk_fabric` setup | `clk_fabric` hold |
@@ -146,6 +87,57 @@ clock-timing`), in ns:
 
 The reset pins' max-delay paths have no capturing clock; their worst setup
 slack in `func` is +0.716 ns at SS.
+
+## Release 1.2
+
+- 55 spare clusters of twelve cells on an 18 um grid (660 cells, 77.8 um2),
+  created after global placement, with the combinational spares
+  `dont_touch` and RVT, each flop on its tap's free net below the idle gate
+  (two on `clk_fabric`) and on its domain's scan chain. The own check
+  `spare_cells` finds every spare on the final database with its master,
+  `dont_touch`, open outputs and clock as created ([runs/spare_cells.rst](runs/spare_cells.rst)).
+  The starting utilization counts them: 54.45%, where release 1.1 read 54.10%.
+- goals of at least 10 ps on `hold_slack_ns` and `setup_slack_ns`, which
+  signoff judges, and the layout stages' repair and leakage recovery working
+  to 16 ps (`signoff/chinquapin_common.toml`, the specification's Hand-off
+  margins section). The second ECO round of the release flow estimates from
+  placement, since a net rerouted in the first round kept guides that miss a
+  pin and stopped `repair_design` (RSZ-0074).
+- a metal-only ECO stage (`make eco-views`, `make eco-signoff`): edits by
+  instance, pin and net on the release's final database, only the touched
+  nets routed again, the stage failing if any clock net's shapes or wire
+  encoding (patches included) differ from the release's, and the views
+  written from the ECO's own database ([runs/eco_clock_hold.rst](runs/eco_clock_hold.rst)).
+
+The drill adds STATUS bit 4, a sticky flag of a dropped malformed burst, on
+ten spare gates in two clusters and one spare flop, with its RTL, testbench
+and documents as patches in `eco/drill/` ([eco/drill/README.rst](eco/drill/README.rst)).
+In the clean clone of the thirteenth run, `make drill` routed 20 nets with
+no router marker and every clock net's shapes and wire encoding unchanged,
+and signoff under `signoff/chinquapin_eco.toml` in its patched copy gave
+SIGNOFF PASS with 29 checks passed: no cell added, removed, resized or
+moved, no change of base layers, ports, pins, outline or clock tree, setup
++16.2 ps at SS and hold +17.5 ps at FF, equivalence with the patched RTL's
+netlist, the patched testbench on the drill's netlist, and `rebuilt`
+against `eco/drill/views`. The own checks on the drill's database passed
+([runs/drill.rst](runs/drill.rst)). `make eco-damaged`, whose edits move a
+spare flop to another clock net, makes the stage fail on `2 clock nets
+differ from the release's wiring`.
+
+Listed weaknesses: the locked testbench judges the AHB port idle from the
+fourth `clk_fabric` edge of the reset, while a core access that a random
+power-up state leaves waiting must end with a two-cycle ERROR whose second
+cycle comes at the fourth edge, and test random fails this way from 49 of
+3,000 RTL seeds (`make power-up`, [runs/power_up_state.rst](runs/power_up_state.rst)).
+Signoff's mutant check passes and notes five surviving mutants (19, 21, 22,
+26 and 94), since it runs only the bench. Each is killed outside the bench
+(the directed tests `idle_count`, `list_fifo` and `sram_wrapper`, the RTL
+operand isolation check, and a proof for 94, whose last step is reasoned
+from the RTL; the specification's Verification section gives each case).
+The ECO stage's failure on a change to a router patch alone has not been
+produced on an input; its damaged input moves a spare flop between clock
+nets. The layout holds 55 spare clusters where the specification plans
+about 60, because 15 of the 70 grid points fall in keep-outs.
 
 ## Building and testing
 
