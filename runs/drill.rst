@@ -102,3 +102,9 @@ Clean run
 stage's wire encoding comparison added. The stage's lines, the drill's views
 and its signoff figures equal the ones above, and its signoff run and own
 checks passed.
+
+``make eco-damaged`` ran in that clone too, with the encoding comparison,
+and failed as it must::
+
+    eco route: 2 clock nets differ from the release's wiring, first clknet_1_1__leaf_clock_free_28, 0 of them in patches or encoding only
+    eco_clock failed its damaged input with exit status 1 and every expected line

@@ -122,7 +122,7 @@ netlist, the patched testbench on the drill's netlist, and `rebuilt`
 against `eco/drill/views`. The own checks on the drill's database passed
 ([runs/drill.rst](runs/drill.rst)). `make eco-damaged`, whose edits move a
 spare flop to another clock net, makes the stage fail on `2 clock nets
-differ from the release's wiring`.
+differ from the release's wiring` in the same clone.
 
 Listed weaknesses: the locked testbench judges the AHB port idle from the
 fourth `clk_fabric` edge of the reset, while a core access that a random
