@@ -34,6 +34,7 @@ module chinquapin #(
 );
 
   logic core_reset;
+  logic core_port_reset;
 
   // idle gate: clk_core feeds the always-on branch, and core_clock, behind the idle gate, the gated trunk
   logic core_clock;
@@ -151,6 +152,7 @@ module chinquapin #(
     .ahb_hreadyout        (ahb_hreadyout),
     .ahb_hresp            (ahb_hresp),
     .core_reset           (core_reset),
+    .core_port_reset      (core_port_reset),
     .request_synchronized (request_synchronized),
     .acknowledge          (acknowledge),
     .busy                 (register_busy),
@@ -175,6 +177,7 @@ module chinquapin #(
     .gated_clock          (core_clock),
     .gate_open            (idle_enable),
     .reset                (core_reset),
+    .port_reset           (core_port_reset),
     .scan_enable          (scan_en),
     .s_axis_tdata         (s_axis_tdata),
     .s_axis_tvalid        (s_axis_tvalid),
@@ -358,6 +361,7 @@ module chinquapin #(
   ) u_list_unit (
     .clock            (core_clock),
     .reset            (core_reset),
+    .port_reset       (core_port_reset),
     .scan_enable      (scan_en),
     .leaf_valid       (leaf_valid),
     .leaf_ready       (leaf_ready),

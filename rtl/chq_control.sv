@@ -21,6 +21,7 @@ module chq_control #(
   output logic               ahb_hresp,
 
   output logic               core_reset,
+  output logic               core_port_reset,
   output logic               request_synchronized,
   output logic               acknowledge,
   output logic [6:0]         busy,
@@ -52,18 +53,23 @@ module chq_control #(
   logic        response_error;
 
   // reset synchronizers, on the always-on branch (clk_core ahead of the idle gate)
-  chq_reset_sync u_core_reset_sync (
+  chq_reset_sync #(
+    .PORT_LEAD (1'b1)
+  ) u_core_reset_sync (
     .clock       (clk_core),
     .reset_pin_n (rst_core_n),
     .test_mode   (test_mode),
-    .reset       (core_reset)
+    .reset       (core_reset),
+    .port_reset  (core_port_reset)
   );
 
+  // the ahb port's next state reads the fabric reset itself, so the fabric domain needs no lead
   chq_reset_sync u_fabric_reset_sync (
     .clock       (clk_fabric),
     .reset_pin_n (rst_fabric_n),
     .test_mode   (test_mode),
-    .reset       (fabric_reset)
+    .reset       (fabric_reset),
+    .port_reset  ()
   );
 
   // fabric side

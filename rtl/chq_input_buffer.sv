@@ -3,6 +3,7 @@ module chq_input_buffer (
   input  logic        gated_clock,
   input  logic        gate_open,
   input  logic        reset,
+  input  logic        port_reset,
   input  logic        scan_enable,
 
   input  logic [63:0] s_axis_tdata,
@@ -146,17 +147,25 @@ module chq_input_buffer (
   assign pending_after[0] = |(valid_after & store_after & ~slot_after);
   assign pending_after[1] = |(valid_after & store_after & slot_after);
 
-  // port registers, ungated: tready, its look-ahead, the port gate's and the entries' gate enables, and
+  // tready is cleared an edge ahead of the domain's reset, so no beat is taken at the edge that clears
+  // the framing and the fifo
+  always_ff @(posedge clock) begin
+    if (port_reset) begin
+      s_axis_tready <= 1'b0;
+    end else begin
+      s_axis_tready <= ready_next;
+    end
+  end
+
+  // port registers, ungated: tready's look-ahead, the port gate's and the entries' gate enables, and
   // the full flags, which tready reads in the cycle of a release
   always_ff @(posedge clock) begin
     if (reset) begin
-      s_axis_tready <= 1'b0;
       accept_held   <= 1'b0;
       port_enable   <= 1'b0;
       entry_open    <= '0;
       input_full    <= 2'b00;
     end else begin
-      s_axis_tready <= ready_next;
       accept_held   <= accept_early;
       port_enable   <= ready_next | (|valid_after);
       for (int i = 0; i < DEPTH; i++) begin

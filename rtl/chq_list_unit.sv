@@ -3,6 +3,7 @@ module chq_list_unit #(
 ) (
   input  logic                  clock,
   input  logic                  reset,
+  input  logic                  port_reset,
   input  logic                  scan_enable,
   input  logic [ENGINES-1:0]    leaf_valid,
   output logic [ENGINES-1:0]    leaf_ready,
@@ -464,15 +465,16 @@ module chq_list_unit #(
   chq_skid_buffer #(
     .WIDTH (65)
   ) u_output (
-    .clock     (unit_clock),
-    .reset     (reset),
-    .accept    (1'b1),
-    .in_data   ({beat_final, merged}),
-    .in_valid  (pack_valid & beat_complete),
-    .in_ready  (skid_ready),
-    .out_data  ({m_axis_tlast, m_axis_tdata}),
-    .out_valid (m_axis_tvalid),
-    .out_ready (m_axis_tready)
+    .clock      (unit_clock),
+    .reset      (reset),
+    .port_reset (port_reset),
+    .accept     (1'b1),
+    .in_data    ({beat_final, merged}),
+    .in_valid   (pack_valid & beat_complete),
+    .in_ready   (skid_ready),
+    .out_data   ({m_axis_tlast, m_axis_tdata}),
+    .out_valid  (m_axis_tvalid),
+    .out_ready  (m_axis_tready)
   );
 
 endmodule

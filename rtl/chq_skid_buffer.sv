@@ -3,6 +3,7 @@ module chq_skid_buffer #(
 ) (
   input  logic             clock,
   input  logic             reset,
+  input  logic             port_reset,
   input  logic             accept,
   input  logic [WIDTH-1:0] in_data,
   input  logic             in_valid,
@@ -24,16 +25,22 @@ module chq_skid_buffer #(
   assign skid_load = in_take & ~main_load;
   assign skid_next = skid_load | (skid_valid & ~main_load);
 
+  // valid is cleared an edge ahead of the domain's reset, so no beat leaves at the edge that clears the unit;
+  // the clock runs then, since a valid beat holds both of its gates open
+  always_ff @(posedge clock) begin
+    if (port_reset) begin
+      out_valid <= 1'b0;
+    end else if (main_load) begin
+      out_valid <= skid_valid | in_take;
+    end
+  end
+
   // ready is registered, so it looks one beat ahead through accept
   always_ff @(posedge clock) begin
     if (reset) begin
-      out_valid  <= 1'b0;
       skid_valid <= 1'b0;
       in_ready   <= 1'b0;
     end else begin
-      if (main_load) begin
-        out_valid <= skid_valid | in_take;
-      end
       skid_valid <= skid_next;
       in_ready   <= accept & ~skid_next;
     end
