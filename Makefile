@@ -133,10 +133,11 @@ coverage:
 regression:
 	scripts/rtl_regression.sh 1 3
 
-# directed tests on the rtl: the idle gate's bursts, register accesses and count, the list unit's sub-channel fifo
-# and the sram wrappers' read register; the scan capture of the idle gate's enable runs on the final netlist
+# directed tests on the rtl: the idle gate's bursts, register accesses and count, the list unit's sub-channel fifo,
+# the sram wrappers' read register and the stream ports in a core reset; the scan capture of the idle gate's enable
+# runs on the final netlist
 directed:
-	scripts/directed_tests.sh idle_burst idle_register_access idle_count list_fifo sram_wrapper
+	scripts/directed_tests.sh idle_burst idle_register_access idle_count list_fifo sram_wrapper reset_ports
 
 # operand isolation on the rtl's runs of the power workloads, with the rtl's assertions in force
 operand-isolation:

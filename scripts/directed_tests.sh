@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 usage() {
   echo "usage: scripts/directed_tests.sh [--root DIR] [--netlist FILE --flop NAME [--skip-capture]] [TEST ...]"
-  echo "tests: idle_burst idle_register_access idle_count list_fifo sram_wrapper idle_gate_capture (default all six)"
+  echo "tests: idle_burst idle_register_access idle_count list_fifo sram_wrapper reset_ports idle_gate_capture (default all seven)"
 }
 
 root=.
@@ -24,7 +24,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(idle_burst idle_register_access idle_count list_fifo sram_wrapper idle_gate_capture)
+  tests=(idle_burst idle_register_access idle_count list_fifo sram_wrapper reset_ports idle_gate_capture)
 fi
 out=${DIRECTED_OUT:-build/directed}
 threads=${THREADS:-2}
@@ -200,7 +200,7 @@ run_capture_test() {
 status=0
 for test in "${tests[@]}"; do
   case "$test" in
-    idle_burst|idle_register_access|idle_count|list_fifo|sram_wrapper) run_rtl_test "$test" || status=1 ;;
+    idle_burst|idle_register_access|idle_count|list_fifo|sram_wrapper|reset_ports) run_rtl_test "$test" || status=1 ;;
     idle_gate_capture) run_capture_test || status=1 ;;
     *) echo "FAIL $test: no such test"; status=1 ;;
   esac
