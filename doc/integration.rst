@@ -80,6 +80,9 @@ port, a four-entry input FIFO, the synchronizers and the wake logic, so the
 first beats of a burst are taken while the trunk starts again.
 ``clk_fabric`` has a small tree of its own in the southwest.
 
+The clock-domain crossings are specified at these two frequencies only, at
+any phase between the clocks, for the reason given in :doc:`interface`.
+
 The port budgets count from the mean clock arrival at the block's registers.
 The chip must therefore deliver the clock to the registers that talk to the
 block (the front end on the sample stream and the decoder on the LLR stream)
@@ -168,9 +171,11 @@ reset             inside the domain                         at the ports
 ``rst_core_n``    every burst in flight is dropped, every   ``s_axis_tready`` and ``m_axis_tvalid`` are low
                   counter cleared and both coefficient      from the third ``clk_core`` edge after the pin
                   banks released, and the next burst        falls. Core register transfers end with ERROR
-                  takes bank 0                              until the core is ready again. The fabric runs.
-``rst_fabric_n``  the fabric registers are cleared,         a transfer sampled in reset gets the two-cycle
-                  ERRADDR among them                        ERROR response and has no effect.
+                  takes bank 0. The words of both banks     until the core is ready again. The fabric runs.
+                  are kept, apart from a write that the
+                  reset meets.
+``rst_fabric_n``  ERRADDR is cleared. FABSTAT is not, and   a transfer sampled in reset gets the two-cycle
+                  follows the core's ready level.           ERROR response and has no effect.
                                                             ``ahb_hreadyout`` is high and ``ahb_hresp`` low
                                                             from the fifth ``clk_fabric`` edge after the pin
                                                             falls, with no transfer pending. The core runs.

@@ -42,6 +42,13 @@ port                dir  width  clock         use
 ``scan_out``        out  8      shift         chain outputs
 ==================  ===  =====  ============  ==========================================
 
+The handshakes between the clock domains count fixed numbers of cycles of one
+clock, such as the 16 quiet ``clk_core`` cycles before the core's ready level
+rises after a core reset and the seven ``clk_fabric`` cycles of low
+acknowledge that the fabric waits for after its own reset. The crossings and
+the wait-state figures on this page are therefore specified for the nominal
+clocks above, at any phase between them.
+
 Sample stream
 -------------
 
@@ -81,15 +88,23 @@ no wait and an OKAY response.
 Fabric registers answer with no wait state. A read that directly follows a
 write to the same register returns the written value's effect. Core registers
 are reached through a request and acknowledge handshake across the clock
-domains and hold ``ahb_hreadyout`` low for about six ``clk_fabric`` cycles. A
-core register access that finds the core idle wakes it; it reaches the core one
-``clk_core`` cycle later and may hold ``ahb_hreadyout`` low for one more
-``clk_fabric`` cycle (seven in place of six). The core stays awake until its
-acknowledge has fallen again, so every access completes.
+domains. A core register transfer holds ``ahb_hreadyout`` low for five or six
+``clk_fabric`` cycles, and for five if it is a read or an ARM write. A core
+register access that finds the core idle wakes it and reaches the core one
+``clk_core`` cycle later, so it may take one more cycle. An access that
+directly follows another core register access first waits for the previous
+acknowledge to fall and may take two more, eight at most. The core stays awake
+until its acknowledge has fallen again, so every access completes.
 While the core domain is in reset or not yet ready, a core register transfer
 gets an ERROR response and has no effect. If the core is reset during the
 transfer, the transfer ends with ERROR and a write may or may not have taken
 effect.
+
+A transfer that is refused at its address phase, for its size, alignment or
+address, because the core is in reset or not ready, or in a fabric reset, gets
+its two ERROR cycles right after the address phase, with no wait state first.
+A coefficient write to an armed bank is refused by the core, so its ERROR
+cycles follow the wait states of the handshake.
 
 Register map
 ~~~~~~~~~~~~
@@ -98,7 +113,7 @@ Register map
 address        name      side  access       contents
 =============  ========  ====  ===========  ================================================
 0x000          ID        fab   read         0x43485344
-0x004          FABSTAT   fab   read         bit 0: core ready
+0x004          FABSTAT   fab   read         bit 0: core ready, see below
 0x008          ERRADDR   fab   read, write  bits 11:0: address of the last ERROR response
                                             outside fabric reset, bit 31: valid. A write of
                                             any value clears it.
@@ -106,8 +121,7 @@ address        name      side  access       contents
 0x200          ARM       core  read, write  write: a 1 in bit 0 or 1 arms that bank.
                                             read: bits 1:0 armed banks, bit 8 the bank
                                             that the next burst takes
-0x204          STATUS    core  read         bit 0 burst being received, bit 1 prefilter
-                                            busy, bit 2 an engine busy, bit 3 LLRs pending
+0x204          STATUS    core  read         bits 3:0: work in the core, see below
 0x208          BURSTS    core  read         bursts accepted, 16 bits, wraps
 0x20C          DONE      core  read         bursts whose last LLR beat has left, 16 bits
 0x210          BADBURST  core  read         malformed bursts dropped, 16 bits
@@ -116,13 +130,31 @@ address        name      side  access       contents
 =============  ========  ====  ===========  ================================================
 
 Unlisted bits read as 0 and writes to read-only registers are ignored with
-OKAY. Core counters are cleared by the core reset only.
+OKAY. Core counters are cleared by the core reset only. BURSTS and BADBURST
+count a burst by the fourth ``clk_core`` edge after the handshake of the beat
+that completes or breaks it, and DONE by the second edge after the handshake
+of its last LLR beat.
+
+FABSTAT shows the core's ready level through a two-flop synchronizer. A fabric
+reset does not clear it, so it follows the ready level throughout.
+
+STATUS shows these states of the core, each one or two ``clk_core`` cycles
+late, because the register samples them:
+
+===  ======================================================================
+bit  high
+===  ======================================================================
+0    from a burst's first beat to its last, dropped beats included
+1    while the prefilter has work
+2    while an engine searches a window or writes back its leaves
+3    from the end of a burst's bank load until its last LLR beat has left
+===  ======================================================================
 
 Coefficient word ``i`` of bank ``k`` (``i`` = 0 to 31) is at
 ``0x100 + 4 (32 k + i)``, in bits 27:0 of the data. Writing a word of an armed
 bank gets ERROR and changes nothing. A bank's words should be written while it
-is not armed and then the bank armed; arming takes effect for a burst that has
-not yet taken the bank.
+is not armed and then the bank armed. An arm serves only the next burst that
+takes the bank.
 
 Colliding requests
 ------------------

@@ -249,13 +249,21 @@ Bursts and parameters
 A burst is exactly 156 beats, the last of which carries ``tlast``. A beat
 with ``tlast`` before the 156th, or a 156th beat without ``tlast``, makes the
 burst malformed. A malformed burst is dropped and counted. After a missing
-``tlast`` every beat up to and including the next ``tlast`` is dropped too.
-A dropped burst takes no bank and produces no output.
+``tlast`` every beat up to and including the next ``tlast`` belongs to the
+same malformed burst, which BADBURST counts once. These beats are dropped too,
+and ``s_axis_tready`` stays high for them as within any burst. A dropped burst
+takes no bank and produces no output.
 
 The coefficient SRAM holds two banks of 32 words. Bursts take the banks in
 turn, bank 0 first after a core reset. A burst's first beat is accepted only
-once its bank is armed. A bank is released (no longer armed) when its burst
-has loaded all its words, and can then be written for a later burst.
+once its bank is armed. An arm serves one burst, so a later burst on the same
+bank waits until the bank has been released and armed again. A bank is
+released (no longer armed) when its burst has loaded all its words, and can
+then be written for a later burst. The load starts only after the prefilter
+has read the last sample of the previous burst, and only once a tap-table set
+is free and fewer than four earlier bursts still have LLRs to send. A bank is
+therefore released no earlier than that, and always before its burst's first
+LLR beat.
 
 =====  =====================================================
 word   contents of a bank
@@ -298,22 +306,28 @@ A visit that expands a node takes six cycles: node select (radius compare,
 descend or backtrack, stack pointer update), stack and sample read, feedback
 sum of taps 1 to 4, the child errors and their squares, the metric sum with
 saturation, and the sort. A visit that backtracks or stores a leaf takes one
-cycle. A window therefore takes at most 80 x 6 = 480 cycles, and its leaves
-are written back in eight cycles while the next window starts from the best
-leaf.
+cycle. A window therefore takes at most 80 x 6 = 480 cycles. Its eight leaves
+are written back in eight cycles, while the next window starts at once from
+the best leaf. The next window waits for the write-back only before it stores
+its first leaf or ends.
 
-=======  =====================  =========================  =======
-ENGINES  windows on the engine  cycles a burst at the cap  target
+=======  =====================  ============================  =======
+ENGINES  windows on the engine  cycles a burst at the cap     target
          with the most
-=======  =====================  =========================  =======
-1        10                     10 x 488 = 4,880           5,200
-2        5                      5 x 488 = 2,440            2,700
-3        4                      4 x 488 = 1,952            2,000
-=======  =====================  =========================  =======
+=======  =====================  ============================  =======
+1        10                     at most 10 x 488 = 4,880      5,200
+2        5                      at most 5 x 488 = 2,440       2,700
+3        4                      at most 4 x 488 = 1,952       2,000
+=======  =====================  ============================  =======
 
-The prefilter takes eight cycles an output sample and about 1,300 cycles a
-burst. It runs a burst ahead of the engines and interleaves the engines'
-segments window by window, so it adds latency and no time.
+The prefilter takes eight cycles an output sample. The four lead-in positions
+of every engine after the first are filtered again for that engine's copy, so
+a burst takes 160 output samples and 1,280 cycles at two engines, and 164
+samples and 1,312 cycles at three. The prefilter runs a burst ahead of the engines and
+interleaves their segments window by window. Because a burst's bank is
+loaded only after the prefilter has read the previous burst, the prefilter and
+the bank load bound the burst period at 1,352 cycles at two engines and 1,384
+at three, which the block sustains when the searches are short.
 
 Resets
 ------
@@ -322,8 +336,9 @@ Resets
 their domains through two-flop synchronizers, as synchronous resets. A domain
 is in reset from the second rising edge of its clock after its pin falls to
 the second rising edge after its pin rises. A core reset drops every burst in
-flight, clears every counter and releases both banks. A fabric reset clears
-the fabric registers, ERRADDR among them, and leaves the core running. The
+flight, clears every counter and releases both banks. It leaves the words of
+both banks as they were, apart from a coefficient write that the reset meets.
+A fabric reset clears ERRADDR and leaves the core running. The
 behaviour of the ports during and after each reset is given in
 :doc:`interface`.
 
