@@ -63,18 +63,18 @@ Changes tried
 Results
 -------
 
-======================================  =========  =========  =========
-trial                                   latest     insertion  skew
-                                        group (ps) (ps)       (ps)
-======================================  =========  =========  =========
-registered tap sets (before)            413.7      434        56
-gate copies, built top                  374.8      416        54
-taps, gates moved back by the builder   375.6      495        128
-taps, gates kept at the taps            356.6      404        57
-moving balance target                   356.6      551        76
-fixed target, counted chains, BUFx24    361.1      393        68
-the same on the review-case RTL         364.5      384        59
-======================================  =========  =========  =========
+======================================  ============  =========  =========
+trial                                   latest group  insertion  skew
+                                        (ps)          (ps)       (ps)
+======================================  ============  =========  =========
+registered tap sets (before)            413.7         434        56
+gate copies, built top                  374.8         416        54
+taps, gates moved back by the builder   375.6         495        128
+taps, gates kept at the taps            356.6         404        57
+moving balance target                   356.6         551        76
+fixed target, counted chains, BUFx24    361.1         393        68
+the same on the review-case RTL         364.5         384        59
+======================================  ============  =========  =========
 
 The last row is the flow's run on the RTL of commit ff4ce4b. The latest groups
 are the entry gates of engine 1 and the tap-table copies, at taps that drive

@@ -39,21 +39,21 @@ The tree and repair stages ran at four threads on the placement of the third
 run, once with the new script and once without it as a control (the tree at
 four threads came out slightly different from the run's own at eight).
 
-=================================================  ============  ============
-placement of the third run                         control       reordered
-=================================================  ============  ============
-hold endpoints below zero at FF after the tree      426 (309 SI)  260 (11 SI)
-hold endpoints in repair (10 ps margin)             1,825         494
-hold buffers inserted                               2,163         1,067
-setup at SS before repair                           -61.8 ps      -50.6 ps
-setup at SS after repair                            +0.1 ps       +3.1 ps
-hold at FF after repair                             +7.9 ps       +8.8 ps
-design area after repair                            13,244 um2    13,073 um2
-scan net length (half perimeter)                    372,931 um    60,982 um
-links sharing a leaf buffer                         577           8,389
-chain lengths                                       92, 1,312,    92, 1,300
-                                                    1,313 x 6     to 1,327
-=================================================  ============  ============
+====================================================  ============  ============
+placement of the third run                            control       reordered
+====================================================  ============  ============
+hold endpoints below zero at FF after the tree        426 (309 SI)  260 (11 SI)
+hold endpoints in repair (10 ps margin)               1,825         494
+hold buffers inserted                                 2,163         1,067
+setup at SS before repair                             -61.8 ps      -50.6 ps
+setup at SS after repair                              +0.1 ps       +3.1 ps
+hold at FF after repair                               +7.9 ps       +8.8 ps
+design area after repair                              13,244 um2    13,073 um2
+scan net length (half perimeter)                      372,931 um    60,982 um
+links sharing a leaf buffer                           577           8,389
+chain lengths                                         92, 1,312,    92, 1,300
+                                                      1,313 x 6     to 1,327
+====================================================  ============  ============
 
 ``scripts/check_floorplan.py`` passed its 51 items on the reordered tree and
 repair databases, and ``scripts/scan_shift.sh`` flushed all eight chains on
