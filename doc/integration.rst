@@ -160,20 +160,22 @@ Resets
 ------
 
 Each reset pin is active low and asynchronous, and passes a two-flop
-synchronizer in its own domain. A domain is in reset from the second rising
-edge of its clock after its pin falls to the second rising edge after its pin
-rises, so its clock must run while the pin is low. Either domain can be reset
+synchronizer in its own domain. The fabric domain is in reset from the second
+rising ``clk_fabric`` edge after its pin falls to the second after it rises.
+The core domain takes its reset from a third register, so it is in reset from
+the third rising ``clk_core`` edge after its pin falls to the third after it
+rises. Each clock must run while its pin is low. Either domain can be reset
 alone while the other runs.
 
 ================  ========================================  ================================================
 reset             inside the domain                         at the ports
 ================  ========================================  ================================================
-``rst_core_n``    every burst in flight is dropped, every   ``s_axis_tready`` and ``m_axis_tvalid`` are low
-                  counter cleared and both coefficient      from the third ``clk_core`` edge after the pin
-                  banks released, and the next burst        falls. Core register transfers end with ERROR
-                  takes bank 0. The words of both banks     until the core is ready again. The fabric runs.
-                  are kept, apart from a write that the
-                  reset meets.
+``rst_core_n``    every burst in flight is dropped, every   ``s_axis_tready`` and ``m_axis_tvalid`` are first
+                  counter cleared and both coefficient      sampled low at the fourth ``clk_core`` edge after
+                  banks released, and the next burst        the pin falls, the first at which the core acts on
+                  takes bank 0. The words of both banks     the reset. A beat taken before it is dropped with
+                  are kept, apart from a write that the     its burst. Core register transfers end with ERROR
+                  reset meets.                              until the core is ready again. The fabric runs.
 ``rst_fabric_n``  ERRADDR is cleared. FABSTAT is not, and   a transfer sampled in reset gets the two-cycle
                   follows the core's ready level.           ERROR response and has no effect.
                                                             ``ahb_hreadyout`` is high and ``ahb_hresp`` low

@@ -181,15 +181,21 @@ transfer waits on the handshake            and a write may or may not have reach
 Resets at the ports
 -------------------
 
-A domain is in reset from the second rising edge of its clock after its pin
-falls to the second rising edge after its pin rises.
+The synchronized core reset changes at the third rising ``clk_core`` edge
+after a change of ``rst_core_n``, because the core takes it from a register
+behind its two-flop synchronizer. The core logic therefore acts on the reset
+at the edges from the fourth after the pin falls to the third after it rises.
 
 While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low
-and the core's ready level toward the fabric is low. Because these come from
-flip-flops, they follow one edge later: both stream outputs are low from the
-third rising ``clk_core`` edge after ``rst_core_n`` falls. After the core reset
-ends, the core serves no register access until it has seen the fabric's
-request low, and then raises its ready level.
+and the core's ready level toward the fabric is low. The two stream port
+registers are cleared one edge ahead of the rest of the core, so both stream
+outputs are first sampled low at the fourth rising ``clk_core`` edge after
+``rst_core_n`` falls, and no beat is taken or leaves at an edge at which the
+core logic acts on the reset. A beat taken at an earlier edge belongs to a
+burst in flight and is dropped with it. On the LLR stream the rest of that
+burst never leaves, so its last beat with ``tlast`` is not sent. After the
+core reset ends, the core serves no register access until it has seen the
+fabric's request low, and then raises its ready level.
 
 A core reset drops the burst being received. If the sender then delivers the
 remaining beats of that burst with ``tlast`` on the last, they form a burst

@@ -333,9 +333,13 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_fabric_n`` are asynchronous at the pins and reach
-their domains through two-flop synchronizers, as synchronous resets. A domain
-is in reset from the second rising edge of its clock after its pin falls to
-the second rising edge after its pin rises. A core reset drops every burst in
+their domains through two-flop synchronizers, as synchronous resets. The
+fabric domain is in reset from the second rising ``clk_fabric`` edge after
+its pin falls to the second after it rises. The core domain takes its reset
+from a third register behind the synchronizer, so it is in reset from the
+third rising ``clk_core`` edge after its pin falls to the third after it
+rises, and its two stream port registers are cleared one edge ahead from the
+synchronizer's second stage. A core reset drops every burst in
 flight, clears every counter and releases both banks. It leaves the words of
 both banks as they were, apart from a coefficient write that the reset meets.
 A fabric reset clears ERRADDR and leaves the core running. The
@@ -737,7 +741,7 @@ mutant  change                                   effect                         
         ``enable`` stuck at 1 in ``enable &      engine uses its sample only in the two  word of the last read
         ~write``                                 cycles after the read, before any such
                                                  reload
-26      ``chq_list_unit.sv`` line 213, bit 0 of  the count rises with no push, so after  directed test ``list_fifo``, which
+26      ``chq_list_unit.sv`` line 214, bit 0 of  the count rises with no push, so after  directed test ``list_fifo``, which
         the unlaunched sub-channel count stuck   every fourth burst a window can launch  checks both counts of the sub-channel
         at 1 at its adder                        one cycle later, with the same data     fifo at every trunk edge
                                                  and order
