@@ -277,10 +277,12 @@ eco-signoff: $(ECO_BUILD)/synth.v $(ECO_VIEWS)/chinquapin_fast.lib $(ECO_BUILD)/
 	@cat $(ECO_BUILD)/signoff_status.txt
 	@grep -q "status 0" $(ECO_BUILD)/signoff_status.txt
 
+# the drill's edits and patches fit release 1.2's database and documents, so it runs in a clone of commit 72e4d2e
 drill:
 	$(MAKE) --no-print-directory eco-signoff ECO=drill
 
-# the eco stage on the drill's edits with a spare flop moved to another clock net, which must fail on the held clock wiring
+# the eco stage on the drill's edits with a spare flop moved to another clock net, which must fail on the held clock wiring;
+# like the drill it runs in a clone of commit 72e4d2e
 ECO_DAMAGED := build/eco/damaged
 eco-damaged: $(BUILD)/final.odb
 	rm -rf $(ECO_DAMAGED)

@@ -26,6 +26,15 @@ patch                  change
                        STATUS bit 4 and what clears it
 =====================  ==================================================
 
+The drill belongs to release 1.2. Its edits name nets of the netlist that
+release 1.2's RTL synthesized to (``_1708_``, for example), and
+``documents.patch`` applies to that release's documents. It therefore runs on
+a build of commit 72e4d2e, with ``make signoff`` and then ``make drill`` in a
+clone of that commit, as recorded in ``runs/drill.rst``. Release 1.3 changed
+the RTL, and its synthesized netlist gives the same names to other nets
+(``_1219_``, the next state of STATUS response bit 4 in release 1.2, feeds
+bit 5 there), so the drill is not run on it.
+
 The patches apply at the top of a copy with ``git apply`` or ``patch -p1``,
 in any order. ``make eco-views`` runs the ECO stage on the release's final
 database with ``edits.tcl`` in ``build/eco/drill`` and writes the drill's
