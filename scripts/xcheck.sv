@@ -90,9 +90,10 @@ module xcheck;
     end
   endtask
 
-  // both reset pins are low from the start, so registered outputs follow the reset from each domain's third rising edge. They are sampled mid-cycle.
+  // both reset pins are low from the start, and the core logic acts on its reset from the fourth rising clk_core edge, so the core's
+  // registered outputs are known from then. They are sampled mid-cycle.
   always @(negedge clk_core) begin
-    if (core_edges >= 3) begin
+    if (core_edges >= 4) begin
       check(0, s_axis_tready, core_edges);
       check(1, m_axis_tvalid, core_edges);
       check(2, m_axis_tlast, core_edges);
