@@ -107,8 +107,9 @@ for e in engines:
     registers[f"g_engine[{e}].u_engine.operand_error"] = (f"engine {e}",
         register_bits(f"g_engine[{e}].u_engine.operand_error", ENGINE_OPERAND_BITS))
 
-# the core domain's reset is the inverse of the synchronizer's third stage, since the runs keep test_mode low
-stage = find("u_control.u_core_reset_sync.stage3")
+# the core domain's reset is the inverse of the synchronizer's third stage, since the runs keep test_mode low; synthesis names
+# that flop after the settled level that it drives, which the rtl dump also holds
+stage = find("u_control.u_core_reset_sync.settled")
 test_mode = find("test_mode")
 clock = find("clk_core")
 reset_pin = find("rst_core_n")
