@@ -410,3 +410,13 @@ without macros.
      - 0
      - 10,625
      - :doc:`drill`
+   * - fourteenth make signoff, release 1.3 (core reset's port lead): clean clone of f15c4b3 from an empty build folder to GDS and views; ``make signoff`` at 76f44f0 passed signoff (29 passed) but stopped on the operand isolation check's flop name; at 9f4b537 with no stage rebuilt SIGNOFF PASS (29 passed), every own check and every damaged input failing as expected; then SIGNOFF PASS with ``--release``
+     - f15c4b3
+     - signoff
+     - 0.017
+     - 0.000
+     - 0.017
+     - 0
+     - 0
+     - 10,615
+     - :doc:`fourteenth_make_signoff`
