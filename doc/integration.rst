@@ -275,7 +275,7 @@ Release 1.3 is the signed-off release. Its ``make signoff`` in a clean clone
 gave SIGNOFF PASS with 29 checks passed and both margin goals met, every own
 check passed with idle at 11.0% and quarter load at 24.0% of full-load
 standard-cell power at SS against the specification's 15% and 40%, and
-``signoff run --release`` passed. ``signoff/pending`` is empty. The RTL comparison proved 9,278 of
+``signoff run --release`` passed. ``signoff/pending`` is empty. The RTL comparison proved 9,075 of
 9,443 registers' next states and found no difference on the others (the
 engines' child metrics) in 64 random runs of 20,000 cycles.
 

@@ -64,7 +64,10 @@ on the reset.
     SIGNOFF PASS chinquapin: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 Every own check passed, and each of the eleven own checks failed its damaged
-input with every expected line. ``signoff run signoff/chinquapin.toml
+input with every expected line. The RTL comparison proved 9,075 of 9,443
+registers' next states in this call and 9,278 in the first one on the same
+build, since its proofs are bounded in time, and found no difference in 64
+random runs of 20,000 cycles in either. ``signoff run signoff/chinquapin.toml
 --release`` in the same clone then gave SIGNOFF PASS with 30 checks passed,
 ``record`` 20 of 20 against the row that ``--record`` had renewed in
 ``runs/signoff.csv``.

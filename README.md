@@ -62,7 +62,7 @@ so every figure below is new.
 | static IR drop | at most 3% per rail | 0.89% (6.26 mV, estimate) | 0.89% | signoff |
 | routing and DRC | no marker | 0 router markers; 0 DRC markers outside the stock classes | the same | signoff |
 | die area | at most 24,087 um2 | 24,086 um2 (189.0 x 127.44 um) | the same | signoff |
-| RTL comparison | every register matches | 9,278 of 9,443 registers' next states proved, every output, clock and reset, and 0 differences in 64 random runs of 20,000 cycles | 9,080 of 9,443 | signoff |
+| RTL comparison | every register matches | 9,075 of 9,443 registers' next states proved, every output, clock and reset, and 0 differences in 64 random runs of 20,000 cycles | 9,080 of 9,443 | signoff |
 | signoff | SIGNOFF PASS | SIGNOFF PASS (29 passed), and PASS with `--release` (30 passed) | the same, 29 and 30 | signoff |
 
 The release 1.3 figures come from signoff and the own checks of the
