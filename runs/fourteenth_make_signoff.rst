@@ -66,7 +66,7 @@ on the reset.
 Every own check passed, and each of the eleven own checks failed its damaged
 input with every expected line. The RTL comparison proved 9,075 of 9,443
 registers' next states in this call and 9,278 in the first one on the same
-build, since its proofs are bounded in time, and found no difference in 64
+build (the count varies between calls), and found no difference in 64
 random runs of 20,000 cycles in either. ``signoff run signoff/chinquapin.toml
 --release`` in the same clone then gave SIGNOFF PASS with 30 checks passed,
 ``record`` 20 of 20 against the row that ``--record`` had renewed in
