@@ -420,3 +420,13 @@ without macros.
      - 0
      - 10,615
      - :doc:`fourteenth_make_signoff`
+   * - fifteenth layout: idle gate and list unit's gate opened by the core's port reset, which mends the power-up case of ``m_axis_tvalid``; signoff's slack and goals checks only: setup +7.4 ps against the 10 ps goal, not released
+     - f15c4b3 with two gate resets changed
+     - final database
+     - 0.007
+     - 0.000
+     - 0.017
+     - 0
+     - 0
+     -
+     - :doc:`fifteenth_make_signoff`

@@ -164,6 +164,9 @@ Listed weaknesses:
   [runs/fourteenth_make_signoff.rst](runs/fourteenth_make_signoff.rst)). A
   running core never reaches that state, because a valid beat holds both
   enables, and signoff's gate-level runs from three random seeds passed.
+  Opening both gates on the port reset passed those seeds, but its layout
+  missed the 10 ps setup goal at +7.4 ps and is not in the release
+  ([runs/fifteenth_make_signoff.rst](runs/fifteenth_make_signoff.rst)).
 - Signoff's mutant check passes and notes five surviving mutants (19, 21, 22,
   26 and 94), since it runs only the bench. Each is killed outside the bench
   (the directed tests `idle_count`, `list_fifo` and `sram_wrapper`, the RTL
