@@ -42,6 +42,5 @@ routed result came out at +7.1 ps. Signoff's ``parasitics``, ``slack`` and
 with hold at +16.5 ps. Every path meets its limit, but the hand-off margin
 goal of 10 ps of setup is missed by 2.6 ps on an engine's feedback path,
 which the change does not touch. No whole signoff run or own check was run
-on this layout, and there was no time left in the session for another
-layout. The mend is therefore not in the release, and the power-up case
-stays a listed weakness.
+on this layout, and no further layout was run. The mend is therefore not in
+the release, and the power-up case stays a listed weakness.
