@@ -379,8 +379,9 @@ module chinquapin #(
   );
 
   // idle gate and wake logic
-  // the enable is registered on the always-on branch, forced on by the synchronized core reset (and the
-  // gate wrapper opens on the reset as well), and takes scan_en on the test pin like the group gates
+  // the enable is registered on the always-on branch, forced on by the synchronized core reset, and takes
+  // scan_en on the test pin like the group gates; the gate opens on the port reset, an edge ahead of the
+  // core reset, so that the LLR valid flop below it is cleared from any power-up state
   assign unit_busy = {fifo_valid, receiving, prefilter_busy, loader_busy, build_active, sequencer_busy,
                       engine_busy, list_busy, register_busy};
 
@@ -401,7 +402,7 @@ module chinquapin #(
   chq_clock_gate u_idle_gate (
     .clock       (clk_core),
     .enable      (idle_enable),
-    .reset       (core_reset),
+    .reset       (core_port_reset),
     .scan_enable (scan_en),
     .gated_clock (core_clock)
   );

@@ -246,10 +246,11 @@ module chq_list_unit #(
     end
   end
 
+  // opened by the port reset, like the idle gate, so the output valid flop is cleared a clock ahead of the unit
   chq_clock_gate u_unit_gate (
     .clock       (clock),
     .enable      (pending),
-    .reset       (reset),
+    .reset       (port_reset),
     .scan_enable (scan_enable),
     .gated_clock (unit_clock)
   );

@@ -26,7 +26,7 @@ module chq_skid_buffer #(
   assign skid_next = skid_load | (skid_valid & ~main_load);
 
   // valid is cleared an edge ahead of the domain's reset, so no beat leaves at the edge that clears the unit;
-  // the clock runs then, since a valid beat holds both of its gates open
+  // the gates above this clock open on the port reset
   always_ff @(posedge clock) begin
     if (port_reset) begin
       out_valid <= 1'b0;
