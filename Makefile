@@ -134,10 +134,11 @@ regression:
 	scripts/rtl_regression.sh 1 3
 
 # directed tests on the rtl: the idle gate's bursts, register accesses and count, the list unit's sub-channel fifo,
-# the sram wrappers' read register and the stream ports in a core reset; the scan capture of the idle gate's enable
-# runs on the final netlist
+# the sram wrappers' read register, the stream ports in a core reset and the LLR valid flop from a power-up state;
+# the scan capture of the idle gate's enable runs on the final netlist
 directed:
-	scripts/directed_tests.sh idle_burst idle_register_access idle_count list_fifo sram_wrapper reset_ports
+	scripts/directed_tests.sh idle_burst idle_register_access idle_count list_fifo sram_wrapper reset_ports power_up_valid
+
 
 # operand isolation on the rtl's runs of the power workloads, with the rtl's assertions in force
 operand-isolation:

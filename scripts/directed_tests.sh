@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 usage() {
   echo "usage: scripts/directed_tests.sh [--root DIR] [--netlist FILE --flop NAME [--skip-capture]] [TEST ...]"
-  echo "tests: idle_burst idle_register_access idle_count list_fifo sram_wrapper reset_ports idle_gate_capture (default all seven)"
+  echo "tests: idle_burst idle_register_access idle_count list_fifo sram_wrapper reset_ports power_up_valid idle_gate_capture (default all eight)"
 }
 
 root=.
@@ -24,7 +24,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(idle_burst idle_register_access idle_count list_fifo sram_wrapper reset_ports idle_gate_capture)
+  tests=(idle_burst idle_register_access idle_count list_fifo sram_wrapper reset_ports power_up_valid idle_gate_capture)
 fi
 out=${DIRECTED_OUT:-build/directed}
 threads=${THREADS:-2}
@@ -81,18 +81,32 @@ run_rtl_test() {
   if [ "$test" = idle_register_access ]; then
     periods="2.5 10"
   fi
+  # the power-up bench runs once for each deposited state, since a state can only be set before the first edge
+  local states=-
+  if [ "$test" = power_up_valid ]; then
+    states="unit_gate idle_gate synchronizer"
+  fi
   local failed=0
   for period in $periods; do
-    local log=$work/run_fabric_$period.log
-    timeout 900 "$work/obj/bench" +cases=tests/cases/e2 +fabric_period_ns="$period" > "$log" 2>&1
-    local result=$?
-    if [ $result -eq 0 ] && [ "$(verdict "$log")" = "TEST PASS $test" ] && ! grep -q '^ERROR\|%Error\|TEST FAIL' "$log"; then
-      echo "PASS $test, clk_fabric $period ns"
-    else
-      echo "FAIL $test, clk_fabric $period ns (exit status $result, log $log)"
-      grep -m 5 '^ERROR\|%Error\|TEST FAIL' "$log"
-      failed=1
-    fi
+    for state in $states; do
+      local log=$work/run_fabric_$period.log
+      local run="$test, clk_fabric $period ns"
+      local plusargs=()
+      if [ "$state" != - ]; then
+        log=$work/run_${state}_fabric_$period.log
+        run="$run, power-up state $state"
+        plusargs=(+power_up="$state")
+      fi
+      timeout 900 "$work/obj/bench" +cases=tests/cases/e2 +fabric_period_ns="$period" "${plusargs[@]}" > "$log" 2>&1
+      local result=$?
+      if [ $result -eq 0 ] && [ "$(verdict "$log")" = "TEST PASS $test" ] && ! grep -q '^ERROR\|%Error\|TEST FAIL' "$log"; then
+        echo "PASS $run"
+      else
+        echo "FAIL $run (exit status $result, log $log)"
+        grep -m 5 '^ERROR\|%Error\|TEST FAIL' "$log"
+        failed=1
+      fi
+    done
   done
   return $failed
 }
@@ -200,7 +214,7 @@ run_capture_test() {
 status=0
 for test in "${tests[@]}"; do
   case "$test" in
-    idle_burst|idle_register_access|idle_count|list_fifo|sram_wrapper|reset_ports) run_rtl_test "$test" || status=1 ;;
+    idle_burst|idle_register_access|idle_count|list_fifo|sram_wrapper|reset_ports|power_up_valid) run_rtl_test "$test" || status=1 ;;
     idle_gate_capture) run_capture_test || status=1 ;;
     *) echo "FAIL $test: no such test"; status=1 ;;
   esac

@@ -199,34 +199,38 @@
   endtask
 
   // llr stream, checked beat by beat against the expected bursts in order
+  // a bench that judges the stream's power-up state itself clears llr_checked until that state is gone
 
   int expected_bursts [$];
   int output_beat = 0;
   int bursts_out = 0;
   int expected_empty = 0;
   int expected_capped = 0;
+  bit llr_checked = 1'b1;
 
   always @(negedge clk_core) begin
-    if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
-      if (expected_bursts.size() == 0) begin
-        report_error($sformatf("LLR beat %h with no burst in flight", m_axis_tdata));
-      end else begin
-        if (m_axis_tdata !== llr_beat(expected_bursts[0], output_beat)) begin
-          report_error($sformatf("burst %0d LLR beat %0d: got %h, expected %h", expected_bursts[0], output_beat,
-                                 m_axis_tdata, llr_beat(expected_bursts[0], output_beat)));
+    if (llr_checked) begin
+      if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+        if (expected_bursts.size() == 0) begin
+          report_error($sformatf("LLR beat %h with no burst in flight", m_axis_tdata));
+        end else begin
+          if (m_axis_tdata !== llr_beat(expected_bursts[0], output_beat)) begin
+            report_error($sformatf("burst %0d LLR beat %0d: got %h, expected %h", expected_bursts[0], output_beat,
+                                   m_axis_tdata, llr_beat(expected_bursts[0], output_beat)));
+          end
+          if (m_axis_tlast !== (output_beat == LLR_BEATS - 1)) begin
+            report_error($sformatf("burst %0d LLR beat %0d: tlast %b", expected_bursts[0], output_beat, m_axis_tlast));
+          end
+          output_beat++;
+          if (output_beat == LLR_BEATS) begin
+            output_beat = 0;
+            void'(expected_bursts.pop_front());
+            bursts_out++;
+          end
         end
-        if (m_axis_tlast !== (output_beat == LLR_BEATS - 1)) begin
-          report_error($sformatf("burst %0d LLR beat %0d: tlast %b", expected_bursts[0], output_beat, m_axis_tlast));
-        end
-        output_beat++;
-        if (output_beat == LLR_BEATS) begin
-          output_beat = 0;
-          void'(expected_bursts.pop_front());
-          bursts_out++;
-        end
+      end else if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1 && rst_core_n) begin
+        report_error("m_axis_tvalid unknown");
       end
-    end else if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1 && rst_core_n) begin
-      report_error("m_axis_tvalid unknown");
     end
   end
 
