@@ -91,10 +91,12 @@ are reached through a request and acknowledge handshake across the clock
 domains. A core register transfer holds ``ahb_hreadyout`` low for five or six
 ``clk_fabric`` cycles, and for five if it is a read or an ARM write. A core
 register access that finds the core idle wakes it and reaches the core one
-``clk_core`` cycle later, so it may take one more cycle. An access that
-directly follows another core register access first waits for the previous
-acknowledge to fall and may take two more, eight at most. The core stays awake
-until its acknowledge has fallen again, so every access completes.
+``clk_core`` cycle later, so it may take one more cycle. An access whose
+address phase comes directly after another core register access, or one cycle
+after it, first waits for the previous acknowledge to fall. It may take two
+more cycles directly after it and one more one cycle after it, eight at most.
+The core stays awake until its acknowledge has fallen again, so every access
+completes.
 While the core domain is in reset or not yet ready, a core register transfer
 gets an ERROR response and has no effect. If the core is reset during the
 transfer, the transfer ends with ERROR and a write may or may not have taken
