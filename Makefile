@@ -36,7 +36,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 repair: $(BUILD)/repair.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco2.odb
+eco: $(BUILD)/eco3.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -59,8 +59,9 @@ $(BUILD)/route.sum: $(BUILD)/repair.odb flow/scripts/route.tcl flow/scripts/thre
 ECO_SCRIPTS := flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/threshold.tcl
 $(BUILD)/eco.sum: $(BUILD)/route.odb $(ECO_SCRIPTS) $(COMMON)
 $(BUILD)/eco2.sum: $(BUILD)/eco.odb $(ECO_SCRIPTS) $(COMMON)
-# the finish normally takes the second eco round's database; FINISH_FROM=route finishes the routed database as it stands
-FINISH_FROM ?= eco2
+$(BUILD)/eco3.sum: $(BUILD)/eco2.odb $(ECO_SCRIPTS) $(COMMON)
+# the finish normally takes the third eco round's database; FINISH_FROM=route finishes the routed database as it stands
+FINISH_FROM ?= eco3
 $(BUILD)/finish.sum: $(BUILD)/$(FINISH_FROM).odb flow/scripts/finish.tcl flow/scripts/libraries.tcl
 
 # synthesis
@@ -73,11 +74,16 @@ $(BUILD)/%.odb: $(BUILD)/%.sum
 	$(OPENROAD) -log $(BUILD)/$*.log flow/scripts/$*.tcl
 
 # eco rounds on the routed database, each repairing from the extraction of the one before
+# the third round is there because cells that the second round sizes up move and get new routes, which the placement
+# estimates can read several picoseconds short; a round with nothing to repair keeps every wire
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	OPENROAD="$(OPENROAD)" flow/scripts/eco.sh route eco
 
 $(BUILD)/eco2.odb: $(BUILD)/eco2.sum
 	OPENROAD="$(OPENROAD)" flow/scripts/eco.sh eco eco2
+
+$(BUILD)/eco3.odb: $(BUILD)/eco3.sum
+	OPENROAD="$(OPENROAD)" flow/scripts/eco.sh eco2 eco3
 
 $(BUILD)/final.odb: $(BUILD)/finish.sum
 	FINISH_FROM=$(FINISH_FROM) $(OPENROAD) -log $(BUILD)/finish.log flow/scripts/finish.tcl
@@ -138,7 +144,6 @@ regression:
 # the scan capture of the idle gate's enable runs on the final netlist
 directed:
 	scripts/directed_tests.sh idle_burst idle_register_access idle_count list_fifo sram_wrapper reset_ports power_up_valid
-
 
 # operand isolation on the rtl's runs of the power workloads, with the rtl's assertions in force
 operand-isolation:

@@ -7,8 +7,8 @@ source $::env(FLOW_DIR)/scripts/constraints.tcl
 source $::env(FLOW_DIR)/scripts/threshold.tcl
 
 # global route estimates come first, so that the nets that repair changes are estimated from their global routes; the extracted parasitics then replace them on every routed net
-# the second round estimates from placement, because a net that the first round rerouted kept guides that miss one of its pins, which stopped repair_design (RSZ-0074)
-if {$stage eq "eco2"} {
+# the later rounds estimate from placement, because a net that the first round rerouted kept guides that miss one of its pins, which stopped repair_design (RSZ-0074)
+if {$stage ne "eco"} {
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing
