@@ -193,7 +193,8 @@ and the core's ready level toward the fabric is low. The two stream port
 registers are cleared one edge ahead of the rest of the core, so both stream
 outputs are first sampled low at the fourth rising ``clk_core`` edge after
 ``rst_core_n`` falls, and no beat is taken or leaves at an edge at which the
-core logic acts on the reset. A beat taken at an earlier edge belongs to a
+core logic acts on the reset. This holds for the start-up reset from any
+power-up state of the flip-flops. A beat taken at an earlier edge belongs to a
 burst in flight and is dropped with it. On the LLR stream the rest of that
 burst never leaves, so its last beat with ``tlast`` is not sent. After the
 core reset ends, the core serves no register access until it has seen the

@@ -339,7 +339,9 @@ its pin falls to the second after it rises. The core domain takes its reset
 from a third register behind the synchronizer, so it is in reset from the
 third rising ``clk_core`` edge after its pin falls to the third after it
 rises, and its two stream port registers are cleared one edge ahead from the
-synchronizer's second stage. A core reset drops every burst in
+synchronizer's second stage. This port reset also opens the idle gate and the
+list unit's gate, so the LLR valid flop below them gets that edge whatever
+state the block powered up in. A core reset drops every burst in
 flight, clears every counter and releases both banks. It leaves the words of
 both banks as they were, apart from a coefficient write that the reset meets.
 A fabric reset clears ERRADDR and leaves the core running. The
@@ -566,7 +568,8 @@ wake logic                                  ``u_idle`` (``chq_idle_control``): t
 ==========================================  ==========================================
 
 The gate's enable is the flop ``u_idle.gate_enable``. The gate also opens
-during the synchronous core reset, and takes ``scan_en`` on its test pin, as
+on the core's port reset, from one edge ahead of the synchronous core reset to
+its end, and takes ``scan_en`` on its test pin, as
 the group gates do; ``test_mode`` never forces it open, so scan capture loads
 and tests its enable.
 
@@ -590,7 +593,7 @@ state below the gate is then at rest, so the stop is invisible at the ports.
 The input FIFO replaces the two-entry skid. Framing and ``s_axis_tready`` are
 computed on the always-on branch exactly as in release 1.0, and
 ``s_axis_tready`` stays registered. The writer pops the FIFO only on an edge
-that the idle gate passes (its registered enable, the core reset or
+that the idle gate passes (its registered enable, the port reset or
 ``scan_en``) and that the beat's input SRAM gate passes. An entry holds the
 beat and its framing flags, and the writer counts the SRAM address itself. The
 count steps after a stored beat without ``tlast`` and restarts after any other
@@ -638,8 +641,8 @@ clock cells are LVT. Setup repair first runs with SLVT kept out, so that its
 flavour swaps go to LVT, and only the paths it leaves take SLVT. Hold buffers
 are RVT. After routing, the first ECO round moves each SLVT logic cell to
 LVT, and then each LVT logic cell to RVT, wherever the setup slack at its
-output stays above 16 ps on the routed extraction, and the second round
-repairs what that leaves. Spare cells take no part in either step. The flavours of a cell differ only in their implant
+output stays above 16 ps on the routed extraction, and the second and third
+rounds repair what that leaves. Spare cells take no part in either step. The flavours of a cell differ only in their implant
 layers, so a swap keeps every pin and wire. Multiplier and squarer operands come from registers that load only
 with work, so they hold still while their unit is idle.
 
@@ -660,8 +663,8 @@ in ``signoff/chinquapin_common.toml``, which the release's and the ECO's
 configurations include. The last hold repair of release 1.1 worked to 8 ps
 of margin and came out about 3 ps lower on the next extraction, so the flow
 works above the goals: hold repair after the tree to 16 ps, the global-route
-repair to 24 ps of hold and 30 ps of setup, and both ECO rounds to 16 ps of
-setup and hold, with leakage recovery keeping 16 ps of setup. In the ECO
+repair to 24 ps of hold and 30 ps of setup, and the three ECO rounds to 16 ps
+of setup and hold, with leakage recovery keeping 16 ps of setup. In the ECO
 rounds every endpoint under 10 ps of hold on the extraction first gets a
 buffer in front of its pin.
 
