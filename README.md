@@ -104,9 +104,9 @@ Release 1.3 keeps everything that release 1.2 added:
 - goals of at least 10 ps on `hold_slack_ns` and `setup_slack_ns`, which
   signoff judges, and the layout stages' repair and leakage recovery working
   to 16 ps (`signoff/chinquapin_common.toml`, the specification's Hand-off
-  margins section). The second ECO round of the release flow estimates from
-  placement, since a net rerouted in the first round kept guides that miss a
-  pin and stopped `repair_design` (RSZ-0074).
+  margins section). The second and third ECO rounds of the release flow
+  estimate from placement, since a net rerouted in the first round kept
+  guides that miss a pin and stopped `repair_design` (RSZ-0074).
 - a metal-only ECO stage (`make eco-views`, `make eco-signoff`): edits by
   instance, pin and net on the release's final database, only the touched
   nets routed again, the stage failing if any clock net's shapes or wire
@@ -197,7 +197,7 @@ commit 4f73169).
 | `make synth` | ORFS synthesis with the project's settings |
 | `make place` | floorplan, grid, scan swap, global and detailed placement |
 | `make cts`, `make repair` | clock trunk, taps, gate copies and trees, then setup and hold repair |
-| `make route`, `make eco` | global and detailed routing; two incremental ECO rounds on the routed database |
+| `make route`, `make eco` | global and detailed routing; three incremental ECO rounds on the routed database |
 | `make gds` | fillers, final database, netlist and GDS (`FINISH_FROM=route` skips the ECO) |
 | `make views` | hand-off views: LEF, SS and FF Liberty, netlist, SPEF, SDC, GDS |
 | `make signoff` | everything to GDS, the views, a whole signoff run with `--record`, the own checks |
@@ -206,7 +206,7 @@ commit 4f73169).
 | `make check` | floorplan, pin, macro, chain and layer targets on the placed database |
 | `make bench`, `make mutants`, `make coverage` | signoff's bench, mutant and coverage checks |
 | `make regression` | the bench at one and three engines |
-| `make directed`, `make directed-netlist` | directed tests on the RTL (idle gate, sub-channel fifo, SRAM wrappers, stream ports in a core reset), and the idle gate's scan capture on the final netlist |
+| `make directed`, `make directed-netlist` | directed tests on the RTL (idle gate, sub-channel fifo, SRAM wrappers, stream ports in a core reset and from a power-up state), and the idle gate's scan capture on the final netlist |
 | `make operand-isolation` | no multiplier or squarer input moves while its unit is idle, in the RTL's workload, quarter-load and idle runs |
 | `make proofs` | the done counter's mutant proved equivalent, and the same proof failing on a damaged mutant |
 | `make power-up` | the bench on the RTL from 300 random power-up states (fails from some seeds, see [runs/power_up_state.rst](runs/power_up_state.rst)) |
