@@ -36,16 +36,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 # port delays count from each clock's arrival at the register nearest the mean latency of its tree at every corner
 
 # sample stream, west edge
-set_input_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -max 530 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -min 0 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -max 530 [get_ports s_axis_tready]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -min 0 [get_ports s_axis_tready]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -max 530 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -min 0 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -max 530 [get_ports s_axis_tready]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -min 0 [get_ports s_axis_tready]
 
 # llr stream, north edge
-set_output_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -max 470 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -min 0 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -max 470 [get_ports m_axis_tready]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -min 0 [get_ports m_axis_tready]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -max 470 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -min 0 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -max 470 [get_ports m_axis_tready]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -min 0 [get_ports m_axis_tready]
 
 # ahb-lite register port, south edge
 set_input_delay -clock clk_fabric -reference_pin [get_pins {spare_3_3_flop/CLK}] -max 1250 [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*]}]
@@ -58,13 +58,13 @@ set_input_delay -clock clk_fabric -reference_pin [get_pins {spare_3_3_flop/CLK}]
 set_input_delay -clock clk_fabric -reference_pin [get_pins {spare_3_3_flop/CLK}] -min 0 [get_ports {scan_in[0]}]
 set_output_delay -clock clk_fabric -reference_pin [get_pins {spare_3_3_flop/CLK}] -max 1250 [get_ports {scan_out[0]}]
 set_output_delay -clock clk_fabric -reference_pin [get_pins {spare_3_3_flop/CLK}] -min 0 [get_ports {scan_out[0]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -max 588 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -max 588 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -max 588 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -max 588 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # resets, asynchronous at the pins
-set_input_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] 0 [get_ports rst_core_n]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] 0 [get_ports rst_core_n]
 set_input_delay -clock clk_fabric -reference_pin [get_pins {spare_3_3_flop/CLK}] 0 [get_ports rst_fabric_n]
 
 # each reset pin meets a two-flop synchronizer of its own domain, so it only needs to settle within a clk_core period and has no hold requirement

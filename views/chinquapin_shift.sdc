@@ -38,10 +38,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 # every port is timed at half the shift period against the clock of its own side, the reset pins too, because test mode takes them past their synchronizers
 
 # clk_core side
-set_input_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -max 5000 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready rst_core_n scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -min 0 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready rst_core_n scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -max 5000 [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_prefilter\/g_lane[0].accumulator_real_sum[16]$_DFF_P_/CLK}] -min 0 [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -max 5000 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready rst_core_n scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -min 0 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready rst_core_n scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -max 5000 [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_tap_tables\/taps[989]$_DFF_P_/CLK}] -min 0 [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # clk_fabric side
 set_input_delay -clock clk_fabric -reference_pin [get_pins {spare_3_3_flop/CLK}] -max 5000 [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*] rst_fabric_n scan_in[0]}]
