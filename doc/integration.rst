@@ -7,8 +7,8 @@ its supply pins as M7 straps. This page gives what a chip integrator needs to
 place, connect, power and time it. Ports and registers are described in
 :doc:`interface`, and the function behind them in :doc:`specification`.
 
-Measured figures come from signoff and the own checks of release 1.3's
-``make signoff`` in a clean clone (``runs/fourteenth_make_signoff.rst``),
+Measured figures come from signoff and the own checks of release 1.4's
+``make signoff`` in a clean clone (``runs/sixteenth_make_signoff.rst``),
 whose views are the ones committed in ``views/``.
 Figures that rest on the SRAMs' typical-only views or on the assumed SRAM
 power are estimates.
@@ -94,15 +94,15 @@ SS, with a target of 335 ps and 60 ps, and keeps the port registers within
 =============================================  ======================  ==========
 figure at SS                                   value                   source
 =============================================  ======================  ==========
-``clk_core`` mean arrival at the registers     273.5 ps                signoff
-``clk_fabric`` mean arrival at the registers   234.1 ps                signoff
-``clk_core`` earliest and latest register      270.3 and 326.5 ps      own check
-``clk_core`` skew, registers and SRAM pins     56.2 ps                 own check
-``clk_core`` skew                              51.7 ps                 signoff
-port registers from the mean arrival           within 33.1 ps          signoff
+``clk_core`` mean arrival at the registers     267.7 ps                signoff
+``clk_fabric`` mean arrival at the registers   229.7 ps                signoff
+``clk_core`` earliest and latest register      259.4 and 328.3 ps      own check
+``clk_core`` skew, registers and SRAM pins     68.9 ps                 own check
+``clk_core`` skew                              62.9 ps                 signoff
+port registers from the mean arrival           within 32.2 ps          signoff
 =============================================  ======================  ==========
 
-Both sources read signoff's parasitics of release 1.3's final database in that build. The
+Both sources read signoff's parasitics of release 1.4's final database in that build. The
 mean arrivals are the ones the chip must match.
 
 Port timing
@@ -148,10 +148,10 @@ func     ``scan_en`` = 0, ``test_mode`` = 0, clocks at 850 and 400 MHz
 shift    ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 100 MHz
 =======  ==================================================================
 
-There are eight scan chains. Chain 0 holds the ``clk_fabric`` flops (93,
-one of them a spare) and chains 1 to 7 the ``clk_core`` flops (1,275 to 1,337
-each, with 54 spares among them), as the own scan shift check found them in
-release 1.3. Each chain is ordered by
+There are eight scan chains. Chain 0 holds the ``clk_fabric`` flops (94,
+two of them spares) and chains 1 to 7 the ``clk_core`` flops (1,288 to 1,331
+each, with 53 spares among them), as the own scan shift check found them in
+release 1.4. Each chain is ordered by
 clock branch after the tree, so its length follows the branches. ASAP7's scan flop has
 only an inverted output, so a chain may return its pattern inverted. Clock
 gates open on ``scan_en``.
@@ -208,14 +208,14 @@ figure                                   value                               run
 assumed SRAM power                       1.5 mW for each of the four
                                          256x64, 0.5 mW for each of the
                                          three smaller ones, 7.5 mW in all
-static IR drop, worst rail               0.89% (6.26 mV), estimate           fourteenth run, signoff
-block power, workload                    32.5 mW, estimate                   fourteenth run, signoff
-standard-cell power at SS, full load     11.550 mW, estimate                 fourteenth run, own check
-standard-cell power at SS, idle          1.267 mW (11.0%), estimate          fourteenth run, own check
-standard-cell power at SS, quarter load  2.777 mW (24.0%), estimate          fourteenth run, own check
-standard-cell power at TT, full load     13.571 mW, estimate                 fourteenth run, own check
-standard-cell power at TT, idle          0.489 mW (3.6%), estimate           fourteenth run, own check
-standard-cell power at TT, quarter load  2.534 mW (18.7%), estimate          fourteenth run, own check
+static IR drop, worst rail               0.89% (6.26 mV), estimate           sixteenth run, signoff
+block power, workload                    32.3 mW, estimate                   sixteenth run, signoff
+standard-cell power at SS, full load     11.348 mW, estimate                 sixteenth run, own check
+standard-cell power at SS, idle          1.255 mW (11.1%), estimate          sixteenth run, own check
+standard-cell power at SS, quarter load  2.732 mW (24.1%), estimate          sixteenth run, own check
+standard-cell power at TT, full load     13.327 mW, estimate                 sixteenth run, own check
+standard-cell power at TT, idle          0.486 mW (3.6%), estimate           sixteenth run, own check
+standard-cell power at TT, quarter load  2.489 mW (18.7%), estimate          sixteenth run, own check
 =======================================  ==================================  =========================
 
 The IR-drop figure takes every M7 strap as an ideal supply, so the chip's own
@@ -271,17 +271,18 @@ and of the clock gates, as the testbench has them in ``tb/models``.
 Sign-off
 --------
 
-Release 1.3 is the signed-off release. Its ``make signoff`` in a clean clone
+Release 1.4 is the signed-off release. Its ``make signoff`` in a clean clone
 gave SIGNOFF PASS with 29 checks passed and both margin goals met, every own
-check passed with idle at 11.0% and quarter load at 24.0% of full-load
+check passed with idle at 11.1% and quarter load at 24.1% of full-load
 standard-cell power at SS against the specification's 15% and 40%, and
-``signoff run --release`` passed. ``signoff/pending`` is empty. The RTL comparison proved 9,075 of
-9,443 registers' next states and found no difference on the others (the
-engines' child metrics) in 64 random runs of 20,000 cycles.
+``signoff run --release`` passed. ``signoff/pending`` is empty. The RTL
+comparison proved 9,093 of 9,445 registers' next states and found no
+difference on the others (the engines' child metrics) in 64 random runs of
+20,000 cycles.
 
 Every internal path keeps at least 10 ps of slack, as the specification's
 Hand-off margins section asks: the worst internal hold slack is +17.3 ps at
-FF and the worst setup slack +17.3 ps at SS, both measured with the block's
+FF and the worst setup slack +17.7 ps at SS, both measured with the block's
 own clock ports as the source. A chip-level run that times the block flat,
 with its netlist and parasitics under the chip's clock tree and extraction,
 can read these paths a few picoseconds worse than the block's own run. The

@@ -430,3 +430,23 @@ without macros.
      - 0
      -
      - :doc:`fifteenth_make_signoff`
+   * - third ECO round trial on the fifteenth layout's second-round database, by hand with the flow's ECO script: one flavour swap, setup +7.1 to +17.0 ps
+     - f15c4b3 with two gate resets changed
+     - ECO round
+     - 0.017
+     - 0.000
+     - 0.017
+     - 0
+     - 0
+     -
+     - :doc:`sixteenth_make_signoff`
+   * - sixteenth make signoff, release 1.4 (gates opened by the port reset, third ECO round): clean clone of b18db19 routed, moved on to 459d12f for the ECO rounds, views at e653f5b; ``make signoff`` with no stage rebuilt: SIGNOFF PASS (29 passed), every own check and every damaged input failing as expected; then SIGNOFF PASS with ``--release`` (30 passed)
+     - b18db19
+     - signoff
+     - 0.018
+     - 0.000
+     - 0.017
+     - 0
+     - 0
+     - 10,610
+     - :doc:`sixteenth_make_signoff`
